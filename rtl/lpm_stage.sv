@@ -1,0 +1,436 @@
+// ============================================================================
+// lpm_stage.sv  Tree-bitmap lookup stage with bank request
+// ============================================================================
+
+module lpm_stage
+    import lpm_pkg::*;
+#(
+    parameter int STAGE = 0
+) (
+    input  logic                              clk,
+    input  logic                              reset_n,
+    input  logic                              test_enable,
+
+    // Slot from the pointer register
+    input  header_t                           in_header,
+    input  logic [payload_width(STAGE)-1:0]   in_payload,
+
+    // Configuration registers
+    input  logic [4*BANKS-1:0]                map,
+    /* verilator lint_off UNUSEDSIGNAL */
+    // Only stage 0 answers register reads, so the other stages leave it open.
+    input  logic [12:0]                       root,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // Bank access
+    output logic [BANKS-1:0]                  bank_request,
+    output logic [7:0]                        bank_row,
+    output logic                              bank_half,
+    output logic                              bank_write,
+    output logic [1:0]                        bank_entry,
+    output logic [BANKS-1:0]                  bank_select,
+    input  logic [64*BANKS-1:0]               bank_data,
+
+    // Token completion
+    output logic                              write_done,
+    output logic [1:0]                        write_entry,
+
+    // Slot to the next pointer register
+    output header_t                           out_header,
+    output logic [payload_width(STAGE+1)-1:0] out_payload
+);
+
+    localparam int KEY_IN    = key_width(STAGE);
+    localparam int KEY_OUT   = key_width(STAGE + 1);
+    localparam int WIDTH_OUT = payload_width(STAGE + 1);
+
+    // ------------------------------------------------------------------------
+    // Clock gate
+    // ------------------------------------------------------------------------
+
+    header_t access_header;
+    header_t node_header;
+    logic    gate_enable;
+    logic    gated_clk;
+
+    assign gate_enable = in_header.valid
+                       | (in_header.kind == KIND_TOKEN)
+                       | access_header.valid
+                       | (access_header.kind == KIND_TOKEN)
+                       | node_header.valid
+                       | (node_header.kind == KIND_TOKEN)
+                       | out_header.valid
+                       | (out_header.kind == KIND_TOKEN)
+                       | ~reset_n;
+
+    lpm_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (gate_enable),
+        .test_enable (test_enable),
+        .gated_clk   (gated_clk)
+    );
+
+    // ------------------------------------------------------------------------
+    // Address cycle
+    // ------------------------------------------------------------------------
+
+    logic             in_lookup;
+    logic             in_read;
+    logic             in_token;
+    logic             walking;
+    logic [1:0]       word_table;
+    logic             word_pending;
+    logic [12:0]      target;
+    logic [BANKS-1:0] target_hit;
+    logic [BANKS-1:0] owned;
+    logic [BANKS-1:0] reachable;
+    logic             lookup_granted;
+    logic             word_granted;
+
+    assign in_lookup    = in_header.kind == KIND_LOOKUP;
+    assign in_read      = in_header.kind == KIND_READ;
+    assign in_token     = in_header.kind == KIND_TOKEN;
+    assign walking      = in_lookup & in_header.flag;
+    assign word_table   = in_payload[WORD_TABLE_LSB +: 2];
+    assign word_pending = (in_read & ~in_header.flag) | in_token;
+
+    // Target pointer {bank, row, half}
+    assign target = in_lookup ? in_payload[POINTER_LSB +: 13] : {in_payload[11:0], in_payload[WORD_HALF]};
+
+    // Ownership from one sample of the map
+    for (genvar b = 0; b < BANKS; b++) begin : g_owner
+        assign target_hit[b] = target[12:9] == 4'(b);
+        assign owned[b]      = map[4*b +: 4] == 4'(STAGE);
+    end
+
+    // Stage 0 also serves the banks that no stage owns.
+    if (STAGE == 0) begin : g_entry_reach
+        for (genvar b = 0; b < BANKS; b++) begin : g_bank
+            assign reachable[b] = owned[b] | (map[4*b +: 4] >= 4'(UNOWNED));
+        end
+    end else begin : g_owned_reach
+        assign reachable = owned;
+    end
+
+    assign lookup_granted = |(target_hit & owned);
+    assign word_granted   = |(target_hit & reachable);
+
+    // Bank request
+    logic word_node;
+    logic read_here;
+    logic token_here;
+    logic register_read_here;
+    logic register_token_here;
+
+    assign word_node  = word_pending & (word_table == TABLE_NODE);
+    assign read_here  = word_node & in_read & word_granted;
+    assign token_here = word_node & in_token & word_granted;
+
+    assign bank_request = {BANKS{reset_n}} & target_hit & (({BANKS{walking}} & owned) | ({BANKS{word_node}} & reachable));
+    assign bank_row     = target[8:1];
+    assign bank_half    = target[0];
+    assign bank_write   = in_token;
+    assign bank_entry   = in_payload[WORD_ENTRY_LSB +: 2];
+
+    // Registers are read and written in stage 0's access cycle.
+    if (STAGE == 0) begin : g_register_access
+        assign register_read_here  = word_pending & in_read & (word_table == TABLE_REGISTER);
+        assign register_token_here = word_pending & in_token & (word_table == TABLE_REGISTER);
+    end else begin : g_no_register_access
+        assign register_read_here  = 1'b0;
+        assign register_token_here = 1'b0;
+    end
+
+    assign write_done  = token_here | register_token_here;
+    assign write_entry = in_payload[WORD_ENTRY_LSB +: 2];
+
+    // Internal match of the previous stage, finished here
+    logic        partial_hit;
+    logic        partial_carry;
+    logic [12:0] partial_sum;
+    logic [13:0] best_next;
+    logic        internal_error;
+
+    assign partial_hit                  = in_lookup & in_payload[PARTIAL_HIT];
+    assign {partial_carry, partial_sum} = {1'b0, in_payload[PARTIAL_BASE_LSB +: 13]} + {10'b0, in_payload[PARTIAL_OFFSET_LSB +: 4]};
+    assign best_next                    = partial_hit ? {1'b1, partial_sum} : in_payload[13:0];
+    assign internal_error               = partial_hit & partial_carry;
+
+    // Access register inputs
+    header_t          access_header_next;
+    logic [63:0]      access_payload_next;
+    logic [BANKS-1:0] access_select_next;
+    logic             access_carry_next;
+
+    always_comb begin
+        access_header_next = in_header;
+
+        if (token_here | register_token_here) begin
+            access_header_next.kind = KIND_PASS;
+        end
+
+        if ((walking & ~lookup_granted) | internal_error) begin
+            access_header_next.status = STATUS_TABLE_ERROR;
+        end
+
+        if (in_lookup) begin
+            access_header_next.flag = walking & lookup_granted & ~internal_error;
+        end else if (in_read) begin
+            access_header_next.flag = in_header.flag | read_here | register_read_here;
+        end else begin
+            access_header_next.flag = 1'b0;
+        end
+    end
+
+    always_comb begin
+        if (in_lookup) begin
+            access_payload_next = {{(64 - ADDRESS_KEY_LSB - KEY_IN){1'b0}}, in_payload[KEY_LSB +: KEY_IN], best_next};
+        end else begin
+            access_payload_next = in_payload[63:0];
+        end
+    end
+
+    assign access_select_next = bank_request & {BANKS{~in_token}};
+    assign access_carry_next  = (in_read | in_token) & ~read_here & ~token_here & ~register_read_here & ~register_token_here;
+
+    // Access register
+    logic [63:0]      access_payload;
+    logic [BANKS-1:0] access_select;
+    logic             access_carry;
+
+    always_ff @(posedge gated_clk) begin
+        if (!reset_n) begin
+            access_header  <= '0;
+            access_payload <= '0;
+            access_select  <= '0;
+            access_carry   <= 1'b0;
+        end else begin
+            access_header  <= access_header_next;
+            access_payload <= access_payload_next;
+            access_select  <= access_select_next;
+            access_carry   <= access_carry_next;
+        end
+    end
+
+    assign bank_select = access_select;
+
+    // ------------------------------------------------------------------------
+    // Read cycle
+    // ------------------------------------------------------------------------
+
+    // The reset is folded into the select terms, which settle long before the
+    // bank outputs, so that the node register adds no gate after the mux.
+    logic [BANKS-1:0] select_live;
+    logic             carry_live;
+    logic [63:0]      register_word;
+    logic [63:0]      node_word_next;
+
+    assign select_live = access_select & {BANKS{reset_n}};
+    assign carry_live  = access_carry & reset_n;
+
+    // Register read data of stage 0. The registers are sampled one cycle
+    // after the access cycle, which returns the same word because registers
+    // change only in stage 0's access cycle and this slot wrote none.
+    if (STAGE == 0) begin : g_register_read
+        logic read_map;
+        logic read_root;
+        logic read_map_next;
+        logic read_root_next;
+
+        assign read_map_next  = register_read_here & (in_payload[11:0] == 12'd0) & ~in_payload[WORD_HALF];
+        assign read_root_next = register_read_here & (in_payload[11:0] == 12'd1) & ~in_payload[WORD_HALF];
+
+        always_ff @(posedge gated_clk) begin
+            if (!reset_n) begin
+                read_map  <= 1'b0;
+                read_root <= 1'b0;
+            end else begin
+                read_map  <= read_map_next;
+                read_root <= read_root_next;
+            end
+        end
+
+        assign register_word = ({64{read_map & reset_n}} & {16'd0, map})
+                             | ({64{read_root & reset_n}} & {51'd0, root});
+    end else begin : g_no_register_read
+        assign register_word = '0;
+    end
+
+    // 12:1 return mux
+    always_comb begin
+        node_word_next = register_word | ({64{carry_live}} & access_payload);
+        for (int b = 0; b < BANKS; b++) begin
+            node_word_next = node_word_next | ({64{select_live[b]}} & bank_data[64*b +: 64]);
+        end
+    end
+
+    // Nibble of this stage and its mask, built ahead of the child-address cycle
+    logic [3:0]  nibble_next;
+    logic [14:0] below_next;
+
+    assign nibble_next = access_payload[ADDRESS_KEY_LSB + KEY_OUT +: 4];
+
+    for (genvar i = 0; i < 15; i++) begin : g_below
+        assign below_next[i] = nibble_next > 4'(i);
+    end
+
+    // Node register
+    logic [63:0] node_word;
+    logic [3:0]  nibble;
+    logic [14:0] below;
+    logic [13:0] node_best;
+
+    always_ff @(posedge gated_clk) begin
+        if (!reset_n) begin
+            node_header <= '0;
+            nibble      <= '0;
+            below       <= '0;
+            node_best   <= '0;
+        end else begin
+            node_header <= access_header;
+            nibble      <= nibble_next;
+            below       <= below_next;
+            node_best   <= access_payload[13:0];
+        end
+    end
+
+    // The word register has its reset in node_word_next (see select_live).
+    always_ff @(posedge gated_clk) begin
+        node_word <= node_word_next;
+    end
+
+    // ------------------------------------------------------------------------
+    // Child-address cycle
+    // ------------------------------------------------------------------------
+
+    logic [14:0] internal_bitmap;
+    logic [15:0] external_bitmap;
+    logic [12:0] child_base;
+    logic [12:0] result_base;
+    logic        parity_good;
+    logic        node_walking;
+
+    assign internal_bitmap = node_word[14:0];
+    assign external_bitmap = node_word[30:15];
+    assign child_base      = node_word[43:31];
+    assign result_base     = node_word[56:44];
+    assign parity_good     = ^node_word;
+    assign node_walking    = (node_header.kind == KIND_LOOKUP) & node_header.flag;
+
+    // External bitmap: next pointer
+    logic        external_hit;
+    logic [3:0]  external_count;
+    logic        child_carry;
+    logic [12:0] child_pointer;
+
+    assign external_hit                 = external_bitmap[nibble];
+    assign external_count               = count_ones(external_bitmap[14:0] & below);
+    assign {child_carry, child_pointer} = {1'b0, child_base} + {10'b0, external_count};
+
+    // Internal bitmap: longest prefix inside the stride
+    logic [3:0]  index_length3;
+    logic [3:0]  index_length2;
+    logic [3:0]  index_length1;
+    logic        hit_length3;
+    logic        hit_length2;
+    logic        hit_length1;
+    logic        hit_length0;
+    logic [3:0]  match_index;
+    logic [14:0] internal_below;
+    logic [3:0]  internal_count;
+    logic        internal_hit;
+
+    assign index_length3 = 4'd7 + {1'b0, nibble[3:1]};
+    assign index_length2 = 4'd3 + {2'b0, nibble[3:2]};
+    assign index_length1 = 4'd1 + {3'b0, nibble[3]};
+    assign hit_length3   = internal_bitmap[index_length3];
+    assign hit_length2   = internal_bitmap[index_length2];
+    assign hit_length1   = internal_bitmap[index_length1];
+    assign hit_length0   = internal_bitmap[0];
+    assign internal_hit  = hit_length3 | hit_length2 | hit_length1 | hit_length0;
+
+    always_comb begin
+        if (hit_length3) begin
+            match_index = index_length3;
+        end else if (hit_length2) begin
+            match_index = index_length2;
+        end else if (hit_length1) begin
+            match_index = index_length1;
+        end else begin
+            match_index = 4'd0;
+        end
+    end
+
+    for (genvar i = 0; i < 15; i++) begin : g_internal_below
+        assign internal_below[i] = internal_bitmap[i] & (match_index > 4'(i));
+    end
+
+    assign internal_count = count_ones(internal_below);
+
+    // Pointer register inputs
+    header_t                out_header_next;
+    logic [WIDTH_OUT-1:0]   lookup_payload;
+    logic [44:0]            lookup_fields;
+
+    always_comb begin
+        out_header_next = node_header;
+
+        if (node_walking & ~parity_good) begin
+            out_header_next.status = STATUS_PARITY_ERROR;
+        end else if (node_walking & external_hit & child_carry) begin
+            out_header_next.status = STATUS_TABLE_ERROR;
+        end
+
+        if (node_header.kind == KIND_LOOKUP) begin
+            out_header_next.flag = node_walking & parity_good & external_hit & ~child_carry;
+        end
+    end
+
+    assign lookup_fields = {result_base, internal_count, node_walking & parity_good & internal_hit, child_pointer, node_best};
+
+    // Key nibbles still to walk
+    if (KEY_OUT > 0) begin : g_key
+        logic [KEY_OUT-1:0] node_key;
+
+        always_ff @(posedge gated_clk) begin
+            if (!reset_n) begin
+                node_key <= '0;
+            end else begin
+                node_key <= access_payload[ADDRESS_KEY_LSB +: KEY_OUT];
+            end
+        end
+
+        assign lookup_payload = WIDTH_OUT'({node_key, lookup_fields});
+    end else begin : g_no_key
+        assign lookup_payload = WIDTH_OUT'(lookup_fields);
+    end
+
+    // Pointer register of the next stage
+    always_ff @(posedge gated_clk) begin
+        if (!reset_n) begin
+            out_header  <= '0;
+            out_payload <= '0;
+        end else begin
+            out_header  <= out_header_next;
+            if (node_header.kind == KIND_LOOKUP) begin
+                out_payload <= lookup_payload;
+            end else begin
+                out_payload <= WIDTH_OUT'(node_word);
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Functions
+    // ------------------------------------------------------------------------
+
+    function automatic logic [3:0] count_ones(logic [14:0] bits);
+        logic [3:0] count;
+        count = '0;
+        for (int i = 0; i < 15; i++) begin
+            count = count + {3'b0, bits[i]};
+        end
+        return count;
+    endfunction
+
+endmodule

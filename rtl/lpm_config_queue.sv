@@ -1,0 +1,150 @@
+// ============================================================================
+// lpm_config_queue.sv  Four-entry table write queue with credits
+// ============================================================================
+
+module lpm_config_queue
+    import lpm_pkg::*;
+(
+    input  logic                   clk,
+    input  logic                   reset_n,
+    input  logic                   test_enable,
+
+    // Broadcast write
+    input  logic                   cfg_valid,
+    input  logic [1:0]             cfg_table,
+    input  logic [11:0]            cfg_address,
+    input  logic [127:0]           cfg_data,
+
+    // Token offered to the slot in the input register
+    output logic                   offer_valid,
+    output logic [1:0]             offer_entry,
+    output logic [1:0]             offer_table,
+    output logic [11:0]            offer_address,
+    input  logic                   offer_taken,
+
+    // Writes done by the stages and the result stage
+    input  logic [WRITERS-1:0]     write_done,
+    input  logic [2*WRITERS-1:0]   write_entry,
+
+    // Entry words for the memories and registers
+    output logic [128*ENTRIES-1:0] entry_data,
+
+    // Credit return
+    output logic                   cfg_done
+);
+
+    // ------------------------------------------------------------------------
+    // Pointers
+    // ------------------------------------------------------------------------
+
+    // Each pointer has a wrap bit, so that four entries in use differ from none.
+    logic [2:0] head;
+    logic [2:0] inject;
+    logic [2:0] tail;
+    logic [3:0] complete;
+    logic       retire;
+    logic       full;
+
+    assign full   = (tail[1:0] == head[1:0]) & (tail[2] != head[2]);
+    assign retire = (head != tail) & complete[head[1:0]];
+
+    // ------------------------------------------------------------------------
+    // Completion
+    // ------------------------------------------------------------------------
+
+    logic [3:0] done_set;
+    logic [3:0] retire_clear;
+    logic [3:0] complete_next;
+
+    always_comb begin
+        done_set = '0;
+        for (int w = 0; w < WRITERS; w++) begin
+            for (int e = 0; e < ENTRIES; e++) begin
+                done_set[e] = done_set[e] | (write_done[w] & (write_entry[2*w +: 2] == 2'(e)));
+            end
+        end
+    end
+
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_complete
+        assign retire_clear[e]  = retire & (head[1:0] == 2'(e));
+        assign complete_next[e] = (complete[e] & ~retire_clear[e]) | done_set[e];
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            head     <= '0;
+            inject   <= '0;
+            tail     <= '0;
+            complete <= '0;
+            cfg_done <= 1'b0;
+        end else begin
+            head     <= head + {2'b0, retire};
+            inject   <= inject + {2'b0, offer_taken};
+            tail     <= tail + {2'b0, cfg_valid};
+            complete <= complete_next;
+            cfg_done <= retire;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Entries
+    // ------------------------------------------------------------------------
+
+    logic [1:0]  entry_table   [ENTRIES];
+    logic [11:0] entry_address [ENTRIES];
+
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+        logic         load;
+        logic         gated_clk;
+        logic [1:0]   table_code;
+        logic [11:0]  address;
+        logic [127:0] data;
+
+        assign load = cfg_valid & (tail[1:0] == 2'(e));
+
+        lpm_clock_gate u_clock_gate (
+            .clk         (clk),
+            .enable      (load | ~reset_n),
+            .test_enable (test_enable),
+            .gated_clk   (gated_clk)
+        );
+
+        always_ff @(posedge gated_clk) begin
+            if (!reset_n) begin
+                table_code <= '0;
+                address    <= '0;
+                data       <= '0;
+            end else begin
+                table_code <= cfg_table;
+                address    <= cfg_address;
+                data       <= cfg_data;
+            end
+        end
+
+        assign entry_table[e]           = table_code;
+        assign entry_address[e]         = address;
+        assign entry_data[128*e +: 128] = data;
+    end
+
+    // ------------------------------------------------------------------------
+    // Token offer
+    // ------------------------------------------------------------------------
+
+    // An entry loaded on an edge is offered to the slot taken on that edge.
+    assign offer_valid   = inject != tail;
+    assign offer_entry   = inject[1:0];
+    assign offer_table   = entry_table[inject[1:0]];
+    assign offer_address = entry_address[inject[1:0]];
+
+    // ------------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+        if (reset_n) begin
+            assert (!(cfg_valid & full));
+            assert (!(offer_taken & ~offer_valid));
+        end
+    end
+
+endmodule

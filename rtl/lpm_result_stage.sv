@@ -1,0 +1,269 @@
+// ============================================================================
+// lpm_result_stage.sv  Best-match finish and result array access
+// ============================================================================
+
+module lpm_result_stage
+    import lpm_pkg::*;
+(
+    input  logic                   clk,
+    input  logic                   reset_n,
+    input  logic                   test_enable,
+
+    // Slot from stage 9
+    input  header_t                in_header,
+    input  logic [63:0]            in_payload,
+
+    // Queue entries
+    input  logic [128*ENTRIES-1:0] entry_data,
+
+    // Token completion
+    output logic                   write_done,
+    output logic [1:0]             write_entry,
+
+    // Result register
+    output logic                   out_valid,
+    output logic [2:0]             out_type,
+    output logic [13:0]            out_tag,
+    output logic [3:0]             out_status,
+    output logic [63:0]            out_data
+);
+
+    // ------------------------------------------------------------------------
+    // Clock gate
+    // ------------------------------------------------------------------------
+
+    header_t best_header;
+    logic    access_valid;
+    logic    gate_enable;
+    logic    gated_clk;
+
+    assign gate_enable = in_header.valid
+                       | (in_header.kind == KIND_TOKEN)
+                       | best_header.valid
+                       | (best_header.kind == KIND_TOKEN)
+                       | access_valid
+                       | out_valid
+                       | ~reset_n;
+
+    lpm_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (gate_enable),
+        .test_enable (test_enable),
+        .gated_clk   (gated_clk)
+    );
+
+    // ------------------------------------------------------------------------
+    // Best-match cycle
+    // ------------------------------------------------------------------------
+
+    // Stage 9's internal match is added here. Its flag marks a full 40-bit
+    // match whose result index is in the pointer field; that index beats the
+    // internal match, but an internal carry still ends the walk first.
+    logic        in_lookup;
+    logic        full_match;
+    logic        partial_hit;
+    logic        partial_carry;
+    logic [12:0] partial_sum;
+    logic        best_found;
+    logic [12:0] best_index;
+
+    assign in_lookup                    = in_header.kind == KIND_LOOKUP;
+    assign full_match                   = in_lookup & in_header.flag;
+    assign partial_hit                  = in_lookup & in_payload[PARTIAL_HIT];
+    assign {partial_carry, partial_sum} = {1'b0, in_payload[PARTIAL_BASE_LSB +: 13]} + {10'b0, in_payload[PARTIAL_OFFSET_LSB +: 4]};
+    assign best_found                   = full_match | partial_hit | in_payload[BEST_FOUND];
+
+    always_comb begin
+        if (full_match) begin
+            best_index = in_payload[POINTER_LSB +: 13];
+        end else if (partial_hit) begin
+            best_index = partial_sum;
+        end else begin
+            best_index = in_payload[12:0];
+        end
+    end
+
+    header_t     best_header_next;
+    logic [63:0] best_payload_next;
+
+    always_comb begin
+        best_header_next = in_header;
+
+        if (partial_hit & partial_carry) begin
+            best_header_next.status = STATUS_TABLE_ERROR;
+        end else if (in_lookup & ~best_found & (in_header.status == STATUS_OK)) begin
+            best_header_next.status = STATUS_MISS;
+        end
+    end
+
+    assign best_payload_next = in_lookup ? {51'd0, best_index} : in_payload;
+
+    // Best-match register
+    logic [63:0] best_payload;
+
+    always_ff @(posedge gated_clk) begin
+        if (!reset_n) begin
+            best_header  <= '0;
+            best_payload <= '0;
+        end else begin
+            best_header  <= best_header_next;
+            best_payload <= best_payload_next;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Access cycle
+    // ------------------------------------------------------------------------
+
+    logic        lookup_read;
+    logic        word_read;
+    logic        word_write;
+    logic [1:0]  word_table;
+    logic [1:0]  macro;
+    logic [7:0]  row;
+    logic [3:0]  macro_enable;
+    logic [2:0]  slot;
+
+    assign word_table  = best_payload[WORD_TABLE_LSB +: 2];
+    assign lookup_read = (best_header.kind == KIND_LOOKUP) & (best_header.status == STATUS_OK);
+    assign word_read   = (best_header.kind == KIND_READ) & ~best_header.flag & (word_table == TABLE_RESULT);
+    assign word_write  = (best_header.kind == KIND_TOKEN) & (word_table == TABLE_RESULT);
+
+    // A lookup reads {macro, row, slot}; a configuration word gives {macro, row}.
+    always_comb begin
+        if (lookup_read) begin
+            macro = best_payload[12:11];
+            row   = best_payload[10:3];
+            slot  = best_payload[2:0];
+        end else begin
+            macro = best_payload[9:8];
+            row   = best_payload[7:0];
+            slot  = {best_payload[WORD_HALF], 2'b00};
+        end
+    end
+
+    for (genvar m = 0; m < 4; m++) begin : g_macro_enable
+        assign macro_enable[m] = reset_n & (lookup_read | word_read | word_write) & (macro == 2'(m));
+    end
+
+    assign write_done  = word_write;
+    assign write_entry = best_payload[WORD_ENTRY_LSB +: 2];
+
+    logic [127:0] write_data;
+
+    assign write_data = entry_data[128*write_entry +: 128];
+
+    // Access register
+    logic [2:0]  access_type;
+    logic [13:0] access_tag;
+    logic [3:0]  access_status;
+    logic [3:0]  access_read;
+    logic [2:0]  access_slot;
+    logic        access_lookup;
+    logic        access_word;
+    logic        access_carry;
+    logic [63:0] access_payload;
+
+    always_ff @(posedge gated_clk) begin
+        if (!reset_n) begin
+            access_valid   <= 1'b0;
+            access_type    <= '0;
+            access_tag     <= '0;
+            access_status  <= '0;
+            access_read    <= '0;
+            access_slot    <= '0;
+            access_lookup  <= 1'b0;
+            access_word    <= 1'b0;
+            access_carry   <= 1'b0;
+            access_payload <= '0;
+        end else begin
+            access_valid   <= best_header.valid;
+            access_type    <= best_header.request_type;
+            access_tag     <= best_header.tag;
+            access_status  <= best_header.status;
+            access_read    <= macro_enable & {4{~word_write}};
+            access_slot    <= slot;
+            access_lookup  <= lookup_read;
+            access_word    <= word_read;
+            access_carry   <= (best_header.kind == KIND_READ) & best_header.flag;
+            access_payload <= best_payload;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Result macros
+    // ------------------------------------------------------------------------
+
+    logic [127:0] macro_word [4];
+
+    for (genvar m = 0; m < 4; m++) begin : g_macro
+        lpm_sram_256x128 u_sram (
+            .clk          (clk),
+            .enable       (macro_enable[m]),
+            .write_enable (word_write),
+            .address      (row),
+            .write_data   (write_data),
+            .read_data    (macro_word[m])
+        );
+    end
+
+    // ------------------------------------------------------------------------
+    // Read cycle
+    // ------------------------------------------------------------------------
+
+    // Only the macro that was read passes, since the others' outputs are
+    // unknown. The reset is folded into the selects, as in the stages.
+    logic [3:0]   read_live;
+    logic [127:0] word;
+    logic [63:0]  half_word;
+    logic [15:0]  next_hop;
+    logic [63:0]  data_next;
+
+    assign read_live = access_read & {4{reset_n}};
+
+    always_comb begin
+        word = '0;
+        for (int m = 0; m < 4; m++) begin
+            word = word | ({128{read_live[m]}} & macro_word[m]);
+        end
+    end
+
+    assign half_word = access_slot[2] ? word[127:64] : word[63:0];
+    assign next_hop  = half_word[16*access_slot[1:0] +: 16];
+
+    assign data_next = ({64{access_lookup & reset_n}} & {48'd0, next_hop})
+                     | ({64{access_word & reset_n}} & half_word)
+                     | ({64{access_carry & reset_n}} & access_payload);
+
+    // Result register
+    always_ff @(posedge gated_clk) begin
+        if (!reset_n) begin
+            out_valid  <= 1'b0;
+            out_type   <= '0;
+            out_tag    <= '0;
+            out_status <= '0;
+        end else begin
+            out_valid  <= access_valid;
+            out_type   <= access_type;
+            out_tag    <= access_tag;
+            out_status <= access_status;
+        end
+    end
+
+    // The data register has its reset in data_next (see read_live).
+    always_ff @(posedge gated_clk) begin
+        out_data <= data_next;
+    end
+
+    // ------------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------------
+
+    // Every token other than a result write has finished in the stages.
+    always_ff @(posedge clk) begin
+        if (reset_n) begin
+            assert (!((in_header.kind == KIND_TOKEN) & (in_payload[WORD_TABLE_LSB +: 2] != TABLE_RESULT)));
+        end
+    end
+
+endmodule

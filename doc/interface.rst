@@ -178,7 +178,8 @@ a write and read as zero.
    =======  ====================  ======  ============================  ===================================
 
 An owner value of 0 to 9 gives the bank to that stage. Values 10 to 15 leave
-the bank unowned, and no lookup can read it.
+the bank unowned, and no lookup can read it. Owner values read back as
+written.
 
 6. Lookup
 =========
@@ -203,9 +204,10 @@ pointer. Each stage takes these steps in order.
    becomes the child base plus the number of set external bits below bit
    ``n``, which overrides any internal match of stage 9, and the walk ends.
 
-A base add whose 13-bit sum carries out ends the walk with ``TABLE_ERROR``. So
-does a node pointer (the root, or a next node) whose bank is not owned by the
-stage that must read it.
+Each add of a stage is made whenever its bitmap bit is set, the internal one
+included in stage 9, and an add whose 13-bit sum carries out ends the walk with
+``TABLE_ERROR``. So does a node pointer (the root, or a next node) whose bank is
+not owned by the stage that must read it, banks 12 to 15 included.
 
 6.2 Result
 ----------

@@ -41,12 +41,16 @@ module lpm_config_queue
     logic [2:0] head;
     logic [2:0] inject;
     logic [2:0] tail;
+    logic [2:0] inject_next;
+    logic [2:0] tail_next;
     logic [3:0] complete;
     logic       retire;
     logic       full;
 
-    assign full   = (tail[1:0] == head[1:0]) & (tail[2] != head[2]);
-    assign retire = (head != tail) & complete[head[1:0]];
+    assign full        = (tail[1:0] == head[1:0]) & (tail[2] != head[2]);
+    assign retire      = (head != tail) & complete[head[1:0]];
+    assign inject_next = inject + {2'b0, offer_taken};
+    assign tail_next   = tail + {2'b0, cfg_valid};
 
     // ------------------------------------------------------------------------
     // Completion
@@ -79,8 +83,8 @@ module lpm_config_queue
             cfg_done <= 1'b0;
         end else begin
             head     <= head + {2'b0, retire};
-            inject   <= inject + {2'b0, offer_taken};
-            tail     <= tail + {2'b0, cfg_valid};
+            inject   <= inject_next;
+            tail     <= tail_next;
             complete <= complete_next;
             cfg_done <= retire;
         end
@@ -130,11 +134,26 @@ module lpm_config_queue
     // Token offer
     // ------------------------------------------------------------------------
 
-    // An entry loaded on an edge is offered to the slot taken on that edge.
-    assign offer_valid   = inject != tail;
-    assign offer_entry   = inject[1:0];
-    assign offer_table   = entry_table[inject[1:0]];
-    assign offer_address = entry_address[inject[1:0]];
+    // The offer is registered for the next slot. An entry loaded on an edge
+    // is offered to the slot taken on that edge, so its fields then come
+    // straight from the broadcast.
+    logic loading_offer;
+
+    assign loading_offer = inject_next == tail;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            offer_valid   <= 1'b0;
+            offer_entry   <= '0;
+            offer_table   <= '0;
+            offer_address <= '0;
+        end else begin
+            offer_valid   <= inject_next != tail_next;
+            offer_entry   <= inject_next[1:0];
+            offer_table   <= loading_offer ? cfg_table : entry_table[inject_next[1:0]];
+            offer_address <= loading_offer ? cfg_address : entry_address[inject_next[1:0]];
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Assertions

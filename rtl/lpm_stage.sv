@@ -264,31 +264,30 @@ module lpm_stage
         end
     end
 
-    // Nibble of this stage and its mask, built ahead of the child-address cycle
-    logic [3:0]  nibble_next;
+    // Mask of the nibble, built ahead of the child-address cycle. Bit i is
+    // set when the nibble is above i; every decode of the nibble below is
+    // taken from this mask.
+    logic [3:0]  nibble;
     logic [14:0] below_next;
 
-    assign nibble_next = access_payload[ADDRESS_KEY_LSB + KEY_OUT +: 4];
+    assign nibble = access_payload[ADDRESS_KEY_LSB + KEY_OUT +: 4];
 
     for (genvar i = 0; i < 15; i++) begin : g_below
-        assign below_next[i] = nibble_next > 4'(i);
+        assign below_next[i] = nibble > 4'(i);
     end
 
     // Node register
     logic [63:0] node_word;
-    logic [3:0]  nibble;
     logic [14:0] below;
     logic [13:0] node_best;
 
     always_ff @(posedge gated_clk) begin
         if (!reset_n) begin
             node_header <= '0;
-            nibble      <= '0;
             below       <= '0;
             node_best   <= '0;
         end else begin
             node_header <= access_header;
-            nibble      <= nibble_next;
             below       <= below_next;
             node_best   <= access_payload[13:0];
         end
@@ -317,55 +316,85 @@ module lpm_stage
     assign parity_good     = ^node_word;
     assign node_walking    = (node_header.kind == KIND_LOOKUP) & node_header.flag;
 
-    // External bitmap: next pointer
+    // Nibble decode
+    logic [15:0] nibble_equal;
+    logic [7:0]  pair_equal;
+    logic [3:0]  quad_equal;
+
+    assign nibble_equal[0]  = ~below[0];
+    assign nibble_equal[15] = below[14];
+    for (genvar i = 1; i < 15; i++) begin : g_nibble_equal
+        assign nibble_equal[i] = below[i-1] & ~below[i];
+    end
+
+    for (genvar j = 0; j < 8; j++) begin : g_pair_equal
+        assign pair_equal[j] = nibble_equal[2*j] | nibble_equal[2*j+1];
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : g_quad_equal
+        assign quad_equal[k] = pair_equal[2*k] | pair_equal[2*k+1];
+    end
+
+    // External bitmap: the masked count and the low child-base bits form one
+    // sum, and its carry selects the upper bits.
     logic        external_hit;
     logic [3:0]  external_count;
+    logic [4:0]  low_sum;
+    logic [8:0]  upper_plus;
     logic        child_carry;
     logic [12:0] child_pointer;
 
-    assign external_hit                 = external_bitmap[nibble];
-    assign external_count               = count_ones(external_bitmap[14:0] & below);
-    assign {child_carry, child_pointer} = {1'b0, child_base} + {10'b0, external_count};
+    assign external_hit   = |(external_bitmap & nibble_equal);
+    assign external_count = count_ones(external_bitmap[14:0] & below);
+    assign low_sum        = {1'b0, external_count} + {1'b0, child_base[3:0]};
+    assign upper_plus     = child_base[12:4] + 9'd1;
+    assign child_pointer  = {low_sum[4] ? upper_plus : child_base[12:4], low_sum[3:0]};
+    assign child_carry    = low_sum[4] & (&child_base[12:4]);
 
-    // Internal bitmap: longest prefix inside the stride
-    logic [3:0]  index_length3;
-    logic [3:0]  index_length2;
-    logic [3:0]  index_length1;
-    logic        hit_length3;
-    logic        hit_length2;
-    logic        hit_length1;
-    logic        hit_length0;
-    logic [3:0]  match_index;
-    logic [14:0] internal_below;
-    logic [3:0]  internal_count;
-    logic        internal_hit;
+    // Internal bitmap: the counts below the three candidates of lengths 3,
+    // 2 and 1 are built side by side and the longest hit picks one.
+    logic       hit_length3;
+    logic       hit_length2;
+    logic       hit_length1;
+    logic       hit_length0;
+    logic [3:0] count_length3;
+    logic [2:0] count_length2;
+    logic [1:0] count_length1;
+    logic [3:0] internal_count;
+    logic       internal_hit;
+    logic [6:0] above_length3;
+    logic [2:0] above_length2;
 
-    assign index_length3 = 4'd7 + {1'b0, nibble[3:1]};
-    assign index_length2 = 4'd3 + {2'b0, nibble[3:2]};
-    assign index_length1 = 4'd1 + {3'b0, nibble[3]};
-    assign hit_length3   = internal_bitmap[index_length3];
-    assign hit_length2   = internal_bitmap[index_length2];
-    assign hit_length1   = internal_bitmap[index_length1];
-    assign hit_length0   = internal_bitmap[0];
-    assign internal_hit  = hit_length3 | hit_length2 | hit_length1 | hit_length0;
+    assign hit_length3 = |(internal_bitmap[14:7] & pair_equal);
+    assign hit_length2 = |(internal_bitmap[6:3] & quad_equal);
+    assign hit_length1 = below[7] ? internal_bitmap[2] : internal_bitmap[1];
+    assign hit_length0 = internal_bitmap[0];
+
+    for (genvar i = 0; i < 7; i++) begin : g_above_length3
+        assign above_length3[i] = internal_bitmap[7+i] & below[2*i+1];
+    end
+
+    for (genvar i = 0; i < 3; i++) begin : g_above_length2
+        assign above_length2[i] = internal_bitmap[3+i] & below[4*i+3];
+    end
+
+    assign count_length3 = count_ones({1'b0, above_length3, internal_bitmap[6:0]});
+    assign count_length2 = 3'(count_ones({9'd0, above_length2, internal_bitmap[2:0]}));
+    assign count_length1 = {1'b0, internal_bitmap[0]} + {1'b0, internal_bitmap[1] & below[7]};
 
     always_comb begin
         if (hit_length3) begin
-            match_index = index_length3;
+            internal_count = count_length3;
         end else if (hit_length2) begin
-            match_index = index_length2;
+            internal_count = {1'b0, count_length2};
         end else if (hit_length1) begin
-            match_index = index_length1;
+            internal_count = {2'b0, count_length1};
         end else begin
-            match_index = 4'd0;
+            internal_count = 4'd0;
         end
     end
 
-    for (genvar i = 0; i < 15; i++) begin : g_internal_below
-        assign internal_below[i] = internal_bitmap[i] & (match_index > 4'(i));
-    end
-
-    assign internal_count = count_ones(internal_below);
+    assign internal_hit = hit_length3 | hit_length2 | hit_length1 | hit_length0;
 
     // Pointer register inputs
     header_t                out_header_next;

@@ -43,12 +43,12 @@ module lpm_node_bank
         for (int s = 0; s < STAGES; s++) begin
             row   = row | ({8{request[s]}} & request_row[8*s +: 8]);
             half  = half | (request[s] & request_half[s]);
-            entry = entry | ({2{request[s] & request_write[s]}} & request_entry[2*s +: 2]);
+            entry = entry | ({2{request_write[s]}} & request_entry[2*s +: 2]);
         end
     end
 
     assign enable       = |request;
-    assign write_enable = |(request & request_write);
+    assign write_enable = |request_write;
     assign write_data   = entry_data[128*entry +: 128];
 
     // ------------------------------------------------------------------------
@@ -92,9 +92,10 @@ module lpm_node_bank
     // Assertions
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge clk) begin
+    always @(posedge clk) begin
         if (reset_n) begin
             assert ((request & (request - 1'b1)) == '0);
+            assert ((request_write & ~request) == '0);
         end
     end
 

@@ -115,39 +115,29 @@ module lpm_partition
     assign in_read     = in_valid & (in_type == TYPE_CFG_READ) & (in_verdict == STATUS_OK);
     assign offer_taken = offer_valid & ~in_lookup & ~in_read;
 
-    always_comb begin
-        entry_header.valid        = in_valid;
-        entry_header.request_type = in_type;
-        entry_header.tag          = in_tag;
-        entry_header.status       = (in_valid & ~in_lookup & ~in_read) ? in_verdict : STATUS_OK;
-        entry_header.flag         = in_lookup;
+    logic [3:0] entry_status;
+    logic [1:0] entry_kind;
 
+    assign entry_status = (in_valid & ~in_lookup & ~in_read) ? in_verdict : STATUS_OK;
+
+    always_comb begin
         if (in_lookup) begin
-            entry_header.kind = KIND_LOOKUP;
+            entry_kind = KIND_LOOKUP;
         end else if (in_read) begin
-            entry_header.kind = KIND_READ;
+            entry_kind = KIND_READ;
         end else if (offer_taken) begin
-            entry_header.kind = KIND_TOKEN;
+            entry_kind = KIND_TOKEN;
         end else begin
-            entry_header.kind = KIND_PASS;
+            entry_kind = KIND_PASS;
         end
     end
 
-    always_comb begin
-        entry_payload = '0;
-        if (in_lookup) begin
-            entry_payload[KEY_LSB +: 40]     = in_key;
-            entry_payload[POINTER_LSB +: 13] = root;
-        end else if (in_read) begin
-            entry_payload[11:0]                  = in_address;
-            entry_payload[WORD_TABLE_LSB +: 2]   = in_table;
-            entry_payload[WORD_HALF]             = in_key[0];
-        end else begin
-            entry_payload[11:0]                  = offer_address;
-            entry_payload[WORD_TABLE_LSB +: 2]   = offer_table;
-            entry_payload[WORD_ENTRY_LSB +: 2]   = offer_entry;
-        end
-    end
+    assign entry_header = {in_valid, in_type, in_tag, entry_status, entry_kind, in_lookup};
+
+    // A lookup starts at the root; a read or a token carries its configuration word.
+    assign entry_payload = in_lookup ? {in_key, 18'd0, root, 14'd0}
+                         : in_read   ? payload_width(0)'({in_key[0], in_table, in_address})
+                         :             payload_width(0)'({offer_entry, 1'b0, offer_table, offer_address});
 
     // ------------------------------------------------------------------------
     // Map and root registers
@@ -206,9 +196,9 @@ module lpm_partition
 
     logic [BANKS-1:0]    stage_request [STAGES];
     logic [BANKS-1:0]    stage_select  [STAGES];
+    logic [BANKS-1:0]    stage_write   [STAGES];
     logic [8*STAGES-1:0] stage_row;
     logic [STAGES-1:0]   stage_half;
-    logic [STAGES-1:0]   stage_write;
     logic [2*STAGES-1:0] stage_entry;
     logic [64*BANKS-1:0] bank_data;
     logic [BANKS-1:0]    bank_read_valid;
@@ -259,9 +249,11 @@ module lpm_partition
 
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
         logic [STAGES-1:0] request;
+        logic [STAGES-1:0] write;
 
         for (genvar s = 0; s < STAGES; s++) begin : g_request
             assign request[s] = stage_request[s][b];
+            assign write[s]   = stage_write[s][b];
         end
 
         lpm_node_bank u_bank (
@@ -270,7 +262,7 @@ module lpm_partition
             .request       (request),
             .request_row   (stage_row),
             .request_half  (stage_half),
-            .request_write (stage_write),
+            .request_write (write),
             .request_entry (stage_entry),
             .entry_data    (entry_data),
             .read_data     (bank_data[64*b +: 64]),
@@ -365,7 +357,7 @@ module lpm_partition
 
     // A stage passes only a bank that was read for it in the previous cycle;
     // with the one-hot bank request check this covers a map change under traffic.
-    always_ff @(posedge clk) begin
+    always @(posedge clk) begin
         if (reset_n[RESET_BANKS]) begin
             for (int s = 0; s < STAGES; s++) begin
                 assert ((stage_select[s] & ~bank_read_valid) == '0);

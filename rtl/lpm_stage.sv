@@ -26,7 +26,7 @@ module lpm_stage
     output logic [BANKS-1:0]                  bank_request,
     output logic [7:0]                        bank_row,
     output logic                              bank_half,
-    output logic                              bank_write,
+    output logic [BANKS-1:0]                  bank_write,
     output logic [1:0]                        bank_entry,
     output logic [BANKS-1:0]                  bank_select,
     input  logic [64*BANKS-1:0]               bank_data,
@@ -82,6 +82,7 @@ module lpm_stage
     logic             word_pending;
     logic [12:0]      target;
     logic [BANKS-1:0] target_hit;
+    logic [BANKS-1:0] word_hit;
     logic [BANKS-1:0] owned;
     logic [BANKS-1:0] reachable;
     logic             lookup_granted;
@@ -100,6 +101,7 @@ module lpm_stage
     // Ownership from one sample of the map
     for (genvar b = 0; b < BANKS; b++) begin : g_owner
         assign target_hit[b] = target[12:9] == 4'(b);
+        assign word_hit[b]   = in_payload[11:8] == 4'(b);
         assign owned[b]      = map[4*b +: 4] == 4'(STAGE);
     end
 
@@ -129,7 +131,10 @@ module lpm_stage
     assign bank_request = {BANKS{reset_n}} & target_hit & (({BANKS{walking}} & owned) | ({BANKS{word_node}} & reachable));
     assign bank_row     = target[8:1];
     assign bank_half    = target[0];
-    assign bank_write   = in_token;
+
+    // The write request decodes the token's own address, so that the bank's
+    // write-data select does not wait for the lookup pointer.
+    assign bank_write   = {BANKS{reset_n & in_token & (word_table == TABLE_NODE)}} & word_hit & reachable;
     assign bank_entry   = in_payload[WORD_ENTRY_LSB +: 2];
 
     // Registers are read and written in stage 0's access cycle.
@@ -157,39 +162,20 @@ module lpm_stage
     assign internal_error               = partial_hit & partial_carry;
 
     // Access register inputs
+    logic [3:0]       access_status_next;
+    logic [1:0]       access_kind_next;
+    logic             access_flag_next;
     header_t          access_header_next;
     logic [63:0]      access_payload_next;
     logic [BANKS-1:0] access_select_next;
     logic             access_carry_next;
 
-    always_comb begin
-        access_header_next = in_header;
-
-        if (token_here | register_token_here) begin
-            access_header_next.kind = KIND_PASS;
-        end
-
-        if ((walking & ~lookup_granted) | internal_error) begin
-            access_header_next.status = STATUS_TABLE_ERROR;
-        end
-
-        if (in_lookup) begin
-            access_header_next.flag = walking & lookup_granted & ~internal_error;
-        end else if (in_read) begin
-            access_header_next.flag = in_header.flag | read_here | register_read_here;
-        end else begin
-            access_header_next.flag = 1'b0;
-        end
-    end
-
-    always_comb begin
-        if (in_lookup) begin
-            access_payload_next = {{(64 - ADDRESS_KEY_LSB - KEY_IN){1'b0}}, in_payload[KEY_LSB +: KEY_IN], best_next};
-        end else begin
-            access_payload_next = in_payload[63:0];
-        end
-    end
-
+    assign access_status_next  = ((walking & ~lookup_granted) | internal_error) ? STATUS_TABLE_ERROR : in_header.status;
+    assign access_kind_next    = (token_here | register_token_here) ? KIND_PASS : in_header.kind;
+    assign access_flag_next    = (walking & lookup_granted & ~internal_error)
+                               | (in_read & (in_header.flag | read_here | register_read_here));
+    assign access_header_next  = {in_header.valid, in_header.request_type, in_header.tag, access_status_next, access_kind_next, access_flag_next};
+    assign access_payload_next = in_lookup ? 64'({in_payload[KEY_LSB +: KEY_IN], best_next}) : in_payload[63:0];
     assign access_select_next = bank_request & {BANKS{~in_token}};
     assign access_carry_next  = (in_read | in_token) & ~read_here & ~token_here & ~register_read_here & ~register_token_here;
 
@@ -397,24 +383,18 @@ module lpm_stage
     assign internal_hit = hit_length3 | hit_length2 | hit_length1 | hit_length0;
 
     // Pointer register inputs
-    header_t                out_header_next;
-    logic [WIDTH_OUT-1:0]   lookup_payload;
-    logic [44:0]            lookup_fields;
+    logic [3:0]           out_status_next;
+    logic                 out_flag_next;
+    header_t              out_header_next;
+    logic [WIDTH_OUT-1:0] lookup_payload;
+    logic [44:0]          lookup_fields;
 
-    always_comb begin
-        out_header_next = node_header;
-
-        if (node_walking & ~parity_good) begin
-            out_header_next.status = STATUS_PARITY_ERROR;
-        end else if (node_walking & external_hit & child_carry) begin
-            out_header_next.status = STATUS_TABLE_ERROR;
-        end
-
-        if (node_header.kind == KIND_LOOKUP) begin
-            out_header_next.flag = node_walking & parity_good & external_hit & ~child_carry;
-        end
-    end
-
+    // Parity comes before the external bitmap.
+    assign out_status_next = (node_walking & ~parity_good)                ? STATUS_PARITY_ERROR
+                           : (node_walking & external_hit & child_carry) ? STATUS_TABLE_ERROR
+                           :                                                node_header.status;
+    assign out_flag_next     = (node_header.kind == KIND_LOOKUP) ? (node_walking & parity_good & external_hit & ~child_carry) : node_header.flag;
+    assign out_header_next = {node_header.valid, node_header.request_type, node_header.tag, out_status_next, node_header.kind, out_flag_next};
     assign lookup_fields = {result_base, internal_count, node_walking & parity_good & internal_hit, child_pointer, node_best};
 
     // Key nibbles still to walk

@@ -159,7 +159,7 @@ module lpm_config_queue
     // Assertions
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge clk) begin
+    always @(posedge clk) begin
         if (reset_n) begin
             assert (!(cfg_valid & full));
             assert (!(offer_taken & ~offer_valid));

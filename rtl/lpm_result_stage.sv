@@ -73,29 +73,19 @@ module lpm_result_stage
     assign {partial_carry, partial_sum} = {1'b0, in_payload[PARTIAL_BASE_LSB +: 13]} + {10'b0, in_payload[PARTIAL_OFFSET_LSB +: 4]};
     assign best_found                   = full_match | partial_hit | in_payload[BEST_FOUND];
 
-    always_comb begin
-        if (full_match) begin
-            best_index = in_payload[POINTER_LSB +: 13];
-        end else if (partial_hit) begin
-            best_index = partial_sum;
-        end else begin
-            best_index = in_payload[12:0];
-        end
-    end
+    assign best_index = full_match  ? in_payload[POINTER_LSB +: 13]
+                      : partial_hit ? partial_sum
+                      :               in_payload[12:0];
 
+    logic [3:0]  best_status_next;
     header_t     best_header_next;
     logic [63:0] best_payload_next;
 
-    always_comb begin
-        best_header_next = in_header;
+    assign best_status_next = (partial_hit & partial_carry)                                 ? STATUS_TABLE_ERROR
+                            : (in_lookup & ~best_found & (in_header.status == STATUS_OK)) ? STATUS_MISS
+                            :                                                               in_header.status;
 
-        if (partial_hit & partial_carry) begin
-            best_header_next.status = STATUS_TABLE_ERROR;
-        end else if (in_lookup & ~best_found & (in_header.status == STATUS_OK)) begin
-            best_header_next.status = STATUS_MISS;
-        end
-    end
-
+    assign best_header_next  = {in_header.valid, in_header.request_type, in_header.tag, best_status_next, in_header.kind, in_header.flag};
     assign best_payload_next = in_lookup ? {51'd0, best_index} : in_payload;
 
     // Best-match register
@@ -130,17 +120,9 @@ module lpm_result_stage
     assign word_write  = (best_header.kind == KIND_TOKEN) & (word_table == TABLE_RESULT);
 
     // A lookup reads {macro, row, slot}; a configuration word gives {macro, row}.
-    always_comb begin
-        if (lookup_read) begin
-            macro = best_payload[12:11];
-            row   = best_payload[10:3];
-            slot  = best_payload[2:0];
-        end else begin
-            macro = best_payload[9:8];
-            row   = best_payload[7:0];
-            slot  = {best_payload[WORD_HALF], 2'b00};
-        end
-    end
+    assign macro = lookup_read ? best_payload[12:11] : best_payload[9:8];
+    assign row   = lookup_read ? best_payload[10:3] : best_payload[7:0];
+    assign slot  = lookup_read ? best_payload[2:0] : {best_payload[WORD_HALF], 2'b00};
 
     for (genvar m = 0; m < 4; m++) begin : g_macro_enable
         assign macro_enable[m] = reset_n & (lookup_read | word_read | word_write) & (macro == 2'(m));
@@ -260,7 +242,7 @@ module lpm_result_stage
     // ------------------------------------------------------------------------
 
     // Every token other than a result write has finished in the stages.
-    always_ff @(posedge clk) begin
+    always @(posedge clk) begin
         if (reset_n) begin
             assert (!((in_header.kind == KIND_TOKEN) & (in_payload[WORD_TABLE_LSB +: 2] != TABLE_RESULT)));
         end

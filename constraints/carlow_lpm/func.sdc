@@ -77,10 +77,9 @@ set_output_delay {*}$outside -min $other_min [get_ports {scan_out[*]}]
 # Asynchronous reset
 # ----------------------------------------------------------------------------
 # rst_n is asynchronous to clk and is sampled only by the first flop of the
-# reset synchronizer. Its wire is bounded to one period so that a change is
-# seen within one cycle in every placement of that flop.
-# The zero input delay only ties the port to clk, and the bound takes the
-# place of a budget.
+# reset synchronizer. Its wire is bounded to one period, so that a change is
+# seen within one cycle wherever that flop stands. The zero input delay only
+# ties the port to clk, and the bound takes the place of a budget.
 set_input_delay  {*}$outside 0 [get_ports rst_n]
 set_max_delay    720 -ignore_clock_latency -from [get_ports rst_n]
 

@@ -63,9 +63,8 @@ set_output_delay {*}$outside -min $shift_min [get_ports {rsp[*] scan_out[*]}]
 # ----------------------------------------------------------------------------
 # rst_n is asynchronous to clk and is sampled only by the first flop of the
 # reset synchronizer. Its wire keeps the functional bound of one 720 ps
-# period, because the same wire serves both modes.
-# The zero input delay only ties the port to clk, and the bound takes the
-# place of a budget.
+# period, because the same wire serves both modes. The zero input delay only
+# ties the port to clk, and the bound takes the place of a budget.
 set_input_delay  {*}$outside 0 [get_ports rst_n]
 set_max_delay    720 -ignore_clock_latency -from [get_ports rst_n]
 

@@ -111,9 +111,13 @@ dict for {pipe name} $partitions {
 # ----------------------------------------------------------------------------
 # Spine logic
 # ----------------------------------------------------------------------------
-# The spine registers, the decoder, the broadcast and credit registers and
-# the reset pipeline are held in the spine by a region. Port buffers and
-# repeaters stay free, so that they can go to the strips and channels.
+# Every cell of the netlist belongs to the spine: the spine registers, the
+# decoder, the broadcast and credit registers, the reset pipeline and the
+# gates between them and the pins. A region holds them there. Without it, a
+# gate on a path from a pin to the spine may stand anywhere along the path,
+# and over a partition it is pushed into a channel. Port buffers, repeaters
+# and clock buffers come later, stay free, and can go to the strips and
+# channels.
 set spine_bottom [expr {$south_y + $partition_height + $halo_y}]
 set spine_top    [expr {$north_y - $halo_y}]
 
@@ -123,20 +127,14 @@ odb::dbBox_create $spine_region 0 [ord::microns_to_dbu $spine_bottom] \
 $spine_region setRegionType INCLUSIVE
 set spine_group [odb::dbGroup_create $spine_region spine]
 
-set spine_units {g_spine u_config_decoder u_config_broadcast u_credit_return u_reset}
-foreach unit $spine_units {
-    set found 0
-    foreach inst [$block getInsts] {
-        if {[regexp "^\\\\?${unit}\\M" [$inst getName]]} {
-            $spine_group addInst $inst
-            incr found
-        }
+set spine_cells 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        $spine_group addInst $inst
+        incr spine_cells
     }
-    if {!$found} {
-        error "no cell of $unit found for the spine"
-    }
-    puts [format "Spine region: %-20s %6d cells" $unit $found]
 }
+puts "Spine region: $spine_cells cells"
 
 # ----------------------------------------------------------------------------
 # Rows and taps

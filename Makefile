@@ -1,0 +1,211 @@
+# ============================================================================
+# Makefile  Build of the lookup engine by level and stage
+# ============================================================================
+
+SHELL        := bash
+.SHELLFLAGS  := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+LEVEL        ?= lpm_partition
+NUM_THREADS  ?= 4
+
+BUILD_DIR    ?= build
+LEVEL_DIR    := flow/$(LEVEL)
+SCRIPTS_DIR  := flow/scripts
+RESULT_DIR   := $(BUILD_DIR)/$(LEVEL)
+STAMP_DIR    := $(RESULT_DIR)/stamps
+LOG_DIR      := $(RESULT_DIR)/logs
+REPORT_DIR   := $(RESULT_DIR)/reports
+ABSTRACT_DIR := $(RESULT_DIR)/abstract
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SIGNOFF_DIR  := /opt/signoff
+
+# Liberty of one corner (SS, TT or FF) for the flavours given, LVT first.
+kit_libs = $(foreach vt,$(2), \
+             $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+FLAVOURS     := LVT RVT SLVT
+
+# Weak and tapered cells crowd the pins. DFFHQx4, falling-edge and
+# asynchronous flops have no scan twin, and latches have no place here.
+DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICGx*DC*
+
+# ----------------------------------------------------------------------------
+# Level
+# ----------------------------------------------------------------------------
+include $(LEVEL_DIR)/config.mk
+
+ifneq ($(filter $(LEVEL),$(PARTITIONS)),)
+$(error $(LEVEL) lists itself among its partitions)
+endif
+
+# Hardened partitions enter as their abstract and timing views.
+partition_view = $(BUILD_DIR)/$(1)/abstract/$(1)$(2)
+
+MACRO_LEFS   := $(foreach m,$(KIT_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) \
+                $(foreach p,$(PARTITIONS),$(call partition_view,$(p),.lef))
+KIT_MACRO_LIBS := $(foreach m,$(KIT_MACROS),$(LIB_DIR)/$(m).lib)
+
+SLOW_LIBS    := $(call kit_libs,SS,$(FLAVOURS)) $(KIT_MACRO_LIBS) \
+                $(foreach p,$(PARTITIONS),$(call partition_view,$(p),_slow.lib))
+TYPICAL_LIBS := $(call kit_libs,TT,$(FLAVOURS)) $(KIT_MACRO_LIBS) \
+                $(foreach p,$(PARTITIONS),$(call partition_view,$(p),_typical.lib))
+FAST_LIBS    := $(call kit_libs,FF,$(FLAVOURS)) $(KIT_MACRO_LIBS) \
+                $(foreach p,$(PARTITIONS),$(call partition_view,$(p),_fast.lib))
+
+SYNTH_LIBS   := $(call kit_libs,SS,$(FLAVOURS))
+MACRO_LIBS   := $(KIT_MACRO_LIBS) $(foreach p,$(PARTITIONS),$(call partition_view,$(p),_slow.lib))
+
+SDC_FILE     := constraints/$(LEVEL)/func.sdc
+
+export LEVEL NUM_THREADS DESIGN_TOP RTL_FILES PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS \
+       SLOW_LIBS FAST_LIBS SYNTH_LIBS MACRO_LIBS DONT_USE SDC_FILE SIGNOFF_DIR \
+       SCRIPTS_DIR REPORT_DIR KIT_MACROS RESET_INPUTS PLACE_DENSITY
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# build/ outlives the checkout, so a stage is redone when the content of its
+# inputs changes, not their dates. Each stamp holds the sums of the stage's
+# files and the values of its settings, and is rewritten only when they differ.
+define stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(filter-out FORCE,$^); $(foreach v,$(1),echo '$(v) = $($(v))';) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+endef
+
+FORCE:
+
+$(STAMP_DIR)/synth.md5: $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,DESIGN_TOP RTL_FILES RESET_INPUTS SYNTH_LIBS MACRO_LIBS DONT_USE)
+
+$(STAMP_DIR)/floorplan.md5: $(LEVEL_DIR)/floorplan.tcl $(SCRIPTS_DIR)/load.tcl $(SDC_FILE) FORCE
+	$(call stamp,SLOW_LIBS FAST_LIBS MACRO_LEFS)
+
+$(STAMP_DIR)/pdn.md5: $(LEVEL_DIR)/pdn.tcl $(SCRIPTS_DIR)/load.tcl FORCE
+	$(call stamp)
+
+$(STAMP_DIR)/scan.md5: $(SCRIPTS_DIR)/scan_swap.tcl $(SCRIPTS_DIR)/load.tcl FORCE
+	$(call stamp)
+
+$(STAMP_DIR)/global_place.md5: $(SCRIPTS_DIR)/global_place.tcl $(SCRIPTS_DIR)/load.tcl $(SDC_FILE) FORCE
+	$(call stamp,PLACE_DENSITY)
+
+$(STAMP_DIR)/detail_place.md5: $(SCRIPTS_DIR)/detail_place.tcl $(SCRIPTS_DIR)/load.tcl $(SDC_FILE) FORCE
+	$(call stamp)
+
+$(STAMP_DIR)/abstract.md5: $(SCRIPTS_DIR)/abstract.tcl $(SDC_FILE) FORCE
+	$(call stamp,ABSTRACT_STAGE)
+
+$(STAMP_DIR)/def.md5: $(SCRIPTS_DIR)/write_def.tcl FORCE
+	$(call stamp)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+# One layout session per stage: it reads the previous database (INPUT) and
+# writes its own (OUTPUT), with a log in logs/.
+define layout_stage
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	INPUT=$(2) OUTPUT=$@ $(PLACE_ROUTE) $(1) 2>&1 | tee $(LOG_DIR)/$(3).log
+endef
+
+$(RESULT_DIR)/1_synth.v: $(STAMP_DIR)/synth.md5 $(filter $(BUILD_DIR)/%,$(MACRO_LIBS))
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	SYNTH_NETLIST=$@ SYNTH_STAGES=$(RESULT_DIR)/synth_stages \
+	  $(SYNTHESIZE) 2>&1 | tee $(LOG_DIR)/1_synth.log
+
+$(RESULT_DIR)/2_floorplan.odb: $(RESULT_DIR)/1_synth.v $(STAMP_DIR)/floorplan.md5 $(filter $(BUILD_DIR)/%,$(MACRO_LEFS))
+	$(call layout_stage,$(LEVEL_DIR)/floorplan.tcl,$<,2_floorplan)
+
+$(RESULT_DIR)/3_pdn.odb: $(RESULT_DIR)/2_floorplan.odb $(STAMP_DIR)/pdn.md5
+	$(call layout_stage,$(LEVEL_DIR)/pdn.tcl,$<,3_pdn)
+
+$(RESULT_DIR)/4_scan.odb: $(RESULT_DIR)/3_pdn.odb $(STAMP_DIR)/scan.md5
+	$(call layout_stage,$(SCRIPTS_DIR)/scan_swap.tcl,$<,4_scan)
+
+$(RESULT_DIR)/5_global_place.odb: $(RESULT_DIR)/4_scan.odb $(STAMP_DIR)/global_place.md5
+	$(call layout_stage,$(SCRIPTS_DIR)/global_place.tcl,$<,5_global_place)
+
+$(RESULT_DIR)/6_detail_place.odb: $(RESULT_DIR)/5_global_place.odb $(STAMP_DIR)/detail_place.md5
+	$(call layout_stage,$(SCRIPTS_DIR)/detail_place.tcl,$<,6_detail_place)
+
+# DEF of any stage, for tools that can't read the router's database.
+$(RESULT_DIR)/%.def: $(RESULT_DIR)/%.odb $(STAMP_DIR)/def.md5
+	$(call layout_stage,$(SCRIPTS_DIR)/write_def.tcl,$<,$*_def)
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+# The partition's LEF and one Liberty view a corner, each corner in a session
+# of its own. The views are timed from a copy of the SDC without driving
+# cells, which would otherwise count into every arc of the model.
+ABSTRACT_STAGE ?= 6_detail_place
+
+$(ABSTRACT_DIR)/model.sdc: $(STAMP_DIR)/abstract.md5
+	@mkdir -p $(@D)
+	{ echo "# Generated by the Makefile from $(SDC_FILE) without set_driving_cell"; \
+	  grep -v '^ *set_driving_cell' $(SDC_FILE); } > $@
+
+corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
+
+define abstract_session
+	@mkdir -p $(LOG_DIR)
+	INPUT=$< OUTPUT=$(ABSTRACT_DIR)/$(DESIGN_TOP)_$(1).lib CORNER=$(1) CORNER_LIBS="$(call corner_libs,$(1))" \
+	  MODEL_SDC=$(ABSTRACT_DIR)/model.sdc $(2) \
+	  $(PLACE_ROUTE) $(SCRIPTS_DIR)/abstract.tcl 2>&1 | tee $(LOG_DIR)/abstract_$(1).log
+endef
+
+ABSTRACT_INPUTS := $(RESULT_DIR)/$(ABSTRACT_STAGE).odb $(ABSTRACT_DIR)/model.sdc
+
+$(ABSTRACT_DIR)/$(DESIGN_TOP).lef $(ABSTRACT_DIR)/$(DESIGN_TOP)_slow.lib &: $(ABSTRACT_INPUTS)
+	$(call abstract_session,slow,LEF_OUTPUT=$(ABSTRACT_DIR)/$(DESIGN_TOP).lef)
+
+$(ABSTRACT_DIR)/$(DESIGN_TOP)_typical.lib: $(ABSTRACT_INPUTS)
+	$(call abstract_session,typical)
+
+$(ABSTRACT_DIR)/$(DESIGN_TOP)_fast.lib: $(ABSTRACT_INPUTS)
+	$(call abstract_session,fast)
+
+# A level above builds the partitions' views first, by a make of their own.
+define partition_rule
+$(foreach v,.lef _slow.lib _typical.lib _fast.lib,$(call partition_view,$(1),$(v))) &: FORCE
+	$$(MAKE) LEVEL=$(1) abstract
+endef
+$(foreach p,$(PARTITIONS),$(eval $(call partition_rule,$(p))))
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+.PHONY: FORCE synth floorplan pdn scan global_place detail_place place abstract def clean
+
+synth:        $(RESULT_DIR)/1_synth.v
+floorplan:    $(RESULT_DIR)/2_floorplan.odb
+pdn:          $(RESULT_DIR)/3_pdn.odb
+scan:         $(RESULT_DIR)/4_scan.odb
+global_place: $(RESULT_DIR)/5_global_place.odb
+detail_place: $(RESULT_DIR)/6_detail_place.odb
+place:        detail_place
+
+abstract: $(foreach c,slow typical fast,$(ABSTRACT_DIR)/$(DESIGN_TOP)_$(c).lib) $(ABSTRACT_DIR)/$(DESIGN_TOP).lef
+
+# make def STAGE=5_global_place writes that stage's DEF; the default is the last.
+STAGE ?= 6_detail_place
+def: $(RESULT_DIR)/$(STAGE).def
+
+clean:
+	rm -rf $(RESULT_DIR)

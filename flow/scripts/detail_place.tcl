@@ -1,0 +1,51 @@
+# ============================================================================
+# detail_place.tcl  Repair, legal placement and placed timing
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set block [ord::get_db_block]
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+buffer_ports
+repair_design
+repair_timing -setup
+
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+set report [file join $::env(REPORT_DIR) 6_detail_place]
+
+report_checks -path_delay max -corner slow -group_path_count 20 \
+              -fields {slew capacitance input_pin fanout} -digits 1     > $report.setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 \
+              -fields {slew capacitance input_pin fanout} -digits 1     > $report.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical.rpt
+
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+
+# Utilization as the sign-off placement figure counts it: standard cells,
+# taps and macros over the core.
+set core_area [expr {[[$block getCoreArea] area] / 1e6}]
+set cell_area 0.0
+set cell_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
+    incr cell_count
+}
+puts [format "Utilization %.1f%% (%.0f of %.0f um2, %d instances)" \
+          [expr {100 * $cell_area / $core_area}] $cell_area $core_area $cell_count]
+
+write_db $::env(OUTPUT)

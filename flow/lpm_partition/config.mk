@@ -1,0 +1,25 @@
+# ============================================================================
+# config.mk  Settings of the lookup partition by flow stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+DESIGN_TOP    = lpm_partition
+KIT_MACROS    = fakeram_256x128
+PARTITIONS    =
+RESET_INPUTS  = rst_n
+
+RTL_FILES     = rtl/lpm_pkg.sv \
+                rtl/lpm_partition.sv \
+                rtl/lpm_stage.sv \
+                rtl/lpm_node_bank.sv \
+                rtl/lpm_config_queue.sv \
+                rtl/lpm_result_stage.sv \
+                rtl/lpm_sram_256x128.sv \
+                rtl/lpm_clock_gate.sv
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+PLACE_DENSITY = 0.60

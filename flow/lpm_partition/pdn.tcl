@@ -1,0 +1,63 @@
+# ============================================================================
+# pdn.tcl  Power grid of the lookup partition
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+# M1 rails on the rows, M5 straps that also cross the macros' M4 supply
+# stripes, and M6 straps that are the partition's supply pins for the top.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
+
+add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# ----------------------------------------------------------------------------
+# Macro grid
+# ----------------------------------------------------------------------------
+# M5 straps over each macro drop onto its M4 supply stripes, inside their
+# ends, and meet the core's M6 straps. The grid's halo is narrower than the
+# rows' halo, so the core's M5 straps still reach the first rail beside a
+# macro.
+define_pdn_grid -name macros -macro -cells fakeram_256x128 -voltage_domains CORE \
+                -orient {R0 MY} -halo 0.45
+add_pdn_stripe  -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 2.000
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+
+# The top joins the partition on its M6 straps alone, so the pins that the
+# grid makes where other layers meet the die's edge are removed.
+foreach net {VDD VSS} {
+    foreach pin [[[ord::get_db_block] findBTerm $net] getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getName] ne "M6"} {
+                odb::dbBox_destroy $box
+            }
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(OUTPUT)

@@ -51,23 +51,29 @@ set outside [at_mean_arrival clk]
 
 # Spine interface. The top launches req, cfg_* and rst_n from its spine
 # registers and captures rsp and cfg_done in them, in all eight placements.
+# The budgets are derived in the partition port budgets, section 5.
 set spine_inputs      [get_ports {req[*] cfg_valid cfg_table[*] cfg_address[*] cfg_data[*] rst_n}]
 set spine_outputs     [get_ports {rsp[*] cfg_done}]
-set spine_input_max   300
-set spine_input_min   40
-set spine_output_max  300
-set spine_output_min  0
+set spine_input_max   160
+set spine_input_min   -10
+set spine_output_max  100
+set spine_output_min  -40
 
 set_input_delay  {*}$outside -max $spine_input_max  $spine_inputs
 set_input_delay  {*}$outside -min $spine_input_min  $spine_inputs
 set_output_delay {*}$outside -max $spine_output_max $spine_outputs
 set_output_delay {*}$outside -min $spine_output_min $spine_outputs
 
-# Scan interface, timed alike so that the chains meet the budget once stitched.
+# Scan interface. These ports run straight to the block's own ports, whose
+# budget and wire they carry.
 set scan_inputs       [get_ports {scan_in[*] scan_en test_mode}]
 set scan_outputs      [get_ports {scan_out[*]}]
+set scan_input_max    500
+set scan_input_min    0
+set scan_output_max   500
+set scan_output_min   0
 
-set_input_delay  {*}$outside -max $spine_input_max  $scan_inputs
-set_input_delay  {*}$outside -min $spine_input_min  $scan_inputs
-set_output_delay {*}$outside -max $spine_output_max $scan_outputs
-set_output_delay {*}$outside -min $spine_output_min $scan_outputs
+set_input_delay  {*}$outside -max $scan_input_max  $scan_inputs
+set_input_delay  {*}$outside -min $scan_input_min  $scan_inputs
+set_output_delay {*}$outside -max $scan_output_max $scan_outputs
+set_output_delay {*}$outside -min $scan_output_min $scan_outputs

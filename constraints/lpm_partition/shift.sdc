@@ -44,15 +44,16 @@ set_load 5 [all_outputs]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# 40% of the shift period at each side, as the top gives its own ports.
+# Every port but the clock takes the block port's 40% of the shift period and
+# the wire from the block's edge, as the partition port budgets give them.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 set shift_inputs      [get_ports {req[*] cfg_valid cfg_table[*] cfg_address[*] cfg_data[*] rst_n scan_in[*] scan_en test_mode}]
 set shift_outputs     [get_ports {rsp[*] cfg_done scan_out[*]}]
-set shift_input_max   2000
-set shift_input_min   40
-set shift_output_max  2000
+set shift_input_max   2200
+set shift_input_min   0
+set shift_output_max  2200
 set shift_output_min  0
 
 set_input_delay  {*}$outside -max $shift_input_max  $shift_inputs

@@ -7,3 +7,38 @@ SYNTHESIZE  = gatesyn tools/synth.tcl
 
 # Place and route, one Tcl script a session
 PLACE_ROUTE = laypnr -exit -no_splash -threads $(NUM_THREADS)
+
+# Simulation of one run of a bench: the file list, the bench's top, plusargs
+simulate    = poppy sim -f $(1) --top $(2) $(3)
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# Proves a netlist ($(1)) equal to the level's RTL, in a folder ($(2)) that
+# holds the synthesis stages in inputs/stages. The checker refuses paths
+# through links and inputs in its working folder, so it runs in the real
+# folder with every input one folder below. Macros and partitions are
+# compared at their pins, and the test controls are held at 0.
+define check_equivalence
+	@mkdir -p $(2)/inputs
+	cp $(1) $(2)/inputs/netlist.v
+	gatesyn ref --top $(DESIGN_TOP) $(foreach library,$(SYNTH_LIBS) $(MACRO_LIBS),--lib $(library)) \
+	  --findings $(2)/inputs/findings.txt -o $(2)/inputs/reference.v $(RTL_FILES)
+	{ echo "input_paths:"; \
+	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
+	  echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
+	  echo "verilog_design1_top: $(DESIGN_TOP)"; \
+	  echo "verilog_design2_top: $(DESIGN_TOP)"; \
+	  echo "liberty_files: [$$(printf "'%s', " $(abspath $(SYNTH_LIBS) $(MACRO_LIBS)) | sed 's/, $$//')]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {$$(printf '%s: 0, ' $(TEST_CONTROLS) | sed 's/, $$//')}"; \
+	  echo "hints: ['inputs/stages']"; \
+	  echo "threads: $(NUM_THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: check.log"; } > $(2)/job.yaml
+	cd $(realpath $(2)) && eqcheck --config job.yaml
+endef

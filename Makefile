@@ -18,6 +18,8 @@ STAMP_DIR    := $(RESULT_DIR)/stamps
 LOG_DIR      := $(RESULT_DIR)/logs
 REPORT_DIR   := $(RESULT_DIR)/reports
 ABSTRACT_DIR := $(RESULT_DIR)/abstract
+EQUIVALENCE_DIR := $(RESULT_DIR)/equivalence
+SIM_DIR      := $(RESULT_DIR)/sim
 
 include tools/tools.mk
 
@@ -126,7 +128,7 @@ endef
 
 $(RESULT_DIR)/1_synth.v: $(STAMP_DIR)/synth.md5 $(filter $(BUILD_DIR)/%,$(MACRO_LIBS))
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
-	SYNTH_NETLIST=$@ SYNTH_STAGES=$(RESULT_DIR)/synth_stages \
+	SYNTH_NETLIST=$@ SYNTH_STAGES=$(EQUIVALENCE_DIR)/inputs/stages \
 	  $(SYNTHESIZE) 2>&1 | tee $(LOG_DIR)/1_synth.log
 
 $(RESULT_DIR)/2_floorplan.odb: $(RESULT_DIR)/1_synth.v $(STAMP_DIR)/floorplan.md5 $(filter $(BUILD_DIR)/%,$(MACRO_LEFS))
@@ -141,7 +143,7 @@ $(RESULT_DIR)/4_scan.odb: $(RESULT_DIR)/3_pdn.odb $(STAMP_DIR)/scan.md5
 $(RESULT_DIR)/5_global_place.odb: $(RESULT_DIR)/4_scan.odb $(STAMP_DIR)/global_place.md5
 	$(call layout_stage,$(SCRIPTS_DIR)/global_place.tcl,$<,5_global_place)
 
-$(RESULT_DIR)/6_detail_place.odb: $(RESULT_DIR)/5_global_place.odb $(STAMP_DIR)/detail_place.md5
+$(RESULT_DIR)/6_detail_place.odb $(RESULT_DIR)/6_detail_place.v &: $(RESULT_DIR)/5_global_place.odb $(STAMP_DIR)/detail_place.md5
 	$(call layout_stage,$(SCRIPTS_DIR)/detail_place.tcl,$<,6_detail_place)
 
 # DEF of any stage, for tools that can't read the router's database.
@@ -189,9 +191,35 @@ endef
 $(foreach p,$(PARTITIONS),$(eval $(call partition_rule,$(p))))
 
 # ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# The last netlist of the flow against the RTL.
+EQUIVALENCE_NETLIST ?= $(RESULT_DIR)/6_detail_place.v
+
+equivalence: $(EQUIVALENCE_NETLIST)
+	$(call check_equivalence,$<,$(EQUIVALENCE_DIR))
+
+# Every run of the level's bench, as the design's description lists them,
+# on the RTL. A run passes only if its last line is BENCH PASS.
+DESIGN_JSON := designs/$(LEVEL).json
+
+sim: $(DESIGN_JSON)
+	@mkdir -p $(SIM_DIR)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	  $< > $(SIM_DIR)/files.f
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(d["bench"]["top"]); print("\n".join(d["bench"]["plusargs"]))' \
+	  $< > $(SIM_DIR)/runs.txt
+	{ read -r bench; run=0; \
+	  while read -r plusargs; do \
+	    run=$$((run + 1)); \
+	    $(call simulate,$(SIM_DIR)/files.f,$$bench,$$plusargs) 2>&1 | tee $(SIM_DIR)/run_$$run.log; \
+	    tail -n 1 $(SIM_DIR)/run_$$run.log | grep -qx 'BENCH PASS'; \
+	  done; } < $(SIM_DIR)/runs.txt
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: FORCE synth floorplan pdn scan global_place detail_place place abstract def clean
+.PHONY: FORCE synth floorplan pdn scan global_place detail_place place abstract def equivalence sim clean
 
 synth:        $(RESULT_DIR)/1_synth.v
 floorplan:    $(RESULT_DIR)/2_floorplan.odb

@@ -9,6 +9,7 @@ DESIGN_TOP    = lpm_partition
 KIT_MACROS    = fakeram_256x128
 PARTITIONS    =
 RESET_INPUTS  = rst_n
+TEST_CONTROLS = scan_en test_mode
 
 RTL_FILES     = rtl/lpm_pkg.sv \
                 rtl/lpm_partition.sv \

@@ -49,3 +49,4 @@ puts [format "Utilization %.1f%% (%.0f of %.0f um2, %d instances)" \
           [expr {100 * $cell_area / $core_area}] $cell_area $core_area $cell_count]
 
 write_db $::env(OUTPUT)
+write_verilog -remove_cells [get_lib_cells */TAPCELL*] [file rootname $::env(OUTPUT)].v

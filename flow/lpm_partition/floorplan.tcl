@@ -18,7 +18,7 @@ set macro_height  [ord::dbu_to_microns [$macro_master getHeight]]
 
 set site_width    0.054
 set row_height    0.270
-set channel       16.0
+set channel       16.2
 set column_least  22.0
 set band_least    30.0
 
@@ -112,10 +112,10 @@ puts [format "Outline %.3f x %.3f um, column %.3f um, logic band %.3f um" \
 # ----------------------------------------------------------------------------
 # Rows and taps
 # ----------------------------------------------------------------------------
-# A halo of 0.9 um keeps the rows off the macros' edges and leaves the
-# channels rows of just over 14 um, since shorter rows beside a macro get no
-# taps.
-set halo 0.9
+# A halo of 1 um keeps the rows off the macros' edges. The channels are
+# 16.2 um wide so that their rows stay over 14 um, since shorter rows beside
+# a macro get no taps.
+set halo 1.0
 
 tapcell -distance        25 \
         -tapcell_master  TAPCELL_ASAP7_75t_L \
@@ -165,8 +165,10 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 
 # The top routes over the partition on a third of the M6 tracks: one band in
 # the middle of each macro band, where the partition's own M6 use is light.
-# Routing blockages keep the partition's wires out of them.
-set free_band [expr {$die_height / 6}]
+# Routing blockages keep the partition's wires out of them. Each band is
+# half a micron wider than a sixth of the height, since the tracks at its
+# edges are lost to the spacing from the partition's own M6.
+set free_band [expr {$die_height / 6 + 0.5}]
 foreach band_middle [list [expr {$pin_side_y + $macro_height / 2}] [expr {$outer_y + $macro_height / 2}]] {
     create_obstruction -layer M6 -region [list 0 [expr {$band_middle - $free_band / 2}] \
                                                $die_width [expr {$band_middle + $free_band / 2}]]

@@ -35,7 +35,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # rows' halo, so the core's M5 straps still reach the first rail beside a
 # macro.
 define_pdn_grid -name macros -macro -cells fakeram_256x128 -voltage_domains CORE \
-                -orient {R0 MY} -halo 0.45
+                -orient {R0 MY} -halo 0.5
 add_pdn_stripe  -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 2.000
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

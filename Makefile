@@ -199,6 +199,17 @@ EQUIVALENCE_NETLIST ?= $(RESULT_DIR)/6_detail_place.v
 equivalence: $(EQUIVALENCE_NETLIST)
 	$(call check_equivalence,$<,$(EQUIVALENCE_DIR))
 
+# The placed design and the level's scripts against the floorplan targets,
+# in an OpenROAD session on the DEF. A level above reads its partition's
+# abstract, a partition its own.
+OPENROAD           := openroad -no_init -exit
+FLOORPLAN_ABSTRACT := $(if $(PARTITIONS),$(call partition_view,$(firstword $(PARTITIONS)),.lef),$(ABSTRACT_DIR)/$(DESIGN_TOP).lef)
+
+check_floorplan: $(RESULT_DIR)/6_detail_place.def $(FLOORPLAN_ABSTRACT)
+	@mkdir -p $(LOG_DIR)
+	FLOORPLAN_DEF=$< FLOORPLAN_ABSTRACT=$(FLOORPLAN_ABSTRACT) \
+	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
+
 # Every run of the level's bench, as the design's description lists them,
 # on the RTL. A run passes only if its last line is BENCH PASS.
 DESIGN_JSON := designs/$(LEVEL).json
@@ -219,7 +230,7 @@ sim: $(DESIGN_JSON)
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: FORCE synth floorplan pdn scan global_place detail_place place abstract def equivalence sim clean
+.PHONY: FORCE synth floorplan pdn scan global_place detail_place place abstract def check_floorplan equivalence sim clean
 
 synth:        $(RESULT_DIR)/1_synth.v
 floorplan:    $(RESULT_DIR)/2_floorplan.odb

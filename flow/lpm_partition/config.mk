@@ -23,4 +23,6 @@ RTL_FILES     = rtl/lpm_pkg.sv \
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-PLACE_DENSITY = 0.60
+# A lower target spreads the logic band's cells round the central column,
+# where the wiring of the stages, the banks and the ports meets.
+PLACE_DENSITY = 0.50

@@ -143,18 +143,28 @@ foreach band_y [list $pin_side_y $outer_y] {
 # Pins
 # ----------------------------------------------------------------------------
 # Every pin is on the south edge, which faces the spine in R0 (north row) and
-# in MX (south row). Requests and responses sit over the central column, the
-# clock at the middle, configuration pins to the west and test pins to the
-# east.
+# in MX (south row). Requests and responses sit over the central column and
+# the clock at its middle. Configuration pins take the mouths of the two
+# western channels and test pins those of the two eastern ones, where their
+# port buffers find rows, since pins over a macro draw their wires along the
+# pin strip to the nearest row.
 set column_west [expr {2 * $pair_width}]
 set column_east [expr {$column_west + $column}]
 set middle      [expr {$die_width / 2}]
 
+proc channel_mouth {pair} {
+    global macro_width channel
+    set west [expr {[slot_x [expr {2 * $pair}]] + $macro_width}]
+    return bottom:$west-[expr {$west + $channel}]
+}
+
 set_io_pin_constraint -pin_names [get_ports {req[*]}] -region bottom:$column_west-[expr {$middle - 0.5}] -group -order
 set_io_pin_constraint -pin_names [get_ports {rsp[*]}] -region bottom:[expr {$middle + 0.5}]-$column_east -group -order
 set_io_pin_constraint -pin_names [get_ports {clk rst_n}] -region bottom:[expr {$middle - 0.5}]-[expr {$middle + 0.5}]
-set_io_pin_constraint -pin_names [get_ports {cfg_*}] -region bottom:0-$column_west
-set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] -region bottom:$column_east-$die_width
+set_io_pin_constraint -pin_names [get_ports {cfg_data[*]}] -region [channel_mouth 0]
+set_io_pin_constraint -pin_names [get_ports {cfg_valid cfg_table[*] cfg_address[*] cfg_done}] -region [channel_mouth 1]
+set_io_pin_constraint -pin_names [get_ports {scan_in[*] scan_en test_mode}] -region [channel_mouth 2]
+set_io_pin_constraint -pin_names [get_ports {scan_out[*]}] -region [channel_mouth 3]
 
 place_pins -hor_layers M4 -ver_layers M5
 
@@ -163,15 +173,15 @@ place_pins -hor_layers M4 -ver_layers M5
 # ----------------------------------------------------------------------------
 set_routing_layers -signal M2-M6 -clock M4-M6
 
-# The top routes over the partition on a third of the M6 tracks: one band in
-# the middle of each macro band, where the partition's own M6 use is light.
-# Routing blockages keep the partition's wires out of them. Each band is
-# half a micron wider than a sixth of the height, since the tracks at its
-# edges are lost to the spacing from the partition's own M6.
-set free_band [expr {$die_height / 6 + 0.5}]
-foreach band_middle [list [expr {$pin_side_y + $macro_height / 2}] [expr {$outer_y + $macro_height / 2}]] {
-    create_obstruction -layer M6 -region [list 0 [expr {$band_middle - $free_band / 2}] \
-                                               $die_width [expr {$band_middle + $free_band / 2}]]
-}
+# The top routes over the partition on a third of the M6 tracks, in one band
+# along the pin edge, beside the spine. Over the macros M6 is the
+# partition's only horizontal layer, and its wiring between the outer
+# channels and the logic band needs it most, so the band lies over the
+# pin-side band's lower part. Routing blockages keep the partition's wires
+# out of it. The band is half a micron wider than a third of the height,
+# since the tracks at its edge are lost to the spacing from the partition's
+# own M6.
+set free_band [expr {$die_height / 3 + 0.5}]
+create_obstruction -layer M6 -region [list 0 0 $die_width $free_band]
 
 write_db $::env(OUTPUT)

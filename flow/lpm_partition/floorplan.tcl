@@ -171,6 +171,8 @@ place_pins -hor_layers M4 -ver_layers M5
 # ----------------------------------------------------------------------------
 # Routing layers and the top's share of M6
 # ----------------------------------------------------------------------------
+# The partition routes on M1 to M6, where M1 holds only the cells' pins and
+# rails, so signals route from M2 and the clock from M4.
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # The top routes over the partition on a third of the M6 tracks, in one band

@@ -14,7 +14,10 @@ module carlow_lpm #(
   output logic [PIPES*96-1:0]    rsp,
   input  logic                   scan_en,
   input  logic                   test_mode,
+  // The top's own chains, the upper 12 inputs, are stitched by the flow.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [SCAN_CHAINS-1:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
@@ -135,17 +138,14 @@ module carlow_lpm #(
   // --------------------------------------------------------------------------
   // Partitions
   // --------------------------------------------------------------------------
-  // Column c holds pipes 2c and 2c+1. The partitions' scan outputs and the
-  // top's own chains stay open here, because scan is stitched by the flow
-  // and every scan_out pin is tied low until then.
+  // Column c holds pipes 2c and 2c+1. The partitions' scan outputs stay open
+  // and every scan_out pin is tied low, because the flow stitches scan.
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [PIPES-1:0][PARTITION_SCAN_CHAINS-1:0] partition_scan_out;
-  logic [TOP_SCAN_CHAINS-1:0]                  top_scan_in;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign top_scan_in = scan_in[SCAN_CHAINS-1 -: TOP_SCAN_CHAINS];
-  assign scan_out    = '0;
+  assign scan_out = '0;
 
   for (genvar p = 0; p < PIPES; p++) begin : g_pipe
     lpm_partition u_partition (

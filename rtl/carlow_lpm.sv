@@ -138,14 +138,13 @@ module carlow_lpm #(
   // --------------------------------------------------------------------------
   // Partitions
   // --------------------------------------------------------------------------
-  // Column c holds pipes 2c and 2c+1. The partitions' scan outputs stay open
-  // and every scan_out pin is tied low, because the flow stitches scan.
+  // Column c holds pipes 2c and 2c+1. Each partition's chains run between
+  // its own slices of scan_in and scan_out. The top's own chains are tied
+  // low here, because the flow stitches them.
 
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [PIPES-1:0][PARTITION_SCAN_CHAINS-1:0] partition_scan_out;
-  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign scan_out = '0;
+  assign scan_out[SCAN_CHAINS-1 -: TOP_SCAN_CHAINS] = '0;
 
   for (genvar p = 0; p < PIPES; p++) begin : g_pipe
     lpm_partition u_partition (
@@ -163,6 +162,8 @@ module carlow_lpm #(
       .scan_in     (scan_in[PARTITION_SCAN_CHAINS*p +: PARTITION_SCAN_CHAINS]),
       .scan_out    (partition_scan_out[p])
     );
+
+    assign scan_out[PARTITION_SCAN_CHAINS*p +: PARTITION_SCAN_CHAINS] = partition_scan_out[p];
   end
 
 endmodule

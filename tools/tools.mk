@@ -42,3 +42,13 @@ define check_equivalence
 	  echo "log_file: check.log"; } > $(2)/job.yaml
 	cd $(realpath $(2)) && eqcheck --config job.yaml
 endef
+
+# ----------------------------------------------------------------------------
+# Presence
+# ----------------------------------------------------------------------------
+# The test command fails at once when a tool of the flow is missing.
+TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
+
+check_tools = for command in $(TOOL_COMMANDS); do \
+                command -v $$command > /dev/null || { echo "required command $$command is not installed"; exit 1; }; \
+              done

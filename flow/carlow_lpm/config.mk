@@ -12,7 +12,7 @@ KIT_MACROS    = fakeram_256x128
 PARTITIONS    = lpm_partition
 RESET_INPUTS  = rst_n
 
-RTL_FILES    ?= rtl/carlow_lpm.sv \
+RTL_FILES     = rtl/carlow_lpm.sv \
                 rtl/lpm_spine_pipe.sv \
                 rtl/lpm_config_decoder.sv \
                 rtl/lpm_config_broadcast.sv \

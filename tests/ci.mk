@@ -1,0 +1,77 @@
+# ============================================================================
+# ci.mk  Test command of the repository: make ci
+# ============================================================================
+# Runs from a clean checkout. Every step fails the run on its own failure, and
+# a sign-off run passes here only with the verdict PASS, OPEN or PARTIAL.
+
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= 8
+CI_DIR       := $(BUILD_DIR)/signoff
+LEVELS       := lpm_partition carlow_lpm
+
+ci-tools:
+	@$(check_tools)
+
+.PHONY: ci ci-tools ci-lock ci-model ci-function ci-flow ci-early ci-floorplan ci-floorplan-bad
+
+ci: ci-tools ci-lock ci-model ci-function ci-flow ci-early ci-floorplan ci-floorplan-bad
+	@echo "CI PASSED"
+
+# ----------------------------------------------------------------------------
+# Locked limits and reference model
+# ----------------------------------------------------------------------------
+ci-lock:
+	$(SIGNOFF) lock
+
+ci-model:
+	python3 -m model check
+
+# ----------------------------------------------------------------------------
+# Function at each level: design rules, bench, mutants
+# ----------------------------------------------------------------------------
+ci-function:
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants \
+	    --out $(CI_DIR)/ci_$${level}_function -j $(SIGNOFF_JOBS); \
+	done
+
+# ----------------------------------------------------------------------------
+# Flow at full size, both levels
+# ----------------------------------------------------------------------------
+# The top's make builds the partition and its views first.
+ci-flow:
+	$(MAKE) LEVEL=carlow_lpm def
+	$(MAKE) LEVEL=lpm_partition def
+
+# ----------------------------------------------------------------------------
+# Constraints and taps on each level's placed DEF
+# ----------------------------------------------------------------------------
+ci-early: ci-flow
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --early $(BUILD_DIR)/$$level/6_detail_place.def \
+	    --out $(CI_DIR)/ci_$${level}_early -j $(SIGNOFF_JOBS); \
+	done
+
+# ----------------------------------------------------------------------------
+# Floorplan targets
+# ----------------------------------------------------------------------------
+ci-floorplan: ci-flow
+	for level in $(LEVELS); do \
+	  $(MAKE) LEVEL=$$level check_floorplan; \
+	done
+
+# The check must fail on a top whose partitions are turned and whose abstract
+# blocks the M6 tracks reserved for the top.
+BAD_CASE := tests/cases/check_floorplan
+
+ci-floorplan-bad:
+	@mkdir -p $(CI_DIR)
+	if LEVEL=carlow_lpm FLOORPLAN_DEF=$(BAD_CASE)/bad_top.def \
+	   FLOORPLAN_ABSTRACT=$(BAD_CASE)/bad_partition.lef \
+	   MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(BAD_CASE)/bad_partition.lef" \
+	   $(OPENROAD) scripts/check_floorplan.tcl > $(CI_DIR)/ci_floorplan_bad.log 2>&1; then \
+	  echo "the floorplan check passed a bad floorplan"; exit 1; \
+	fi
+	grep -q '^FAIL  orientation' $(CI_DIR)/ci_floorplan_bad.log
+	grep -q '^FAIL  m6_reservation' $(CI_DIR)/ci_floorplan_bad.log
+	@echo "the floorplan check failed the bad floorplan, as it must"

@@ -18,11 +18,18 @@ simulate    = poppy sim -f $(1) --top $(2) $(3)
 # holds the synthesis stages in inputs/stages. The checker refuses paths
 # through links and inputs in its working folder, so it runs in the real
 # folder with every input one folder below. Macros and partitions are
-# compared at their pins, and the test controls are held at 0.
+# compared at their pins, and the test controls are held at 0. The scan
+# outputs, which the RTL ties low and the layout stitches, are taken off
+# the reference and made inner wires of the netlist's copy.
 define check_equivalence
 	@mkdir -p $(2)/inputs
-	cp $(1) $(2)/inputs/netlist.v
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); head, body = text.split(");", 1); name, ports = head.split("(", 1); \
+	  kept = [port.strip() for port in ports.split(",") if port.strip() not in sys.argv[3:]]; \
+	  body = re.sub(r"^(\s*)output(\s[^;]*\b(?:" + "|".join(sys.argv[3:] or ["$$^"]) + r");)", r"\1wire\2", body, flags=re.M); \
+	  open(sys.argv[2], "w").write(name + "(" + ",\n    ".join(kept) + ");" + body)' \
+	  $(1) $(2)/inputs/netlist.v $(SCAN_OUTPUTS)
 	gatesyn ref --top $(DESIGN_TOP) $(foreach library,$(SYNTH_LIBS) $(MACRO_LIBS),--lib $(library)) \
+	  $(foreach port,$(SCAN_OUTPUTS),--remove-port $(port)) \
 	  --findings $(2)/inputs/findings.txt -o $(2)/inputs/reference.v $(RTL_FILES)
 	{ echo "input_paths:"; \
 	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \

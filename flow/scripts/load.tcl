@@ -35,4 +35,8 @@ if {[file extension $::env(INPUT)] eq ".odb"} {
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# The platform prices clock wires at 51 ohm/um. The clock routes on M4 to
+# M6, so its wires are estimated as M5, which has 19.
+set_wire_rc -clock -layer M5
+
 set_dont_use $::env(DONT_USE)

@@ -15,9 +15,25 @@ set top   [$block getName]
 # ----------------------------------------------------------------------------
 # Timing view
 # ----------------------------------------------------------------------------
+# Once the clock port drives the tree's buffers alone, the constraints are
+# read with the tree built. The clock is then propagated, so that the view
+# carries the partition's clock latency, and the port budgets count from the
+# mean arrival. The final stage is timed on the parasitics that it extracted,
+# any other on estimates from the placement.
+set clock_loads [lmap iterm [[[$block findBTerm clk] getNet] getITerms] {[[$iterm getInst] getMaster] getName}]
+set ::clock_tree_built [expr {[llength $clock_loads] > 0 && [llength [lsearch -all -regexp -not $clock_loads {^BUF}]] == 0}]
 read_sdc $::env(MODEL_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_wire_rc -clock -layer M5
+
+set parasitics [file rootname $::env(INPUT)].spef
+if {[file exists $parasitics]} {
+    read_spef $parasitics
+} else {
+    estimate_parasitics -placement
+}
+puts "Timing view at $::env(CORNER): clock tree built $::clock_tree_built"
+report_clock_latency -digits 1
 
 write_timing_model -library_name ${top}_$::env(CORNER) \
                    -cell_name    $top \

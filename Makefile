@@ -74,9 +74,41 @@ MACRO_LIBS   := $(KIT_MACRO_LIBS) $(foreach p,$(PARTITIONS),$(call partition_vie
 
 SDC_FILE     := constraints/$(LEVEL)/func.sdc
 
+# ----------------------------------------------------------------------------
+# Stage settings
+# ----------------------------------------------------------------------------
+# Times are in ps. A level's config.mk may set its own values.
+
+# Scan stitch: chains of at most 300 flops (the plan, section 9). The scan
+# outputs, tied low in the RTL, are driven by the chains.
+SCAN_CHAIN_LENGTH ?= 300
+SCAN_OUTPUTS      := scan_out
+
+# Clock tree: built to half of the partition's 60 ps skew limit, with the
+# SRAM clock pins at most 10 ps ahead of the flops (the plan, section 6).
+CLOCK_MAX_SKEW    ?= 30
+CLOCK_SKEW_LIMIT  ?= 60
+SRAM_LEAD_LIMIT   ?= 10
+
+# Repair behind the tree and on global routes. The hold margin covers the
+# step from estimated to extracted wires and the few ps that flat timing
+# reads worse than the partition alone.
+SETUP_MARGIN      ?= 0
+HOLD_MARGIN       ?= 10
+
+# Global route: overflow stops the flow, unless ALLOW_CONGESTION=1 hands it
+# to the detailed router. A level may add its own layer adjustments.
+ALLOW_CONGESTION  ?= 0
+ROUTE_SETTINGS    := $(wildcard $(LEVEL_DIR)/route_settings.tcl)
+
+# GDS: streamed by KLayout.
+STREAM            := klayout -zz
+
 export LEVEL NUM_THREADS DESIGN_TOP RTL_FILES PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS \
        SLOW_LIBS FAST_LIBS SYNTH_LIBS MACRO_LIBS DONT_USE SDC_FILE SIGNOFF_DIR \
-       SCRIPTS_DIR REPORT_DIR KIT_MACROS RESET_INPUTS PLACE_DENSITY
+       SCRIPTS_DIR REPORT_DIR KIT_MACROS RESET_INPUTS PLACE_DENSITY \
+       SCAN_CHAIN_LENGTH SCAN_CHAINS_FILE CLOCK_MAX_SKEW CLOCK_SKEW_LIMIT SRAM_LEAD_LIMIT \
+       SETUP_MARGIN HOLD_MARGIN ALLOW_CONGESTION LEVEL_DIR
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -107,8 +139,26 @@ $(STAMP_DIR)/scan.md5: $(SCRIPTS_DIR)/scan_swap.tcl $(SCRIPTS_DIR)/load.tcl FORC
 $(STAMP_DIR)/global_place.md5: $(SCRIPTS_DIR)/global_place.tcl $(SCRIPTS_DIR)/load.tcl $(SDC_FILE) FORCE
 	$(call stamp,PLACE_DENSITY)
 
-$(STAMP_DIR)/detail_place.md5: $(SCRIPTS_DIR)/detail_place.tcl $(SCRIPTS_DIR)/load.tcl $(SDC_FILE) FORCE
+$(STAMP_DIR)/scan_stitch.md5: $(SCRIPTS_DIR)/scan_stitch.tcl $(SCRIPTS_DIR)/load.tcl $(SDC_FILE) FORCE
+	$(call stamp,SCAN_CHAIN_LENGTH RESET_INPUTS)
+
+$(STAMP_DIR)/detail_place.md5: $(SCRIPTS_DIR)/detail_place.tcl $(SCRIPTS_DIR)/reports.tcl $(SCRIPTS_DIR)/load.tcl $(SDC_FILE) FORCE
 	$(call stamp)
+
+$(STAMP_DIR)/clock_tree.md5: $(SCRIPTS_DIR)/clock_tree.tcl $(SCRIPTS_DIR)/reports.tcl $(SCRIPTS_DIR)/load.tcl $(SDC_FILE) FORCE
+	$(call stamp,CLOCK_MAX_SKEW CLOCK_SKEW_LIMIT SRAM_LEAD_LIMIT SETUP_MARGIN HOLD_MARGIN)
+
+$(STAMP_DIR)/global_route.md5: $(SCRIPTS_DIR)/global_route.tcl $(SCRIPTS_DIR)/reports.tcl $(SCRIPTS_DIR)/load.tcl $(SDC_FILE) $(ROUTE_SETTINGS) FORCE
+	$(call stamp,SETUP_MARGIN HOLD_MARGIN CLOCK_SKEW_LIMIT SRAM_LEAD_LIMIT ALLOW_CONGESTION)
+
+$(STAMP_DIR)/detail_route.md5: $(SCRIPTS_DIR)/detail_route.tcl $(SCRIPTS_DIR)/load.tcl $(SDC_FILE) FORCE
+	$(call stamp)
+
+$(STAMP_DIR)/final.md5: $(SCRIPTS_DIR)/final.tcl $(SCRIPTS_DIR)/reports.tcl $(SCRIPTS_DIR)/load.tcl $(SDC_FILE) FORCE
+	$(call stamp,CLOCK_SKEW_LIMIT SRAM_LEAD_LIMIT)
+
+$(STAMP_DIR)/gds.md5: $(SCRIPTS_DIR)/stream_gds.py FORCE
+	$(call stamp,TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS KIT_MACROS)
 
 $(STAMP_DIR)/abstract.md5: $(SCRIPTS_DIR)/abstract.tcl $(SDC_FILE) FORCE
 	$(call stamp,ABSTRACT_STAGE)
@@ -120,10 +170,11 @@ $(STAMP_DIR)/def.md5: $(SCRIPTS_DIR)/write_def.tcl FORCE
 # Stages
 # ----------------------------------------------------------------------------
 # One layout session per stage: it reads the previous database (INPUT) and
-# writes its own (OUTPUT), with a log in logs/.
+# writes its own (OUTPUT), with a log in logs/. A rule with several targets
+# names its database, since $@ is whichever target was asked for.
 define layout_stage
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
-	INPUT=$(2) OUTPUT=$@ $(PLACE_ROUTE) $(1) 2>&1 | tee $(LOG_DIR)/$(3).log
+	INPUT=$(2) OUTPUT=$(or $(4),$@) $(PLACE_ROUTE) $(1) 2>&1 | tee $(LOG_DIR)/$(3).log
 endef
 
 $(RESULT_DIR)/1_synth.v: $(STAMP_DIR)/synth.md5 $(filter $(BUILD_DIR)/%,$(MACRO_LIBS))
@@ -140,11 +191,47 @@ $(RESULT_DIR)/3_pdn.odb: $(RESULT_DIR)/2_floorplan.odb $(STAMP_DIR)/pdn.md5
 $(RESULT_DIR)/4_scan.odb: $(RESULT_DIR)/3_pdn.odb $(STAMP_DIR)/scan.md5
 	$(call layout_stage,$(SCRIPTS_DIR)/scan_swap.tcl,$<,4_scan)
 
-$(RESULT_DIR)/5_global_place.odb: $(RESULT_DIR)/4_scan.odb $(STAMP_DIR)/global_place.md5
-	$(call layout_stage,$(SCRIPTS_DIR)/global_place.tcl,$<,5_global_place)
+$(RESULT_DIR)/5_1_global_place.odb: $(RESULT_DIR)/4_scan.odb $(STAMP_DIR)/global_place.md5
+	$(call layout_stage,$(SCRIPTS_DIR)/global_place.tcl,$<,5_1_global_place)
 
-$(RESULT_DIR)/6_detail_place.odb $(RESULT_DIR)/6_detail_place.v &: $(RESULT_DIR)/5_global_place.odb $(STAMP_DIR)/detail_place.md5
-	$(call layout_stage,$(SCRIPTS_DIR)/detail_place.tcl,$<,6_detail_place)
+# The chain file lists every chain's flops in order, for the shift simulation.
+SCAN_CHAINS_FILE := $(RESULT_DIR)/scan_chains.tsv
+
+$(RESULT_DIR)/5_2_scan_stitch.odb $(SCAN_CHAINS_FILE) &: $(RESULT_DIR)/5_1_global_place.odb $(STAMP_DIR)/scan_stitch.md5
+	$(call layout_stage,$(SCRIPTS_DIR)/scan_stitch.tcl,$<,5_2_scan_stitch,$(RESULT_DIR)/5_2_scan_stitch.odb)
+
+$(RESULT_DIR)/6_detail_place.odb $(RESULT_DIR)/6_detail_place.v &: $(RESULT_DIR)/5_2_scan_stitch.odb $(STAMP_DIR)/detail_place.md5
+	$(call layout_stage,$(SCRIPTS_DIR)/detail_place.tcl,$<,6_detail_place,$(RESULT_DIR)/6_detail_place.odb)
+
+$(RESULT_DIR)/7_clock_tree.odb: $(RESULT_DIR)/6_detail_place.odb $(STAMP_DIR)/clock_tree.md5
+	$(call layout_stage,$(SCRIPTS_DIR)/clock_tree.tcl,$<,7_clock_tree)
+
+$(RESULT_DIR)/8_global_route.odb: $(RESULT_DIR)/7_clock_tree.odb $(STAMP_DIR)/global_route.md5
+	$(call layout_stage,$(SCRIPTS_DIR)/global_route.tcl,$<,8_global_route)
+
+$(RESULT_DIR)/9_detail_route.odb: $(RESULT_DIR)/8_global_route.odb $(STAMP_DIR)/detail_route.md5
+	$(call layout_stage,$(SCRIPTS_DIR)/detail_route.tcl,$<,9_detail_route)
+
+# The last stage fills the rows and writes the hand-off database, DEF,
+# netlist, parasitics and constraints.
+FINAL := $(RESULT_DIR)/final
+
+$(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef $(FINAL).sdc &: $(RESULT_DIR)/9_detail_route.odb $(STAMP_DIR)/final.md5
+	$(call layout_stage,$(SCRIPTS_DIR)/final.tcl,$<,final,$(FINAL).odb)
+
+# The GDS is streamed from the final DEF with the kit's cell layouts, and a
+# level above takes its partitions' GDS too. The kit's macros have no
+# layout and stay as empty cells.
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+            $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/final.gds)
+
+$(FINAL).gds: $(FINAL).def $(STAMP_DIR)/gds.md5 $(filter $(BUILD_DIR)/%,$(CELL_GDS))
+	@mkdir -p $(LOG_DIR)
+	$(STREAM) -rd design=$(DESIGN_TOP) -rd def=$< -rd output=$@ \
+	  -rd technology=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  -rd layouts="$(CELL_GDS)" -rd empty="$(KIT_MACROS)" \
+	  -r $(SCRIPTS_DIR)/stream_gds.py 2>&1 | tee $(LOG_DIR)/final_gds.log
 
 # DEF of any stage, for tools that can't read the router's database.
 $(RESULT_DIR)/%.def: $(RESULT_DIR)/%.odb $(STAMP_DIR)/def.md5
@@ -156,7 +243,7 @@ $(RESULT_DIR)/%.def: $(RESULT_DIR)/%.odb $(STAMP_DIR)/def.md5
 # The partition's LEF and one Liberty view a corner, each corner in a session
 # of its own. The views are timed from a copy of the SDC without driving
 # cells, which would otherwise count into every arc of the model.
-ABSTRACT_STAGE ?= 6_detail_place
+ABSTRACT_STAGE ?= final
 
 $(ABSTRACT_DIR)/model.sdc: $(STAMP_DIR)/abstract.md5
 	@mkdir -p $(@D)
@@ -183,10 +270,14 @@ $(ABSTRACT_DIR)/$(DESIGN_TOP)_typical.lib: $(ABSTRACT_INPUTS)
 $(ABSTRACT_DIR)/$(DESIGN_TOP)_fast.lib: $(ABSTRACT_INPUTS)
 	$(call abstract_session,fast)
 
-# A level above builds the partitions' views first, by a make of their own.
+# A level above builds the partitions' views and GDS first, by a make of
+# their own.
 define partition_rule
 $(foreach v,.lef _slow.lib _typical.lib _fast.lib,$(call partition_view,$(1),$(v))) &: FORCE
 	$$(MAKE) LEVEL=$(1) abstract
+
+$(BUILD_DIR)/$(1)/final.gds: FORCE
+	$$(MAKE) LEVEL=$(1) gds
 endef
 $(foreach p,$(PARTITIONS),$(eval $(call partition_rule,$(p))))
 
@@ -194,7 +285,7 @@ $(foreach p,$(PARTITIONS),$(eval $(call partition_rule,$(p))))
 # Checks
 # ----------------------------------------------------------------------------
 # The last netlist of the flow against the RTL.
-EQUIVALENCE_NETLIST ?= $(RESULT_DIR)/6_detail_place.v
+EQUIVALENCE_NETLIST ?= $(FINAL).v
 
 equivalence: $(EQUIVALENCE_NETLIST)
 	$(call check_equivalence,$<,$(EQUIVALENCE_DIR))
@@ -230,19 +321,27 @@ sim: $(DESIGN_JSON)
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: FORCE synth floorplan pdn scan global_place detail_place place abstract def check_floorplan equivalence sim clean
+.PHONY: FORCE synth floorplan pdn scan global_place scan_stitch detail_place place clock_tree global_route detail_route final gds abstract def check_floorplan equivalence sim clean
 
 synth:        $(RESULT_DIR)/1_synth.v
 floorplan:    $(RESULT_DIR)/2_floorplan.odb
 pdn:          $(RESULT_DIR)/3_pdn.odb
 scan:         $(RESULT_DIR)/4_scan.odb
-global_place: $(RESULT_DIR)/5_global_place.odb
+global_place: $(RESULT_DIR)/5_1_global_place.odb
+scan_stitch:  $(RESULT_DIR)/5_2_scan_stitch.odb
 detail_place: $(RESULT_DIR)/6_detail_place.odb
+clock_tree:   $(RESULT_DIR)/7_clock_tree.odb
+global_route: $(RESULT_DIR)/8_global_route.odb
+detail_route: $(RESULT_DIR)/9_detail_route.odb
+final:        $(FINAL).odb
+gds:          $(FINAL).gds
 place:        detail_place
 
 abstract: $(foreach c,slow typical fast,$(ABSTRACT_DIR)/$(DESIGN_TOP)_$(c).lib) $(ABSTRACT_DIR)/$(DESIGN_TOP).lef
 
-# make def STAGE=5_global_place writes that stage's DEF; the default is the last.
+# make def STAGE=5_1_global_place writes that stage's DEF. The default is the
+# placed stage, which the early sign-off reads; the final DEF comes with the
+# final stage.
 STAGE ?= 6_detail_place
 def: $(RESULT_DIR)/$(STAGE).def
 

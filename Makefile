@@ -139,22 +139,22 @@ $(STAMP_DIR)/scan.md5: $(SCRIPTS_DIR)/scan_swap.tcl $(SCRIPTS_DIR)/load.tcl FORC
 $(STAMP_DIR)/global_place.md5: $(SCRIPTS_DIR)/global_place.tcl $(SCRIPTS_DIR)/load.tcl $(SDC_FILE) FORCE
 	$(call stamp,PLACE_DENSITY)
 
-$(STAMP_DIR)/scan_stitch.md5: $(SCRIPTS_DIR)/scan_stitch.tcl $(SCRIPTS_DIR)/load.tcl $(SDC_FILE) FORCE
+$(STAMP_DIR)/scan_stitch.md5: $(SCRIPTS_DIR)/scan_stitch.tcl $(SCRIPTS_DIR)/common.tcl $(SCRIPTS_DIR)/load.tcl $(SDC_FILE) FORCE
 	$(call stamp,SCAN_CHAIN_LENGTH RESET_INPUTS)
 
-$(STAMP_DIR)/detail_place.md5: $(SCRIPTS_DIR)/detail_place.tcl $(SCRIPTS_DIR)/reports.tcl $(SCRIPTS_DIR)/load.tcl $(SDC_FILE) FORCE
+$(STAMP_DIR)/detail_place.md5: $(SCRIPTS_DIR)/detail_place.tcl $(SCRIPTS_DIR)/common.tcl $(SCRIPTS_DIR)/load.tcl $(SDC_FILE) FORCE
 	$(call stamp)
 
-$(STAMP_DIR)/clock_tree.md5: $(SCRIPTS_DIR)/clock_tree.tcl $(SCRIPTS_DIR)/reports.tcl $(SCRIPTS_DIR)/load.tcl $(SDC_FILE) FORCE
+$(STAMP_DIR)/clock_tree.md5: $(SCRIPTS_DIR)/clock_tree.tcl $(SCRIPTS_DIR)/common.tcl $(SCRIPTS_DIR)/load.tcl $(SDC_FILE) FORCE
 	$(call stamp,CLOCK_MAX_SKEW CLOCK_SKEW_LIMIT SRAM_LEAD_LIMIT SETUP_MARGIN HOLD_MARGIN)
 
-$(STAMP_DIR)/global_route.md5: $(SCRIPTS_DIR)/global_route.tcl $(SCRIPTS_DIR)/reports.tcl $(SCRIPTS_DIR)/load.tcl $(SDC_FILE) $(ROUTE_SETTINGS) FORCE
+$(STAMP_DIR)/global_route.md5: $(SCRIPTS_DIR)/global_route.tcl $(SCRIPTS_DIR)/common.tcl $(SCRIPTS_DIR)/load.tcl $(SDC_FILE) $(ROUTE_SETTINGS) FORCE
 	$(call stamp,SETUP_MARGIN HOLD_MARGIN CLOCK_SKEW_LIMIT SRAM_LEAD_LIMIT ALLOW_CONGESTION)
 
 $(STAMP_DIR)/detail_route.md5: $(SCRIPTS_DIR)/detail_route.tcl $(SCRIPTS_DIR)/load.tcl $(SDC_FILE) FORCE
 	$(call stamp)
 
-$(STAMP_DIR)/final.md5: $(SCRIPTS_DIR)/final.tcl $(SCRIPTS_DIR)/reports.tcl $(SCRIPTS_DIR)/load.tcl $(SDC_FILE) FORCE
+$(STAMP_DIR)/final.md5: $(SCRIPTS_DIR)/final.tcl $(SCRIPTS_DIR)/common.tcl $(SCRIPTS_DIR)/load.tcl $(SDC_FILE) FORCE
 	$(call stamp,CLOCK_SKEW_LIMIT SRAM_LEAD_LIMIT)
 
 $(STAMP_DIR)/gds.md5: $(SCRIPTS_DIR)/stream_gds.py FORCE

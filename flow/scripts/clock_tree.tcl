@@ -3,7 +3,7 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/reports.tcl
+source $::env(SCRIPTS_DIR)/common.tcl
 
 # ----------------------------------------------------------------------------
 # Tree
@@ -48,12 +48,10 @@ report_clock_latency -digits 1
 # ----------------------------------------------------------------------------
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
-# Hold is repaired at both corners, with the test controls free, so that the
-# scan paths of the shift mode are held too. The functional constraints then
-# come back.
-unset_case_analysis [get_ports {scan_en test_mode}]
-hold_repair -hold_margin $::env(HOLD_MARGIN)
-read_sdc $::env(SDC_FILE)
+# Hold is repaired at both corners, the scan paths of the shift mode too.
+with_test_controls_free {
+    hold_repair -hold_margin $::env(HOLD_MARGIN)
+}
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/reports.tcl
+source $::env(SCRIPTS_DIR)/common.tcl
 
 estimate_parasitics -placement
 

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/reports.tcl
+source $::env(SCRIPTS_DIR)/common.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/reports.tcl
+source $::env(SCRIPTS_DIR)/common.tcl
 
 set block [ord::get_db_block]
 
@@ -46,11 +46,15 @@ report_worst_slack -min -digits 1
 # incremental session.
 global_route -start_incremental
 
+with_test_controls_free {
+    repair_design
+}
+
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
-unset_case_analysis [get_ports {scan_en test_mode}]
-hold_repair -hold_margin $::env(HOLD_MARGIN)
-read_sdc $::env(SDC_FILE)
+with_test_controls_free {
+    hold_repair -hold_margin $::env(HOLD_MARGIN)
+}
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/common.tcl
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -465,10 +466,12 @@ puts [format "Scan chains %d, %d flops, %d at most, %.1f um of chain wire" \
 # ----------------------------------------------------------------------------
 # Scan enable tree
 # ----------------------------------------------------------------------------
-# Repair leaves nets under case analysis alone unless told, and scan_en is
-# one of them in every mode.
+# scan_en is held in every mode, so its tree and the clock gates' test pins
+# are repaired with the test controls free.
 estimate_parasitics -placement
-repair_design -case_ports
+with_test_controls_free {
+    repair_design
+}
 
 set enable_cells 0
 set pending [list $scan_enable]

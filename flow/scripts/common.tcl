@@ -1,5 +1,5 @@
 # ============================================================================
-# reports.tcl  Cell and clock reports shared by the layout stages
+# common.tcl  Reports and repairs shared by the layout stages
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -69,6 +69,20 @@ proc report_corner_slacks {} {
     puts [format "Hold slack at fast  %7.1f ps" [corner_slack min fast]]
     puts [format "Hold slack at slow  %7.1f ps" [corner_slack min slow]]
     report_tns -max -digits 1
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# The functional constraints hold scan_en and test_mode at 0, and repair
+# passes over what case analysis holds constant: the scan enable tree, the
+# clock gates' test pins and the scan paths, which the shift mode uses.
+# Such repairs run with the test controls free, and the constraints are
+# read again after them.
+proc with_test_controls_free {body} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    uplevel 1 $body
+    read_sdc $::env(SDC_FILE)
 }
 
 # Cells that a hold repair added are renamed, so that later stages and the

@@ -28,8 +28,12 @@ foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {
     lappend clock_buffers BUFx${size}_ASAP7_75t_SL
 }
 
-clock_tree_synthesis -buf_list $clock_buffers \
-                     -max_skew $::env(CLOCK_MAX_SKEW)
+# A leaf spans 15 um at most, less than a macro's width, so that no leaf net
+# reaches across a macro to flops in its channel. Such nets took detours of
+# up to six times their length in the global route.
+clock_tree_synthesis -buf_list                     $clock_buffers \
+                     -max_skew                     $::env(CLOCK_MAX_SKEW) \
+                     -sink_clustering_max_diameter 15
 report_cts
 
 # ----------------------------------------------------------------------------

@@ -12,6 +12,9 @@ ps at SS for setup and at FF for hold, with ideal clocks before the clock
 tree. Hold is not repaired before the clock tree, so its figure is only a
 reading. Overflow counts the gcell edges short of tracks in a trial global
 route of the placed database, which the placement flow itself does not run.
+Runs that reach the final stage give slacks on extracted wires, overflow as
+the gcell edges still short of free tracks after the global route stage's
+repair, and DRC as the detailed router's violations.
 Area is the standard-cell area without taps and macros, and cells are the
 standard cells without taps. Utilization counts cells, taps and macros over
 the core. The first run was made on the flow before its commit, which
@@ -19,10 +22,12 @@ the table names.
 
 .. table:: Runs
 
-   ====================================  ============  =====  ===  =====  ========  =======  =====  ======  ===========  =======
-   Record                                Stage         WNS    TNS  Hold   Overflow  DRC      Area   Cells   Utilization  Commit
-   ====================================  ============  =====  ===  =====  ========  =======  =====  ======  ===========  =======
-   ``lpm_partition_01_channels.rst``     detail_place  +23.0  0    +15.3  not run   not run  4,301  30,601  61.9%        51b01fa
-   ``lpm_partition_02_routability.rst``  detail_place  +36.3  0    +4.0   47,484    not run  4,305  30,517  61.7%        0ae961b
-   ``lpm_partition_02_routability.rst``  detail_place  +18.2  0    +7.5   15,387    not run  4,297  30,740  61.7%        32bffeb
-   ====================================  ============  =====  ===  =====  ========  =======  =====  ======  ===========  =======
+   ====================================  ============  ======  =======  =====  ========  =======  =====  ======  ===========  =======
+   Record                                Stage         WNS     TNS      Hold   Overflow  DRC      Area   Cells   Utilization  Commit
+   ====================================  ============  ======  =======  =====  ========  =======  =====  ======  ===========  =======
+   ``lpm_partition_01_channels.rst``     detail_place  +23.0   0        +15.3  not run   not run  4,301  30,601  61.9%        51b01fa
+   ``lpm_partition_02_routability.rst``  detail_place  +36.3   0        +4.0   47,484    not run  4,305  30,517  61.7%        0ae961b
+   ``lpm_partition_02_routability.rst``  detail_place  +18.2   0        +7.5   15,387    not run  4,297  30,740  61.7%        32bffeb
+   ``lpm_partition_04_backend.rst``      final         -576.9  -55,053  -39.4  47        16,405   4,590  33,662  62.4%        f7bfa91
+   ``lpm_partition_04_backend.rst``      final         -589.7  -44,805  +0.6   40        18,310   4,586  33,522  62.4%        7b8cf31
+   ====================================  ============  ======  =======  =====  ========  =======  =====  ======  ===========  =======

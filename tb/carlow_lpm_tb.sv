@@ -19,23 +19,26 @@ module carlow_lpm_tb;
   localparam longint CREDIT_EARLY = 1;
   localparam longint CREDIT_LATE  = 12;
   localparam longint READ_QUIET   = 36;
-  localparam int RING          = 64;
-  localparam int MAP_HISTORY   = 16;
-  localparam int ERROR_PRINTS  = 40;
-  localparam string CASES      = "tests/cases";
+  localparam int     RING         = 64;
+  localparam int     MAP_HISTORY  = 16;
+  localparam int     ERROR_PRINTS = 40;
+  localparam string  CASES        = "tests/cases";
 
-  localparam int MODE_IDLE     = 0;
-  localparam int MODE_RANDOM   = 1;
-  localparam int MODE_LINE     = 2;
-  localparam int MODE_FULL     = 3;
+  // Traffic of a pipe: idle, random lookups, six lookups in seven cycles, every cycle
+  localparam int     MODE_IDLE    = 0;
+  localparam int     MODE_RANDOM  = 1;
+  localparam int     MODE_LINE    = 2;
+  localparam int     MODE_FULL    = 3;
 
-  localparam int VERDICT_OK    = 0;
-  localparam int VERDICT_BUSY  = 1;
-  localparam int VERDICT_OPEN  = 2;
+  // Decoder outcome that the specification gives for a write
+  localparam int     VERDICT_OK   = 0;
+  localparam int     VERDICT_BUSY = 1;
+  localparam int     VERDICT_OPEN = 2;
 
-  localparam int CROSS_NONE    = 0;
-  localparam int CROSS_HOP     = 1;
-  localparam int CROSS_INDEX   = 2;
+  // Route list cross-check of a hit: by next hop, or by result index
+  localparam int     CROSS_NONE   = 0;
+  localparam int     CROSS_HOP    = 1;
+  localparam int     CROSS_INDEX  = 2;
 
   // ==========================================================================
   // Clock, reset and design
@@ -158,7 +161,7 @@ module carlow_lpm_tb;
 
   function automatic void fail(string text);
     errors++;
-    if (errors <= ERROR_PRINTS) $display("ERROR time %0t edge %0d: %s", $time, now, text);
+    if (errors <= ERROR_PRINTS) $display("ERROR %0.2f ns, edge %0d: %s", $realtime, now, text);
   endfunction
 
   function automatic void bench_fault(string text);
@@ -566,7 +569,7 @@ module carlow_lpm_tb;
     return tag_counter;
   endfunction
 
-  // Keys part_length routes, on route edges, random in a VRF and in other VRFs
+  // Keys inside routes, on route edges, random in a VRF and in other VRFs
   function automatic bit [39:0] traffic_key();
     int        choice, r;
     bit [39:0] key;
@@ -908,7 +911,7 @@ module carlow_lpm_tb;
   // Shared run steps
   // ==========================================================================
 
-  // Reset at its minimum length with junk on every pipe, then the bench table
+  // Reset from time zero for the given number of cycles, with junk on every pipe
   task automatic begin_run(int low_cycles);
     reset_low_from  = 1;
     reset_low_until = 1 + longint'(low_cycles);
@@ -926,7 +929,7 @@ module carlow_lpm_tb;
   int stage_bank [STAGES];
   int spare_bank [2];
 
-  function automatic void choose_banks();
+  function automatic void choose_banks(int kept_spare);
     int order [BANKS];
     int pick, hold;
     for (int b = 0; b < BANKS; b++) order[b] = b;
@@ -935,6 +938,14 @@ module carlow_lpm_tb;
       hold        = order[b];
       order[b]    = order[pick];
       order[pick] = hold;
+    end
+
+    // A bank that the run needs spare goes last
+    for (int b = 0; b < BANKS; b++) begin
+      if (order[b] == kept_spare) begin
+        order[b]  = order[10];
+        order[10] = kept_spare;
+      end
     end
     for (int s = 0; s < STAGES; s++) stage_bank[s] = order[s];
     spare_bank[0] = order[10];
@@ -946,7 +957,7 @@ module carlow_lpm_tb;
     bit [12:0] pointer;
     bit [63:0] node;
     bit [3:0]  nibble;
-    int        length, part_length, bit_index;
+    int        length, stride_length, bit_index;
     route_index.delete();
     for (int i = 0; i < route_count; i++) begin
       length  = route_length[i];
@@ -960,8 +971,8 @@ module carlow_lpm_tb;
           break;
         end
         if (s == length / 4) begin
-          part_length    = length % 4;
-          bit_index = (1 << part_length) - 1 + (int'(nibble) >> (4 - part_length));
+          stride_length = length % 4;
+          bit_index = (1 << stride_length) - 1 + (int'(nibble) >> (4 - stride_length));
           route_index.push_back(int'(node[56:44]) + popcount16({1'b0, node[14:0] & ((15'd1 << bit_index) - 15'd1)}));
           break;
         end
@@ -970,14 +981,11 @@ module carlow_lpm_tb;
     end
   endfunction
 
-  task automatic build_and_load(int routes);
-    int root_row, result_start;
+  task automatic build_and_load(int routes, int kept_spare);
     step_name = "build and load";
     make_routes(routes);
-    choose_banks();
-    root_row     = random_below(4);
-    result_start = 8 * random_below(64);
-    build_table(stage_bank, root_row, result_start);
+    choose_banks(kept_spare);
+    build_table(stage_bank);
     set_modes(MODE_RANDOM, 25);
     pipe_mode[0] = MODE_IDLE;
     load_built_table();
@@ -1232,7 +1240,7 @@ module carlow_lpm_tb;
   endtask
 
   task automatic review_read_after_write();
-    int         r, pointer, nine;
+    int         r, pointer;
     bit [12:0]  index, root;
     bit [127:0] word, saved;
     bit [63:0]  node;
@@ -1265,22 +1273,32 @@ module carlow_lpm_tb;
     write_then_read(NODE_TABLE, {4'(spare_bank[1]), row}, random_word(), key);
     write_then_read(REGISTER_TABLE, ROOT_REGISTER, {115'd0, root_image[0]}, key);
 
-    // C3: the root gains a default route of length 0, in stage 0's own bank
-    spare = spare_result_word(5);
-    word  = random_word();
-    write_word(RESULT_TABLE, {2'd0, spare}, word);
+    // C3: the root gains a default route of length 0, in stage 0's own bank.
+    // Its result goes first in a new block, ahead of the root's own results.
     root  = root_image[0];
     saved = current_word(NODE_TABLE, root[12:1]);
     node  = current_node(root);
-    node  = node_word(node[14:0] | 15'd1, node[30:15], node[43:31], {spare, 3'd2}, node[62:57]);
-    key = {8'hC5, random32()};
+    if (node[0] || popcount16({1'b0, node[14:0]}) > 7) begin
+      bench_fault("the root has no room for a default route");
+      return;
+    end
+    spare = spare_result_word(5);
+    word  = '0;
+    word[15:0] = 16'(random32());
+    for (int k = 0; k < popcount16({1'b0, node[14:0]}); k++) begin
+      index = node[56:44] + 13'(k);
+      word[16 * (k + 1) +: 16] = result_image[0][index[12:3]][16 * index[2:0] +: 16];
+    end
+    write_word(RESULT_TABLE, {2'd0, spare}, word);
+    node = node_word(node[14:0] | 15'd1, node[30:15], node[43:31], {spare, 3'd0}, node[62:57]);
+    key  = {8'hC5, random32()};
     cross_mode = CROSS_NONE;
     write_then_read(NODE_TABLE, root[12:1], word_with_node(root, node), key);
     settle();
     cycles(LATENCY);
-    void'(add_key_route(40'd0, 0, word[47:32]));
+    void'(add_key_route(40'd0, 0, word[15:0]));
     default_route = route_count - 1;
-    route_index.push_back(int'({spare, 3'd2}));
+    index_routes();
     cross_mode = CROSS_INDEX;
     cycles(40);
 
@@ -1290,6 +1308,7 @@ module carlow_lpm_tb;
     settle();
     cycles(LATENCY);
     remove_route(default_route);
+    index_routes();
     cross_mode = CROSS_INDEX;
     cycles(40);
   endtask
@@ -1343,7 +1362,7 @@ module carlow_lpm_tb;
     int         spare;
     step_name = "review unowned";
 
-    spare      = spare_bank[0];
+    spare      = spare_bank[1];
     root       = root_image[0];
     map_saved  = map_image[0];
     row        = 8'(16 + random_below(200));
@@ -1405,60 +1424,93 @@ module carlow_lpm_tb;
     focus_percent = 0;
   endtask
 
-  // R8: base adds that carry out of 13 bits give table errors
+  // A route below stage s whose nibble there is not 0
+  function automatic int route_below(int stage);
+    int r;
+    repeat (400) begin
+      r = random_below(route_count);
+      if (route_length[r] >= 4 * (stage + 1) && route_key[r][39 - 4*stage -: 4] != 0
+          && route_number.exists({6'(route_length[r]), route_key[r]})) return r;
+    end
+    return -1;
+  endfunction
+
+  // A route that ends inside stage s with a length of 1 to 3 there
+  function automatic int route_ending(int stage);
+    int r;
+    repeat (400) begin
+      r = random_below(route_count);
+      if (route_length[r] / 4 == stage && route_length[r] % 4 != 0
+          && route_number.exists({6'(route_length[r]), route_key[r]})) return r;
+    end
+    return -1;
+  endfunction
+
+  // Writes a changed node, holds it under focused traffic, and puts the old word back
+  task automatic hold_node(int pointer, bit [63:0] node, int hold);
+    bit [127:0] saved;
+    saved = current_word(NODE_TABLE, 12'(pointer >> 1));
+    write_word(NODE_TABLE, 12'(pointer >> 1), word_with_node(13'(pointer), node));
+    cycles(hold);
+    write_word(NODE_TABLE, 12'(pointer >> 1), saved);
+  endtask
+
+  // R8: base adds that carry out of 13 bits give table errors, in every stage.
+  // A wrapped sum would land at index 0 or pointer 0, so result word 0 and
+  // leaf nodes in spare bank 0, owned by the next stage, make it show.
   task automatic review_carry();
     int         r, pointer;
-    bit [127:0] saved;
     bit [63:0]  node;
-    bit [11:0]  address;
+    bit [47:0]  map_saved;
     step_name = "review carry";
 
     side_traffic(MODE_RANDOM, 50);
-    focus_percent = 60;
-    cross_mode    = CROSS_NONE;
+    pipe_mode[0]    = MODE_RANDOM;
+    pipe_percent[0] = 30;
+    cross_mode      = CROSS_NONE;
+    focus_percent   = 70;
+    map_saved       = map_image[0];
 
-    // Index 0x1FFF itself is a valid result
+    write_word(RESULT_TABLE, 12'd0, random_word());
     write_word(RESULT_TABLE, 12'd1023, random_word());
+    for (int row = 0; row < 8; row++)
+      write_word(NODE_TABLE, {4'd0, 8'(row)}, {node_word(15'd1, 16'd0, 13'd0, 13'((2 * row + 1) % 8), 6'd0),
+                                               node_word(15'd1, 16'd0, 13'd0, 13'((2 * row) % 8), 6'd0)});
 
-    // Child base at the top of the pointer space
-    r       = pick_route(32);
-    pointer = path_pointer(route_key[r], 4);
-    address = 12'(pointer >> 1);
-    saved   = current_word(NODE_TABLE, address);
-    node    = current_node(13'(pointer));
-    focus_on_route(r, 8);
-    write_word(NODE_TABLE, address, word_with_node(13'(pointer),
-               node_word(node[14:0], node[30:15] | 16'h0001, 13'h1FFF, node[56:44], node[62:57])));
-    cycles(60);
-    write_word(NODE_TABLE, address, saved);
+    // Child base at the top of the pointer space, stages 0 to 8
+    for (int s = 0; s < STAGES - 1; s++) begin
+      r = route_below(s);
+      if (r < 0) continue;
+      pointer = path_pointer(route_key[r], s);
+      node    = current_node(13'(pointer));
+      focus_on_route(r, 8);
+      write_word(REGISTER_TABLE, MAP_REGISTER, {80'd0, map_with_owner(map_saved, 0, 4'(s + 1))});
+      hold_node(pointer, node_word(node[14:0], node[30:15] | 16'h0001, 13'h1FFF, node[56:44], node[62:57]), 40);
+      write_word(REGISTER_TABLE, MAP_REGISTER, {80'd0, map_saved});
+    end
 
-    // Result base at the top of the result space
-    r       = pick_route(20);
-    pointer = path_pointer(route_key[r], route_length[r] / 4);
-    address = 12'(pointer >> 1);
-    saved   = current_word(NODE_TABLE, address);
-    node    = current_node(13'(pointer));
-    focus_on_route(r, 8);
-    write_word(NODE_TABLE, address, word_with_node(13'(pointer),
-               node_word(node[14:0] | 15'h0001, node[30:15], node[43:31], 13'h1FFF, node[62:57])));
-    cycles(60);
-    write_word(NODE_TABLE, address, saved);
+    // Result base at the top of the result space, every stage
+    for (int s = 0; s < STAGES; s++) begin
+      r = route_ending(s);
+      if (r < 0) continue;
+      pointer = path_pointer(route_key[r], s);
+      node    = current_node(13'(pointer));
+      focus_on_route(r, 8);
+      hold_node(pointer, node_word(node[14:0] | 15'h0001, node[30:15], node[43:31], 13'h1FFF, node[62:57]), 40);
+    end
 
     // Stage 9 full match past the end of the result space
-    r       = pick_route(40);
-    pointer = path_pointer(route_key[r], 9);
-    address = 12'(pointer >> 1);
-    saved   = current_word(NODE_TABLE, address);
-    node    = current_node(13'(pointer));
-    focus_on_route(r, 8);
-    write_word(NODE_TABLE, address, word_with_node(13'(pointer),
-               node_word(node[14:0], node[30:15] | 16'h0001, 13'h1FFF, node[56:44], node[62:57])));
-    cycles(60);
-    write_word(NODE_TABLE, address, saved);
+    r = route_below(STAGES - 1);
+    if (r >= 0) begin
+      pointer = path_pointer(route_key[r], STAGES - 1);
+      node    = current_node(13'(pointer));
+      focus_on_route(r, 8);
+      hold_node(pointer, node_word(node[14:0], node[30:15] | 16'h0001, 13'h1FFF, node[56:44], node[62:57]), 40);
+    end
+
     settle();
     cycles(LATENCY);
     cross_mode    = CROSS_INDEX;
-    cycles(50);
     focus_percent = 0;
   endtask
 
@@ -1517,7 +1569,7 @@ module carlow_lpm_tb;
     addresses[0] = {2'd0, spare_result_word(2)};
     for (int i = 1; i < 5; i++) begin
       tables[i]    = NODE_TABLE;
-      addresses[i] = {4'(stage_bank[0]), 8'(200 + i)};
+      addresses[i] = {4'(stage_bank[0]), 8'(root_image[0][8:1] + 8'(i))};
     end
     foreach (words[i]) words[i] = random_word();
 
@@ -1768,6 +1820,8 @@ module carlow_lpm_tb;
 
     map_saved  = map_image[0];
     root_saved = root_image[0];
+    write_word(RESULT_TABLE, {2'd0, spare_result_word(1)}, random_word());
+    settle();
 
     // Pipe 5 at full load holds two writes in its queue
     r     = pick_route(8);
@@ -1782,7 +1836,9 @@ module carlow_lpm_tb;
     write_word(RESULT_TABLE, {2'd0, spare_result_word(0)}, random_word());
     cycles(60);
 
-    // A write still in flight, then the shortest reset in mid-traffic
+    // A node write that is done and a result write still in flight, then
+    // the shortest reset in mid-traffic: the SRAM keeps the first and never
+    // takes the second
     pipe_mode[1] = MODE_FULL;
     write_word(NODE_TABLE, {4'(spare_bank[0]), 8'd9}, random_word());
     write_word(RESULT_TABLE, {2'd0, spare_result_word(1)}, random_word());
@@ -1791,6 +1847,8 @@ module carlow_lpm_tb;
     junk_percent = 20;
     first_cycle_requests(index[12:3]);
     junk_percent = 0;
+    read_both(NODE_TABLE, {4'(spare_bank[0]), 8'd9});
+    read_both(RESULT_TABLE, {2'd0, spare_result_word(1)});
     pipe_mode[1] = MODE_RANDOM;
     pipe_mode[5] = MODE_RANDOM;
     credit_check("after the first reset in traffic");
@@ -1798,6 +1856,8 @@ module carlow_lpm_tb;
     // Tables back: pipe 5 still sees the old next hop until the dropped writes are repeated
     write_word(REGISTER_TABLE, ROOT_REGISTER, {115'd0, root_saved});
     write_word(REGISTER_TABLE, MAP_REGISTER, {80'd0, map_saved});
+    if (result_image[5][index[12:3]] == result_image[0][index[12:3]])
+      bench_fault("partition 5 was meant to keep the old word through the reset");
     cycles(80);
     repair_after_reset(map_saved, root_saved);
     cycles(80);
@@ -1836,22 +1896,29 @@ module carlow_lpm_tb;
   // ==========================================================================
 
   task automatic run_fullload();
-    longint     sent_before [PIPES];
+    longint     sent_before     [PIPES];
+    longint     answered_before [PIPES];
     longint     answered;
     int         r;
     bit [12:0]  index;
     bit [127:0] word;
 
 
-    // Every pipe at 100 % load
-    for (int p = 0; p < PIPES; p++) sent_before[p] = lookups_answered[p];
+    // Every pipe at 100 % load, every lookup answered
+    set_modes(MODE_IDLE, 0);
+    drain();
+    for (int p = 0; p < PIPES; p++) begin
+      sent_before[p]     = lookups_sent[p];
+      answered_before[p] = lookups_answered[p];
+    end
     set_modes(MODE_FULL, 0);
     cycles(300);
     set_modes(MODE_IDLE, 0);
     drain();
     for (int p = 0; p < PIPES; p++) begin
-      answered = lookups_answered[p] - sent_before[p];
-      if (answered < 300) fail($sformatf("pipe %0d answered %0d of 300 lookups at full load", p, answered));
+      answered = lookups_answered[p] - answered_before[p];
+      if (lookups_sent[p] - sent_before[p] != 300 || answered != 300)
+        fail($sformatf("pipe %0d answered %0d of 300 lookups at full load", p, answered));
     end
 
     // One pipe at full load at a time: four writes queue, later ones are busy
@@ -1871,6 +1938,8 @@ module carlow_lpm_tb;
         cycles(8);
       end
       cycles(40);
+      if (result_image[p][index[12:3]] == result_image[0][index[12:3]])
+        bench_fault($sformatf("partition %0d was meant to hold the old word", p));
       write_expect(RESULT_TABLE, {2'd0, index[12:3]}, word, BUSY);
       cycles(30);
       write_expect(RESULT_TABLE, {2'd0, spare_result_word(0)}, random_word(), BUSY);
@@ -1940,6 +2009,7 @@ module carlow_lpm_tb;
     $display("FIGURE min_pipe_mpps %0.1f", lowest_rate);
     $display("FIGURE refused_writes %0d", refused_writes - refused_before);
     $display("FIGURE cycles %0d", WINDOW);
+    if (refused_writes != refused_before) fail("writes refused at line rate");
 
     set_modes(MODE_IDLE, 0);
     pipe_fifo[0].delete();
@@ -1947,6 +2017,56 @@ module carlow_lpm_tb;
     drain();
     settle();
     foreach (last_words[i]) read_both(RESULT_TABLE, {2'd0, last_words[i]});
+  endtask
+
+  // ==========================================================================
+  // Run: banks
+  // ==========================================================================
+
+  // Every stage on every bank: the table is loaded twelve times with stage s
+  // in bank (s + k) mod 12, and each time a node of every stage gets a bad
+  // parity bit and its old word back, under lookups on all pipes.
+  task automatic run_banks();
+    int     r, pointer, flipped;
+    bit [63:0] node;
+    step_name = "banks";
+    make_routes(60);
+
+    for (int k = 0; k < BANKS; k++) begin
+      side_traffic(MODE_IDLE, 0);
+      drain();
+      start_reset(2);
+      wait_reset_done();
+      for (int s = 0; s < STAGES; s++) stage_bank[s] = (s + k) % BANKS;
+      spare_bank[0] = (STAGES + k) % BANKS;
+      spare_bank[1] = (STAGES + 1 + k) % BANKS;
+      build_table(stage_bank);
+      cross_mode = CROSS_NONE;
+      set_modes(MODE_RANDOM, 20);
+      pipe_mode[0] = MODE_IDLE;
+      load_built_table();
+      settle();
+      cycles(LATENCY);
+      index_routes();
+      cross_mode = CROSS_INDEX;
+
+      set_modes(MODE_RANDOM, 70);
+      pipe_mode[0]    = MODE_RANDOM;
+      pipe_percent[0] = 40;
+      focus_percent   = 60;
+      for (int s = 0; s < STAGES; s++) begin
+        r = pick_route(4 * s);
+        if (r < 0) continue;
+        pointer = path_pointer(route_key[r], s);
+        node    = current_node(13'(pointer));
+        flipped = random_below(64);
+        node[flipped] = ~node[flipped];
+        focus_on_route(r, 6);
+        hold_node(pointer, node, 24);
+      end
+      focus_percent = 0;
+      cycles(30);
+    end
   endtask
 
   // ==========================================================================
@@ -2034,11 +2154,11 @@ module carlow_lpm_tb;
     if (test_name == "reset") random_start();
     else                      begin_run(3);
     case (test_name)
-      "review":    build_and_load(160);
-      "mapchange": build_and_load(200);
-      "reset":     build_and_load(150);
-      "fullload":  build_and_load(150);
-      "workload":  build_and_load(300);
+      "review":    build_and_load(160, 0);
+      "mapchange": build_and_load(200, -1);
+      "reset":     build_and_load(150, -1);
+      "fullload":  build_and_load(150, -1);
+      "workload":  build_and_load(300, -1);
       default:     ;
     endcase
 
@@ -2049,6 +2169,7 @@ module carlow_lpm_tb;
       "reset":     run_reset();
       "fullload":  run_fullload();
       "workload":  run_workload();
+      "banks":     run_banks();
       default:     fail({"unknown run ", test_name});
     endcase
     finish_run();

@@ -12,7 +12,6 @@ package lpm_tb_pkg;
   // ==========================================================================
 
   localparam int PIPES         = 8;
-  localparam int COLUMNS       = PIPES / 2;
   localparam int SCAN_CHAINS   = PIPES * 16 + 12;
   localparam int LATENCY       = 37;
   localparam int STAGES        = 10;
@@ -482,7 +481,7 @@ package lpm_tb_pkg;
     return -1;
   endfunction
 
-  // Key part_length route r, with random bits below its length
+  // Key inside route r, with random bits below its length
   function automatic bit [39:0] key_in_route(int r);
     return route_key[r] | (40'(random64()) & ~key_mask(route_length[r]));
   endfunction
@@ -492,15 +491,20 @@ package lpm_tb_pkg;
   // ==========================================================================
 
   // Builds a tree bitmap from the route list, with stage s in bank
-  // stage_bank[s], for tables that the directed runs change on purpose.
+  // stage_bank[s]. Each stage's nodes start at a random row, and result
+  // blocks go to the four macros in turn from random rows, so that every
+  // address bit is used. Result word 0 and words 990 to 1023 stay free for
+  // the directed runs.
+  localparam int SCRATCH_LOW  = 1;
+  localparam int SCRATCH_HIGH = 990;
+
   bit [1:0]   load_table   [$];
   bit [11:0]  load_address [$];
   bit [127:0] load_data    [$];
   bit [12:0]  built_root;
   bit [47:0]  built_map;
-  int         built_nodes  [STAGES];
 
-  function automatic void build_table(int stage_bank [STAGES], int root_row, int result_start);
+  function automatic void build_table(int stage_bank [STAGES]);
     bit         present       [bit [43:0]];
     bit [127:0] node_words    [bit [11:0]];
     bit [127:0] result_words  [bit [9:0]];
@@ -509,36 +513,54 @@ package lpm_tb_pkg;
     bit [39:0]  next_path     [$];
     bit [12:0]  next_pointer  [$];
     int         cursor        [STAGES];
-    int         result_cursor;
-    bit [39:0]  path, child, key;
+    int         nodes         [STAGES];
+    int         macro_cursor  [4];
+    int         macro_limit   [4];
+    int         turn;
+    bit [39:0]  path, child, key, prefix;
     bit [12:0]  pointer;
     bit [14:0]  internal;
     bit [15:0]  external;
     bit [12:0]  child_base, result_base;
     bit [63:0]  node;
-    int         length, deepest, r, count;
+    int         length, deepest, r, count, spare;
+    int         hops          [$];
 
     load_table.delete();
     load_address.delete();
     load_data.delete();
 
-    // Nodes on every route's path
+    // Nodes on every route's path, counted by stage
+    for (int s = 0; s < STAGES; s++) nodes[s] = 0;
     for (int i = 0; i < route_count; i++) begin
       length  = route_length[i];
       deepest = (length / 4 > STAGES - 1) ? STAGES - 1 : length / 4;
-      for (int s = 0; s <= deepest; s++) present[{4'(s), route_key[i] & key_mask(4 * s)}] = 1'b1;
+      for (int s = 0; s <= deepest; s++) begin
+        prefix = route_key[i] & key_mask(4 * s);
+        if (!present.exists({4'(s), prefix})) nodes[s]++;
+        present[{4'(s), prefix}] = 1'b1;
+      end
     end
+    if (nodes[0] == 0) nodes[0] = 1;
 
+    // Node space of each stage from a random row of its bank
     built_map = MAP_RESET;
     for (int s = 0; s < STAGES; s++) begin
-      built_map     = map_with_owner(built_map, stage_bank[s], 4'(s));
-      cursor[s]     = stage_bank[s] * 2 * ROWS;
-      built_nodes[s] = 0;
+      if (nodes[s] > 2 * ROWS) $fatal(1, "bench table: stage %0d needs more than one bank", s);
+      built_map = map_with_owner(built_map, stage_bank[s], 4'(s));
+      cursor[s] = stage_bank[s] * 2 * ROWS + int'(random_below(2 * ROWS - nodes[s] + 1));
     end
-    cursor[0]    += 2 * root_row;
-    built_root    = 13'(cursor[0]);
-    cursor[0]    += 1;
-    result_cursor = result_start;
+    built_root = 13'(cursor[0]);
+    cursor[0]++;
+
+    // Result space of each macro from a random row
+    for (int m = 0; m < 4; m++) begin
+      macro_limit[m]  = (m == 3) ? 8 * SCRATCH_HIGH : 8 * ROWS * (m + 1);
+      macro_cursor[m] = 8 * ROWS * m + 8 * int'(random_below(64));
+    end
+    macro_cursor[0] += 8 * SCRATCH_LOW;
+    turn = 0;
+
     level_path.push_back(40'd0);
     level_pointer.push_back(built_root);
 
@@ -546,37 +568,38 @@ package lpm_tb_pkg;
     for (int s = 0; s < STAGES; s++) begin
       next_path.delete();
       next_pointer.delete();
-      built_nodes[s] = level_path.size();
       foreach (level_path[j]) begin
         path    = level_path[j];
         pointer = level_pointer[j];
 
         // Internal bitmap, results in bit order
-        internal    = '0;
-        result_base = 13'(result_cursor);
-        for (int part_length = 0; part_length < 4; part_length++) begin
-          for (int value = 0; value < (1 << part_length); value++) begin
-            key = path | (40'(value) << (40 - 4 * s - part_length));
-            if (route_number.exists({6'(4 * s + part_length), key})) begin
-              r = route_number[{6'(4 * s + part_length), key}];
-              internal[(1 << part_length) - 1 + value] = 1'b1;
-              result_words[10'(result_cursor >> 3)][16 * (result_cursor % 8) +: 16] = route_next_hop[r];
-              result_cursor++;
+        internal = '0;
+        hops.delete();
+        for (int stride_length = 0; stride_length < 4; stride_length++) begin
+          for (int value = 0; value < (1 << stride_length); value++) begin
+            key = path | (40'(value) << (40 - 4 * s - stride_length));
+            if (route_number.exists({6'(4 * s + stride_length), key})) begin
+              r = route_number[{6'(4 * s + stride_length), key}];
+              internal[(1 << stride_length) - 1 + value] = 1'b1;
+              hops.push_back(int'(route_next_hop[r]));
             end
           end
         end
+        result_base = 13'(take_results(macro_cursor, macro_limit, turn, hops.size()));
+        foreach (hops[k]) begin
+          count = int'(result_base) + k;
+          result_words[10'(count >> 3)][16 * (count % 8) +: 16] = 16'(hops[k]);
+        end
 
         // External bitmap, children or full matches
-        external   = '0;
-        child_base = (s == STAGES - 1) ? 13'(result_cursor) : 13'(cursor[s + 1]);
+        external = '0;
+        hops.delete();
         for (int nibble = 0; nibble < 16; nibble++) begin
           child = path | (40'(nibble) << (36 - 4 * s));
           if (s == STAGES - 1) begin
             if (route_number.exists({6'd40, child})) begin
-              r = route_number[{6'd40, child}];
               external[nibble] = 1'b1;
-              result_words[10'(result_cursor >> 3)][16 * (result_cursor % 8) +: 16] = route_next_hop[r];
-              result_cursor++;
+              hops.push_back(int'(route_next_hop[route_number[{6'd40, child}]]));
             end
           end
           else if (present.exists({4'(s + 1), child})) begin
@@ -586,21 +609,25 @@ package lpm_tb_pkg;
             cursor[s + 1]++;
           end
         end
+        if (s == STAGES - 1) begin
+          child_base = 13'(take_results(macro_cursor, macro_limit, turn, hops.size()));
+          foreach (hops[k]) begin
+            count = int'(child_base) + k;
+            result_words[10'(count >> 3)][16 * (count % 8) +: 16] = 16'(hops[k]);
+          end
+        end
+        else begin
+          child_base = (next_pointer.size() > 0) ? next_pointer[next_pointer.size() - popcount16(external)] : 13'd0;
+        end
 
         // Reserved bits are random, since lookups ignore them
-        node = node_word(internal, external, child_base, result_base, 6'(random32()));
+        spare = random32();
+        node  = node_word(internal, external, child_base, result_base, 6'(spare));
         node_words[pointer[12:1]][64 * pointer[0] +: 64] = node;
       end
       level_path    = next_path;
       level_pointer = next_pointer;
     end
-
-    // Capacity
-    for (int s = 0; s < STAGES; s++) begin
-      if (cursor[s] > (stage_bank[s] + 1) * 2 * ROWS)
-        $fatal(1, "bench table: stage %0d needs more than one bank", s);
-    end
-    if (result_cursor > 8 * 990) $fatal(1, "bench table: results reach the scratch words");
 
     // Results, nodes, root, then the map, so that no lookup walks a half-built tree
     foreach (result_words[address]) begin
@@ -621,6 +648,23 @@ package lpm_tb_pkg;
     load_data.push_back({80'd0, built_map});
   endfunction
 
+  // Block of results from the next macro in turn that has room
+  function automatic int take_results(ref int macro_cursor [4], ref int macro_limit [4], ref int turn, input int count);
+    int macro, base;
+    if (count == 0) return 0;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      macro = (turn + attempt) % 4;
+      if (macro_cursor[macro] + count <= macro_limit[macro]) begin
+        base                = macro_cursor[macro];
+        macro_cursor[macro] = base + count;
+        turn                = (macro + 1) % 4;
+        return base;
+      end
+    end
+    $fatal(1, "bench table: result array full");
+    return 0;
+  endfunction
+
   // ==========================================================================
   // Bench route sets
   // ==========================================================================
@@ -631,25 +675,48 @@ package lpm_tb_pkg;
     return (length == 0) ? 32'd0 : ~((32'd1 << (32 - length)) - 32'd1);
   endfunction
 
-  // Nested chains, host routes, default routes and random lengths in four VRFs
+  // Every key length from 1 to 40 at least once: routes shorter than a VRF,
+  // default routes, nested chains down to host routes, and random lengths
+  // near the chains in four VRFs
   function automatic void make_routes(int target);
     bit [31:0] base, address;
+    bit [39:0] key;
     bit [7:0]  vrf;
-    int        length, tries;
+    int        length, tries, hop;
 
     clear_routes();
     for (int v = 0; v < 4; v++) route_vrfs[v] = 8'(16 * v + 1 + random_below(15));
+
+    // Across VRFs
+    for (int l = 1; l < 8; l++) begin
+      key = 40'(random64());
+      hop = random32();
+      void'(add_key_route(key, l, 16'(hop)));
+    end
 
     for (int v = 0; v < 4; v++) begin
       vrf = route_vrfs[v];
 
       // Default route in three of the four VRFs
-      if (v != 3) void'(add_route(vrf, 32'd0, 0, 16'(random32())));
+      hop = random32();
+      if (v != 3) void'(add_route(vrf, 32'd0, 0, 16'(hop)));
 
       // Nested chain down to a host route
       base = random32();
-      for (int l = 4; l <= 32; l += 4 + random_below(3)) void'(add_route(vrf, base & ip_mask(l), l, 16'(random32())));
-      void'(add_route(vrf, base, 32, 16'(random32())));
+      for (int l = 4; l <= 32; l += 4 + random_below(3)) begin
+        hop = random32();
+        void'(add_route(vrf, base & ip_mask(l), l, 16'(hop)));
+      end
+      hop = random32();
+      void'(add_route(vrf, base, 32, 16'(hop)));
+    end
+
+    // One route of each IPv4 length
+    for (int l = 1; l <= 32; l++) begin
+      vrf     = route_vrfs[random_below(4)];
+      address = random32();
+      hop     = random32();
+      void'(add_route(vrf, address & ip_mask(l), l, 16'(hop)));
     end
 
     // Random routes near the chains, so that paths share nodes
@@ -660,7 +727,8 @@ package lpm_tb_pkg;
       address = random32();
       if (random_chance(60)) address = {route_key[random_below(route_count)][31:16], address[15:0]};
       length  = random_chance(25) ? 32 : 1 + random_below(32);
-      void'(add_route(vrf, address & ip_mask(length), length, 16'(random32())));
+      hop     = random32();
+      void'(add_route(vrf, address & ip_mask(length), length, 16'(hop)));
     end
   endfunction
 

@@ -139,9 +139,6 @@ module carlow_lpm_tb;
   int        cross_mode    = CROSS_NONE;
   int        route_index   [$];
 
-  // Requests before this edge are left out of the model
-  longint    model_from    = 0;
-
   // Stated visibility bound for lookups on the other pipes after a write
   bit        bound_active  = 1'b0;
   longint    bound_edge    [PIPES];
@@ -412,7 +409,6 @@ module carlow_lpm_tb;
     slot_request[p][r]   = request;
 
     // Ignored while the block is in reset
-    if (capture < model_from) return;
     if (capture >= clear_edge && capture < leave_edge) return;
     if (!request[95]) begin
       inject_token(p, capture);
@@ -1789,23 +1785,17 @@ module carlow_lpm_tb;
     expect_status(0, REJECTED, "CFG_WRITE right after reset");
   endtask
 
-  // Traffic with rst_n high from time zero, then the shortest reset with
-  // requests in its first accepted cycle
+  // The shortest reset from time zero, so from whatever state the block
+  // powers up in, with junk on every pipe and requests in its first accepted cycle
   task automatic random_start();
-    step_name = "random start";
-    rst_n           = 1'b1;
-    model_from      = 1000000;
-    check_from      = 1000000;
-    reset_low_from  = 1000000;
-    reset_low_until = 1000000;
-    clear_edge      = 1000000;
-    leave_edge      = 1000000;
+    step_name       = "random start";
+    reset_low_from  = 1;
+    reset_low_until = 3;
+    clear_edge      = 5;
+    leave_edge      = 7;
+    check_from      = clear_edge;
     set_modes(MODE_RANDOM, 50);
     junk_percent = 30;
-    cycles(24 + random_below(8));
-    start_reset(2);
-    model_from = clear_edge;
-    check_from = clear_edge;
     first_cycle_requests(10'd0);
     junk_percent = 0;
     drain();

@@ -30,4 +30,5 @@ the table names.
    ``lpm_partition_02_routability.rst``  detail_place  +18.2   0        +7.5   15,387    not run  4,297  30,740  61.7%        32bffeb
    ``lpm_partition_04_backend.rst``      final         -576.9  -55,053  -39.4  47        16,405   4,590  33,662  62.4%        f7bfa91
    ``lpm_partition_04_backend.rst``      final         -589.7  -44,805  +0.6   40        18,310   4,586  33,522  62.4%        7b8cf31
+   ``lpm_partition_05_signoff.rst``      final         -434.7  -33,844  -64.9  516       13,229   4,553  33,526  62.3%        b6f1478
    ====================================  ============  ======  =======  =====  ========  =======  =====  ======  ===========  =======

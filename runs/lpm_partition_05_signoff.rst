@@ -2,9 +2,9 @@
 .. lpm_partition_05_signoff.rst  Sign-off timing of the first routed partition
 .. ============================================================================
 
-=============================================
+==============================================
 Partition run 5: sign-off of the routed layout
-=============================================
+==============================================
 
 The flow of commit b6f1478 was run to the final stage and the GDS in the
 project's own build folder, on the floorplan of commit 61507f6, and the

@@ -1585,7 +1585,7 @@ module carlow_lpm_tb;
     string names [5] = '{"rewrite", "ones", "carry", "parity", "spare"};
     string steps [5] = '{"update", "", "", "", "assign"};
 
-
+    // Directed sequences on the bench table
     review_rewrite();
     review_read_after_write();
     review_line_bound();
@@ -1604,6 +1604,7 @@ module carlow_lpm_tb;
     review_data_flag();
     review_missing();
 
+    // The model's small cases, each after a reset
     foreach (names[i]) begin
       run_case_step(names[i], "", 1);
       if (steps[i] != "") run_case_step(names[i], steps[i], 0);
@@ -1707,10 +1708,11 @@ module carlow_lpm_tb;
     cycles(60);
   endtask
 
+  // Banks move between stages under traffic: two migrations in which every
+  // lookup stays right, then owners taken away and swapped
   task automatic run_mapchange();
     int     stage;
     longint table_errors;
-
 
     // Line rate on pipes 1 to 7, pipe 0 between configuration beats
     set_modes(MODE_LINE, 0);
@@ -1801,6 +1803,8 @@ module carlow_lpm_tb;
     drain();
   endtask
 
+  // Resets in traffic, the shortest and a longer one, each checked for its
+  // edges, its first accepted cycle, dropped writes and returned credits
   task automatic run_reset();
     int         r;
     bit [12:0]  index;
@@ -1885,6 +1889,7 @@ module carlow_lpm_tb;
   // Run: fullload
   // ==========================================================================
 
+  // Every pipe at full load, then each of pipes 1 to 7 alone with writes
   task automatic run_fullload();
     longint     sent_before     [PIPES];
     longint     answered_before [PIPES];
@@ -1892,7 +1897,6 @@ module carlow_lpm_tb;
     int         r;
     bit [12:0]  index;
     bit [127:0] word;
-
 
     // Every pipe at 100 % load, every lookup answered
     set_modes(MODE_IDLE, 0);
@@ -1963,7 +1967,8 @@ module carlow_lpm_tb;
     bit [127:0] word;
     int         r;
 
-
+    // At one write in 14 cycles no write may be refused, whatever the credit
+    // return delay, so every CFG_WRITE here is expected to be taken
     set_modes(MODE_LINE, 0);
     writes_forced = 1'b1;
     for (int i = 0; i < WARMUP + WINDOW; i++) begin

@@ -1,0 +1,90 @@
+# ============================================================================
+# lpm_partition.toml  Sign-off configuration of the lookup partition
+# ============================================================================
+include = "signoff/lpm_partition.limits.toml"
+design  = "designs/lpm_partition.json"
+
+# ----------------------------------------------------------------------------
+# Files of the flow
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/lpm_partition/1_synth.v"
+def   = "build/lpm_partition/final.def"
+gds   = "build/lpm_partition/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/lpm_partition/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lpm_partition/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Derived from the top's spine registers so that they hold in all eight
+# placements (the implementation plan, section 7.3). The first entry that
+# matches a port binds it.
+[[timing.port]]
+name      = "req*"
+modes     = ["func"]
+input_ns  = [-0.010, 0.160]
+
+[[timing.port]]
+name      = "cfg_done"
+modes     = ["func"]
+output_ns = [-0.040, 0.100]
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["func"]
+input_ns  = [-0.010, 0.160]
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [-0.010, 0.160]
+
+[[timing.port]]
+name      = "rsp*"
+modes     = ["func"]
+output_ns = [-0.040, 0.100]
+
+# Scan and test ports run straight to the block's own ports.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.200]
+output_ns = [0.0, 2.200]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The kit's model ORs each write into an unknown array, so the project's own
+# model of the macro stands in for it.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"

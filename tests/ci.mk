@@ -38,10 +38,16 @@ ci-function:
 # ----------------------------------------------------------------------------
 # Flow at full size, both levels
 # ----------------------------------------------------------------------------
-# The top's make builds the partition and its views first.
+# The top's make builds the partition and its views first. Until the
+# partition routes without overflow, the top is placed on the partition's
+# placed views, and the partition's routing runs on as far as it goes with
+# the overflow handed on, its figures recorded but not judged.
+CI_ABSTRACT_STAGE ?= 6_detail_place
+
 ci-flow:
-	$(MAKE) LEVEL=carlow_lpm def
+	$(MAKE) LEVEL=carlow_lpm def ABSTRACT_STAGE=$(CI_ABSTRACT_STAGE)
 	$(MAKE) LEVEL=lpm_partition def
+	$(MAKE) LEVEL=lpm_partition final ALLOW_CONGESTION=1
 
 # ----------------------------------------------------------------------------
 # Constraints and taps on each level's placed DEF

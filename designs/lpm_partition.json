@@ -42,16 +42,20 @@
       "tests/cases"
     ],
     "instance": "dut.g_pipe[0].u_partition",
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=basic",
-      "+test=review",
-      "+test=mapchange",
-      "+test=reset",
+      "+test=review +seed=1",
+      "+test=review +seed=2",
+      "+test=mapchange +seed=1",
+      "+test=mapchange +seed=2",
+      "+test=reset +seed=1",
+      "+test=reset +seed=2",
       "+test=fullload",
       "+test=workload",
       "+test=banks"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/__main__.py",

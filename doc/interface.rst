@@ -33,18 +33,18 @@ are connected by the layout flow; in the RTL ``scan_out`` is driven low.
 
 .. table:: Ports of carlow_lpm
 
-   ==============  =========  ==============  ============================================
-   Port            Direction  Width           Description
-   ==============  =========  ==============  ============================================
-   ``clk``         input      1               Functional clock, 720 ps
-   ``rst_n``       input      1               Asynchronous reset, active low
-   ``req``         input      PIPES x 96      Requests, one per pipe per cycle
-   ``rsp``         output     PIPES x 96      Responses, one per pipe per cycle
-   ``scan_en``     input      1               Scan shift enable
-   ``test_mode``   input      1               Test mode, holds clock gates open
-   ``scan_in``     input      PIPES x 16 + 12 Scan chain inputs
-   ``scan_out``    output     PIPES x 16 + 12 Scan chain outputs
-   ==============  =========  ==============  ============================================
+   =============  =========  ==================================  =================================
+   Port           Direction  Width                               Description
+   =============  =========  ==================================  =================================
+   ``clk``        input      1                                   Functional clock, 720 ps
+   ``rst_n``      input      1                                   Asynchronous reset, active low
+   ``req``        input      PIPES x 96                          Requests, one per pipe per cycle
+   ``rsp``        output     PIPES x 96                          Responses, one per pipe per cycle
+   ``scan_en``    input      1                                   Scan shift enable
+   ``test_mode``  input      1                                   Test mode, holds clock gates open
+   ``scan_in``    input      PIPES x 16 + 12 Scan chain inputs
+   ``scan_out``   output     PIPES x 16 + 12 Scan chain outputs
+   =============  =========  ==================================  =================================
 
 Scan chain ``16p + k`` (``k`` = 0 to 15) belongs to partition ``p``, and chains
 ``16 PIPES`` to ``16 PIPES + 11`` belong to the top level.
@@ -57,29 +57,29 @@ slot.
 
 .. table:: Request fields
 
-   =========  ==========  ====================================================
-   Bits       Field       Description
-   =========  ==========  ====================================================
-   95         valid       The slot carries a request
-   94:92      type        Request type, see the next table
-   91:78      tag         Returned unchanged in the response
-   77:0       payload     Depends on the type
-   =========  ==========  ====================================================
+   =====  =======  ==================================
+   Bits   Field    Description
+   =====  =======  ==================================
+   95     valid    The slot carries a request
+   94:92  type     Request type, see the next table
+   91:78  tag      Returned unchanged in the response
+   77:0   payload  Depends on the type
+   =====  =======  ==================================
 
 The request types and their payloads are listed below. Bits that a type does
 not use are ignored.
 
 .. table:: Request types
 
-   ====  ===============  ========================================================
-   Code  Name             Payload
-   ====  ===============  ========================================================
-   0     ``LOOKUP``       ``[39:0]`` key, the VRF in ``[39:32]`` ahead of the IPv4 destination in ``[31:0]``
-   1     ``CFG_DATA``     ``[63:0]`` low half of a table word
-   2     ``CFG_WRITE``    ``[63:0]`` high half, ``[75:64]`` word address, ``[77:76]`` table
-   3     ``CFG_READ``     ``[75:64]`` word address, ``[77:76]`` table, ``[0]`` half
-   4-7   unused           Answered with status ``REJECTED``
-   ====  ===============  ========================================================
+   ====  =============  ==================================================================================
+   Code  Name           Payload
+   ====  =============  ==================================================================================
+   0     ``LOOKUP``     ``[39:0]`` key, the VRF in ``[39:32]`` ahead of the IPv4 destination in ``[31:0]``
+   1     ``CFG_DATA``   ``[63:0]`` low half of a table word
+   2     ``CFG_WRITE``  ``[63:0]`` high half, ``[75:64]`` word address, ``[77:76]`` table
+   3     ``CFG_READ``   ``[75:64]`` word address, ``[77:76]`` table, ``[0]`` half
+   4-7   unused         Answered with status ``REJECTED``
+   ====  =============  ==================================================================================
 
 ``CFG_READ`` returns bits ``[63:0]`` of the addressed word when ``half`` is 0
 and bits ``[127:64]`` when it is 1.
@@ -92,32 +92,32 @@ and a response is never given without a request.
 
 .. table:: Response fields
 
-   =========  ==========  ====================================================
-   Bits       Field       Description
-   =========  ==========  ====================================================
-   95         valid       Copy of the request's ``valid``
-   94:92      type        Copy of the request's ``type``
-   91:78      tag         Copy of the request's ``tag``
-   77:74      status      Outcome, see the next table
-   73:64      reserved    Zero
-   63:0       data        Next hop in ``[15:0]`` for a lookup hit, read data for ``CFG_READ``, otherwise zero
-   =========  ==========  ====================================================
+   =====  ========  ===================================================================================
+   Bits   Field     Description
+   =====  ========  ===================================================================================
+   95     valid     Copy of the request's ``valid``
+   94:92  type      Copy of the request's ``type``
+   91:78  tag       Copy of the request's ``tag``
+   77:74  status    Outcome, see the next table
+   73:64  reserved  Zero
+   63:0   data      Next hop in ``[15:0]`` for a lookup hit, read data for ``CFG_READ``, otherwise zero
+   =====  ========  ===================================================================================
 
 The status codes are listed below. Codes 6 to 15 are never returned. Data is
 zero for every status other than ``OK``.
 
 .. table:: Status codes
 
-   ====  =================  ==========================================================
-   Code  Name               Meaning
-   ====  =================  ==========================================================
-   0     ``OK``             Lookup hit, configuration beat taken, or read done
-   1     ``MISS``           Lookup found no matching prefix
-   2     ``PARITY_ERROR``   Lookup read a node with bad parity
-   3     ``TABLE_ERROR``    Lookup met an unowned bank or a base add that carried out
-   4     ``BUSY``           ``CFG_WRITE`` refused for lack of a queue credit or a quiet period
-   5     ``REJECTED``       Malformed or misplaced request, nothing changed
-   ====  =================  ==========================================================
+   ====  ================  ==================================================================
+   Code  Name              Meaning
+   ====  ================  ==================================================================
+   0     ``OK``            Lookup hit, configuration beat taken, or read done
+   1     ``MISS``          Lookup found no matching prefix
+   2     ``PARITY_ERROR``  Lookup read a node with bad parity
+   3     ``TABLE_ERROR``   Lookup met an unowned bank or a base add that carried out
+   4     ``BUSY``          ``CFG_WRITE`` refused for lack of a queue credit or a quiet period
+   5     ``REJECTED``      Malformed or misplaced request, nothing changed
+   ====  ================  ==================================================================
 
 5. Tables
 =========
@@ -131,14 +131,14 @@ that does not exist is rejected (section 7.2).
 
 .. table:: Tables
 
-   ====  ===============  ======================  =============================================
-   Code  Table            Valid word addresses    Word
-   ====  ===============  ======================  =============================================
-   0     Node memory      ``{bank, row}``, bank 0 to 11  Two nodes, half 0 in ``[63:0]``, half 1 in ``[127:64]``
-   1     Result array     0 to 1023, ``{macro[1:0], row[7:0]}``  Eight next hops, slot ``k`` in ``[16k+15:16k]``
-   2     Registers        0 and 1                 Address 0 stage-to-bank map, address 1 root pointer
-   3     none             none                    Always rejected
-   ====  ===============  ======================  =============================================
+   ====  ============  =====================================  =======================================================
+   Code  Table         Valid word addresses                   Word
+   ====  ============  =====================================  =======================================================
+   0     Node memory   ``{bank, row}``, bank 0 to 11          Two nodes, half 0 in ``[63:0]``, half 1 in ``[127:64]``
+   1     Result array  0 to 1023, ``{macro[1:0], row[7:0]}``  Eight next hops, slot ``k`` in ``[16k+15:16k]``
+   2     Registers     0 and 1                                Address 0 stage-to-bank map, address 1 root pointer
+   3     none          none                                   Always rejected
+   ====  ============  =====================================  =======================================================
 
 5.2 Node
 --------
@@ -148,16 +148,16 @@ all zeros or all ones fails the check.
 
 .. table:: Node fields
 
-   =======  ==================  ==================================================
-   Bits     Field               Description
-   =======  ==================  ==================================================
-   14:0     internal bitmap     Prefixes of length 0 to 3 inside the stride
-   30:15    external bitmap     One bit for each of the 16 children
-   43:31    child base          Node pointer of the first child
-   56:44    result base         Result index of the first result
-   62:57    reserved            Ignored by lookups, written and read back
-   63       parity              Set so that the XOR of all 64 bits is 1
-   =======  ==================  ==================================================
+   =====  ===============  ===========================================
+   Bits   Field            Description
+   =====  ===============  ===========================================
+   14:0   internal bitmap  Prefixes of length 0 to 3 inside the stride
+   30:15  external bitmap  One bit for each of the 16 children
+   43:31  child base       Node pointer of the first child
+   56:44  result base      Result index of the first result
+   62:57  reserved         Ignored by lookups, written and read back
+   63     parity           Set so that the XOR of all 64 bits is 1
+   =====  ===============  ===========================================
 
 A node pointer is 13 bits, ``{bank[3:0], row[7:0], half}``. A result index is
 13 bits, ``{macro[1:0], row[7:0], slot[2:0]}``.
@@ -170,12 +170,12 @@ a write and read as zero.
 
 .. table:: Registers
 
-   =======  ====================  ======  ============================  ===================================
-   Address  Register              Bits    Reset value                   Description
-   =======  ====================  ======  ============================  ===================================
-   0        Stage-to-bank map     47:0    every bank unowned (all ones)  Bits ``[4b+3:4b]`` give the owner of bank ``b``
-   1        Root pointer          12:0    0                             Node pointer of the root node
-   =======  ====================  ======  ============================  ===================================
+   =======  =================  ====  =============================  ===============================================
+   Address  Register           Bits  Reset value                    Description
+   =======  =================  ====  =============================  ===============================================
+   0        Stage-to-bank map  47:0  every bank unowned (all ones)  Bits ``[4b+3:4b]`` give the owner of bank ``b``
+   1        Root pointer       12:0  0                              Node pointer of the root node
+   =======  =================  ====  =============================  ===============================================
 
 An owner value of 0 to 9 gives the bank to that stage. Values 10 to 15 leave
 the bank unowned, and no lookup can read it. Owner values read back as
@@ -242,18 +242,18 @@ refused write is repeated with both beats.
 
 .. table:: Decoder outcomes on pipe 0
 
-   ==============  ==============================================================  ============
-   Beat            Condition                                                       Status
-   ==============  ==============================================================  ============
-   ``CFG_DATA``    always                                                          ``OK``
-   ``CFG_WRITE``   no ``CFG_DATA`` since the last ``CFG_WRITE`` or reset            ``REJECTED``
-   ``CFG_WRITE``   address does not exist (section 5.1)                            ``REJECTED``
-   ``CFG_WRITE``   some partition has no queue credit                              ``BUSY``
-   ``CFG_WRITE``   map write while a credit is out, or within 36 cycles of a taken ``CFG_READ``  ``BUSY``
-   ``CFG_WRITE``   otherwise, taken and broadcast                                  ``OK``
-   ``CFG_READ``    address does not exist                                          ``REJECTED``
-   ``CFG_READ``    otherwise, read in partition 0                                  ``OK``
-   ==============  ==============================================================  ============
+   =============  ============================================================================  ============
+   Beat           Condition                                                                     Status
+   =============  ============================================================================  ============
+   ``CFG_DATA``   always                                                                        ``OK``
+   ``CFG_WRITE``  no ``CFG_DATA`` since the last ``CFG_WRITE`` or reset                         ``REJECTED``
+   ``CFG_WRITE``  address does not exist (section 5.1)                                          ``REJECTED``
+   ``CFG_WRITE``  some partition has no queue credit                                            ``BUSY``
+   ``CFG_WRITE``  map write while a credit is out, or within 36 cycles of a taken ``CFG_READ``  ``BUSY``
+   ``CFG_WRITE``  otherwise, taken and broadcast                                                ``OK``
+   ``CFG_READ``   address does not exist                                                        ``REJECTED``
+   ``CFG_READ``   otherwise, read in partition 0                                                ``OK``
+   =============  ============================================================================  ============
 
 A configuration beat on any other pipe, and a request of an unused type on any
 pipe, is answered ``REJECTED`` and changes nothing. A lookup on pipe 0 is served
@@ -280,14 +280,14 @@ collide with it. The places are listed below.
 
 .. table:: Where a token writes
 
-   ==============================  ==========================================================
-   Target                          Write cycle
-   ==============================  ==========================================================
-   Bank owned by stage ``s``       Stage ``s``'s access cycle, 3s + 2 to 3s + 3 cycles after the token's slot is captured by the spine
-   Unowned bank                    Stage 0's access cycle, 2 to 3 cycles after capture
-   Register                        Stage 0's access cycle, effective from the following edge for all stages
-   Result array                    Result stage's access cycle, 33 to 34 cycles after capture
-   ==============================  ==========================================================
+   =========================  ===================================================================================================
+   Target                     Write cycle
+   =========================  ===================================================================================================
+   Bank owned by stage ``s``  Stage ``s``'s access cycle, 3s + 2 to 3s + 3 cycles after the token's slot is captured by the spine
+   Unowned bank               Stage 0's access cycle, 2 to 3 cycles after capture
+   Register                   Stage 0's access cycle, effective from the following edge for all stages
+   Result array               Result stage's access cycle, 33 to 34 cycles after capture
+   =========================  ===================================================================================================
 
 An entry is marked complete when its write is done. Entries retire strictly in
 queue order, at most one in a cycle, and each retirement returns one credit to
@@ -302,20 +302,20 @@ listed below.
 
 .. table:: Ordering outcomes
 
-   ==================================================  ====================================================================
-   Case                                                Outcome
-   ==================================================  ====================================================================
-   Lookup on any pipe against a write                  A lookup whose slot is ahead of the token sees the old word, a lookup behind it the new word, never a mixture within one word
-   Lookup on pipe 0 after a ``CFG_WRITE``              A lookup sent after the ``CFG_WRITE`` sees the new word
-   Lookup on pipe ``p`` in column ``c`` at line rate    A lookup captured ``7 + c`` or more cycles after the ``CFG_WRITE`` sees the new word, when every seven consecutive slots of the pipe hold one without a lookup and writes come at most one in 14 cycles
-   ``CFG_READ`` after ``CFG_WRITE`` on pipe 0           The read returns the new word, even on the next cycle
-   Map write under traffic                             Takes effect in each partition when its token enters, for all stages at once; a lookup in flight whose next bank changed owner returns ``TABLE_ERROR``, and no lookup returns a word from a bank it did not read
-   Write with every queue full                         ``BUSY``, the write is dropped
-   Pipe at 100 % lookup load                           Its partition injects no token, so its queue fills and later writes are ``BUSY`` until the pipe has idle slots
-   Write to an unowned bank                            Written in stage 0's access cycle; readable by ``CFG_READ`` and usable once a map write assigns the bank
-   Write or read of a missing address                  ``REJECTED``, nothing changes
-   Two lookups on one bank in one cycle                Cannot occur, since each bank has one owner and each stage reads one node per cycle
-   ==================================================  ====================================================================
+   =================================================  ================================================================================================================================================================================================================
+   Case                                               Outcome
+   =================================================  ================================================================================================================================================================================================================
+   Lookup on any pipe against a write                 A lookup whose slot is ahead of the token sees the old word, a lookup behind it the new word, never a mixture within one word
+   Lookup on pipe 0 after a ``CFG_WRITE``             A lookup sent after the ``CFG_WRITE`` sees the new word
+   Lookup on pipe ``p`` in column ``c`` at line rate  A lookup captured ``7 + c`` or more cycles after the ``CFG_WRITE`` sees the new word, when every seven consecutive slots of the pipe hold one without a lookup and writes come at most one in 14 cycles
+   ``CFG_READ`` after ``CFG_WRITE`` on pipe 0         The read returns the new word, even on the next cycle
+   Map write under traffic                            Takes effect in each partition when its token enters, for all stages at once; a lookup in flight whose next bank changed owner returns ``TABLE_ERROR``, and no lookup returns a word from a bank it did not read
+   Write with every queue full                        ``BUSY``, the write is dropped
+   Pipe at 100 % lookup load                          Its partition injects no token, so its queue fills and later writes are ``BUSY`` until the pipe has idle slots
+   Write to an unowned bank                           Written in stage 0's access cycle; readable by ``CFG_READ`` and usable once a map write assigns the bank
+   Write or read of a missing address                 ``REJECTED``, nothing changes
+   Two lookups on one bank in one cycle               Cannot occur, since each bank has one owner and each stage reads one node per cycle
+   =================================================  ================================================================================================================================================================================================================
 
 Lookups that walk several nodes see each word as it stands when their slot
 reaches that word's stage, so software that changes a path of several nodes
@@ -332,15 +332,15 @@ the new level of ``rst_n``.
 
 .. table:: Reset timing
 
-   =====================================  ==================================================
-   Event                                  Edge or length
-   =====================================  ==================================================
-   Minimum low time of ``rst_n``          2 cycles of ``clk``
-   Registers cleared after a fall         ``E0 + 4``
-   Block leaves reset after a rise        ``E0 + 4``, the first edge with normal updates
-   First request taken after a rise       The request on ``req`` during the cycle before ``E0 + 4``
-   First response after a rise            37 cycles after the first request taken
-   =====================================  ==================================================
+   ================================  =========================================================
+   Event                             Edge or length
+   ================================  =========================================================
+   Minimum low time of ``rst_n``     2 cycles of ``clk``
+   Registers cleared after a fall    ``E0 + 4``
+   Block leaves reset after a rise   ``E0 + 4``, the first edge with normal updates
+   First request taken after a rise  The request on ``req`` during the cycle before ``E0 + 4``
+   First response after a rise       37 cycles after the first request taken
+   ================================  =========================================================
 
 From the edge that clears the registers, every request in flight is dropped and
 gets no response, ``rsp`` is all zero until the first response after reset, and
@@ -359,23 +359,23 @@ synchronous reset driven by a register of the top level.
 
 .. table:: Ports of lpm_partition
 
-   ================  =========  =====  ================================================
-   Port              Direction  Width  Description
-   ================  =========  =====  ================================================
-   ``clk``           input      1      Functional clock
-   ``rst_n``         input      1      Synchronous reset, active low
-   ``req``           input      96     Request in the partition format (section 9.1)
-   ``rsp``           output     96     Response (section 4)
-   ``cfg_valid``     input      1      A broadcast write is present
-   ``cfg_table``     input      2      Table code
-   ``cfg_address``   input      12     Word address
-   ``cfg_data``      input      128    Whole word
-   ``cfg_done``      output     1      One pulse for each retired queue entry
-   ``scan_en``       input      1      Scan shift enable
-   ``test_mode``     input      1      Test mode
-   ``scan_in``       input      16     Scan chain inputs
-   ``scan_out``      output     16     Scan chain outputs
-   ================  =========  =====  ================================================
+   ===============  =========  =====  =============================================
+   Port             Direction  Width  Description
+   ===============  =========  =====  =============================================
+   ``clk``          input      1      Functional clock
+   ``rst_n``        input      1      Synchronous reset, active low
+   ``req``          input      96     Request in the partition format (section 9.1)
+   ``rsp``          output     96     Response (section 4)
+   ``cfg_valid``    input      1      A broadcast write is present
+   ``cfg_table``    input      2      Table code
+   ``cfg_address``  input      12     Word address
+   ``cfg_data``     input      128    Whole word
+   ``cfg_done``     output     1      One pulse for each retired queue entry
+   ``scan_en``      input      1      Scan shift enable
+   ``test_mode``    input      1      Test mode
+   ``scan_in``      input      16     Scan chain inputs
+   ``scan_out``     output     16     Scan chain outputs
+   ===============  =========  =====  =============================================
 
 9.1 Partition request format
 ----------------------------

@@ -24,17 +24,17 @@ seven cycles. The seventh slot of pipe 0 carries the configuration beats.
 
 .. table:: Main figures
 
-   =============================  ==========================  ===============
-   Item                           Value                       Source
-   =============================  ==========================  ===============
-   Clock period                   720 ps                      requirements 7
-   Pipes (``PIPES``)              8, accepted 5 to 8          requirements 5
-   Latency, pins to pins          37 cycles, fixed            section 3
-   Node memory per partition      12 banks of 256 x 128       requirements 2
-   Result array per partition     4 macros of 256 x 128       requirements 2
-   SRAM macros in the block       128                         section 4
-   Planned cells                  34,000 per partition, 24,000 top   requirements 5
-   =============================  ==========================  ===============
+   ==========================  ==============================  ==============
+   Item                        Value                           Source
+   ==========================  ==============================  ==============
+   Clock period                720 ps                          requirements 7
+   Pipes (``PIPES``)           8, accepted 5 to 8              requirements 5
+   Latency, pins to pins       37 cycles, fixed                section 3
+   Node memory per partition   12 banks of 256 x 128           requirements 2
+   Result array per partition  4 macros of 256 x 128           requirements 2
+   SRAM macros in the block    128                             section 4
+   Planned cells               34,000 a partition, 24,000 top  requirements 5
+   ==========================  ==============================  ==============
 
 2. Units
 ========
@@ -43,15 +43,15 @@ The RTL is split into the units below. Each is one module in its own file.
 
 .. table:: RTL units
 
-   ===========================  ================================================================
-   Unit                         Function
-   ===========================  ================================================================
-   ``carlow_lpm``               Top level, spine registers, partitions
-   ``lpm_partition``            Input register, map and root registers, stages, banks, result stage, output register
-   ``lpm_sram_256x128``         Wrapper of the kit macro ``fakeram_256x128``
-   ``lpm_clock_gate``           Wrapper of the kit's integrated clock gate
-   ``lpm_sync``                 Two-flop synchronizer of ``rst_n``
-   ===========================  ================================================================
+   ====================  ====================================================================================
+   Unit                  Function
+   ====================  ====================================================================================
+   ``carlow_lpm``        Top level, spine registers, partitions
+   ``lpm_partition``     Input register, map and root registers, stages, banks, result stage, output register
+   ``lpm_sram_256x128``  Wrapper of the kit macro ``fakeram_256x128``
+   ``lpm_clock_gate``    Wrapper of the kit's integrated clock gate
+   ``lpm_sync``          Two-flop synchronizer of ``rst_n``
+   ====================  ====================================================================================
 
 3. Pipeline
 ===========
@@ -69,21 +69,21 @@ top-level bus pipelining that a timing report shows to be needed.
 
 .. table:: Pipeline edges
 
-   ============  ====================================================  =======
-   Edge          Register                                              Level
-   ============  ====================================================  =======
-   t             Spine request register, captures the north pins       top
-   t+1           Second spine request register with the decoder's verdict, broadcast register of column 0   top
-   t+2           Partition input register, queue entries of column 0   partition
-   t+3+3s        Stage ``s`` SRAM captures the address (s = 0 to 9)    partition
-   t+4+3s        Stage ``s`` node register                             partition
-   t+5+3s        Stage ``s+1`` pointer register                        partition
-   t+6+3s        Best-match register after stage ``s``                 partition
-   t+34          Result SRAM captures the address                      partition
-   t+35          Result register                                       partition
-   t+36          Partition output register                             partition
-   t+37          Spine response register, drives the south pins        top
-   ============  ====================================================  =======
+   ======  ========================================================================================  =========
+   Edge    Register                                                                                  Level
+   ======  ========================================================================================  =========
+   t       Spine request register, captures the north pins                                           top
+   t+1     Second spine request register with the decoder's verdict, broadcast register of column 0  top
+   t+2     Partition input register, queue entries of column 0                                       partition
+   t+3+3s  Stage ``s`` SRAM captures the address (s = 0 to 9)                                        partition
+   t+4+3s  Stage ``s`` node register                                                                 partition
+   t+5+3s  Stage ``s+1`` pointer register                                                            partition
+   t+6+3s  Best-match register after stage ``s``                                                     partition
+   t+34    Result SRAM captures the address                                                          partition
+   t+35    Result register                                                                           partition
+   t+36    Partition output register                                                                 partition
+   t+37    Spine response register, drives the south pins                                            top
+   ======  ========================================================================================  =========
 
 3.2 Stage
 ---------
@@ -137,16 +137,16 @@ pipe order.
 
 .. table:: Block regions
 
-   =======================  =====================================================================
+   =======================  ==================================================================================
    Region                   Contents
-   =======================  =====================================================================
+   =======================  ==================================================================================
    North strip, 6 um        Request and scan-in port buffers, clock port at the middle
    North row                Partitions of pipes 0, 2, 4 and 6, R0
    Spine, 20 to 40 um       Spine registers, decoder, broadcast, reset synchronizer and pipeline, clock H-tree
    South row                Partitions of pipes 1, 3, 5 and 7, MX
    South strip, 6 um        Response and scan-out port buffers
    Channels, 12 um at most  Top routing and repeaters between columns
-   =======================  =====================================================================
+   =======================  ==================================================================================
 
 A request crosses the north partition of its column on M7 from its port buffer
 to the spine, and a response crosses the south partition of its column on M7
@@ -166,15 +166,15 @@ a logic band of about 30 um take 198 um.
 
 .. table:: Partition regions
 
-   ====================  ===============================================================
-   Region                Contents
-   ====================  ===============================================================
-   Outer band            Node banks 0 to 7
-   Logic band, 30 um     Stage pipeline, configuration queue
-   Pin-side band         Node banks 8 to 11 and the four result macros, result macros nearest the response pins
+   =================================================================  ======================================================================================
+   Region                                                             Contents
+   =================================================================  ======================================================================================
+   Outer band                                                         Node banks 0 to 7
+   Logic band, 30 um                                                  Stage pipeline, configuration queue
+   Pin-side band                                                      Node banks 8 to 11 and the four result macros, result macros nearest the response pins
    Central column, 22 um Input and output registers under their pins
-   Channels, 16 um       Bank address muxes, half selects, write-data buffers
-   ====================  ===============================================================
+   Channels, 16 um                                                    Bank address muxes, half selects, write-data buffers
+   =================================================================  ======================================================================================
 
 All pins are on the spine-facing edge. The request and response buses are in
 the middle over the central column, and the configuration and scan pins are at
@@ -199,18 +199,18 @@ top is met by balance rather than by buffers.
 
 .. table:: Clock budget
 
-   ===========================================  ==========
-   Item                                         Limit
-   ===========================================  ==========
-   Insertion, port to any flop or SRAM pin      646 ps
-   Planned insertion, port to partition pin     about 300 ps
-   Planned insertion inside the partition       about 200 ps
-   Skew within one partition instance           60 ps
-   Skew over the block                          120 ps
-   SRAM clock pins ahead of the flops           10 ps at most
-   Setup uncertainty, hold uncertainty          20 ps, 8 ps
-   Shift clock                                  5.0 ns
-   ===========================================  ==========
+   ========================================  =============
+   Item                                      Limit
+   ========================================  =============
+   Insertion, port to any flop or SRAM pin   646 ps
+   Planned insertion, port to partition pin  about 300 ps
+   Planned insertion inside the partition    about 200 ps
+   Skew within one partition instance        60 ps
+   Skew over the block                       120 ps
+   SRAM clock pins ahead of the flops        10 ps at most
+   Setup uncertainty, hold uncertainty       20 ps, 8 ps
+   Shift clock                               5.0 ns
+   ========================================  =============
 
 Clock gates, one for each stage register group and enabled by slot activity,
 are in every partition. In the ``shift`` mode ``scan_en`` and ``test_mode``
@@ -227,16 +227,16 @@ at SS (0.63 V, 100 C) with 5% OCV is given below.
 
 .. table:: Read-cycle budget
 
-   =============================================  =====
-   Item                                           ps
-   =============================================  =====
-   SRAM clock to output, derated                  240
-   Half select at the bank                        40
-   Route to the far stage, about 230 um           110
-   12:1 return mux                                120
-   Setup, uncertainty and OCV                     70
-   Total, against 720                             580
-   =============================================  =====
+   ====================================  ===
+   Item                                  ps
+   ====================================  ===
+   SRAM clock to output, derated         240
+   Half select at the bank               40
+   Route to the far stage, about 230 um  110
+   12:1 return mux                       120
+   Setup, uncertainty and OCV            70
+   Total, against 720                    580
+   ====================================  ===
 
 7.2 Child-address cycle
 -----------------------
@@ -257,12 +257,12 @@ the table below.
 
 .. table:: Partition port budgets
 
-   =======================  ===========  ===========
-   Ports                    Input, ps    Output, ps
-   =======================  ===========  ===========
-   ``req``, ``cfg_*``, ``rst_n``   40 to 300    none
-   ``rsp``, ``cfg_done``    none         0 to 300
-   =======================  ===========  ===========
+   =============================  ==========  ==========
+   Ports                          Input, ps   Output, ps
+   =============================  ==========  ==========
+   ``req``, ``cfg_*``, ``rst_n``  -10 to 160  none
+   ``rsp``, ``cfg_done``          none        -40 to 100
+   =============================  ==========  ==========
 
 8. Power
 ========
@@ -289,6 +289,20 @@ register, so the whole block leaves reset on one edge.
 ========
 
 The planned size is 34,000 cells per partition and 24,000 in the top, about
-296,000 with ``PIPES`` = 8, and 128 SRAM macros. The cells are counted at the
-first synthesis, and ``PIPES`` is then set within 5 to 8 to come nearest that
-size.
+296,000 with ``PIPES`` = 8, and 128 SRAM macros. The first synthesis gave the
+figures below. The block is smaller than planned, mostly because the top
+holds only registers and the decoder, so ``PIPES`` = 8, the largest accepted
+value, comes nearest the planned size. Nothing was added to reach it.
+
+.. table:: Cells at the first synthesis
+
+   ====================  =======  =========  ===================
+   Level                 Cells    Registers  Scan chains
+   ====================  =======  =========  ===================
+   ``lpm_partition``     24,668   4,449      16, up to 279 flops
+   ``carlow_lpm`` logic  8,572    3,009      12, up to 251 flops
+   Block, ``PIPES`` = 8  205,916  38,601     140
+   ====================  =======  =========  ===================
+
+After scan insertion, placement and repair the partition holds about 30,700
+standard cells and 6,900 tap cells at 61.7% utilization.

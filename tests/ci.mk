@@ -63,7 +63,7 @@ ci-early: ci-flow
 # ----------------------------------------------------------------------------
 ci-floorplan: ci-flow
 	for level in $(LEVELS); do \
-	  $(MAKE) LEVEL=$$level check_floorplan; \
+	  $(MAKE) LEVEL=$$level check_floorplan ABSTRACT_STAGE=$(CI_ABSTRACT_STAGE); \
 	done
 
 # The check must fail on a top whose partitions are turned and whose abstract

@@ -38,5 +38,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # The platform prices clock wires at 51 ohm/um. The clock routes on M4 to
 # M6, so its wires are estimated as M5, which has 19.
 set_wire_rc -clock -layer M5
+foreach level_session [glob -nocomplain flow/$::env(LEVEL)/session.tcl] { source $level_session }
 
 set_dont_use $::env(DONT_USE)

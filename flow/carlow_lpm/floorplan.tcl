@@ -109,45 +109,6 @@ dict for {pipe name} $partitions {
 }
 
 # ----------------------------------------------------------------------------
-# Spine logic
-# ----------------------------------------------------------------------------
-# Every cell of the netlist belongs to the spine: the spine registers, the
-# decoder, the broadcast and credit registers, the reset pipeline and the
-# gates between them and the pins. A region holds them there. Without it, a
-# gate on a path from a pin to the spine may stand anywhere along the path,
-# and over a partition it is pushed into a channel. Port buffers, repeaters
-# and clock buffers come later, stay free, and can go to the strips and
-# channels.
-set spine_bottom [expr {$south_y + $partition_height + $halo_y}]
-set spine_top    [expr {$north_y - $halo_y}]
-
-set spine_region [odb::dbRegion_create $block spine]
-odb::dbBox_create $spine_region 0 [ord::microns_to_dbu $spine_bottom] \
-                  [ord::microns_to_dbu $die_width] [ord::microns_to_dbu $spine_top]
-$spine_region setRegionType INCLUSIVE
-set spine_group [odb::dbGroup_create $spine_region spine]
-
-set spine_cells 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        $spine_group addInst $inst
-        incr spine_cells
-    }
-}
-puts "Spine region: $spine_cells cells"
-
-# ----------------------------------------------------------------------------
-# Rows and taps
-# ----------------------------------------------------------------------------
-# The end caps are tap cells too, so the rows of about 8 um in the channels
-# are tapped at both ends.
-tapcell -distance        25 \
-        -tapcell_master  TAPCELL_ASAP7_75t_L \
-        -endcap_master   TAPCELL_ASAP7_75t_L \
-        -halo_width_x    $halo_x \
-        -halo_width_y    $halo_y
-
-# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 # Requests enter on the north edge above their column and responses leave on
@@ -188,6 +149,7 @@ set edge_margin     2.0
 set middle_gap      9.0
 set scan_gap        3.0
 set scan_span       16.0
+set pipe_spans      {}
 
 for {set column 0} {$column < $columns} {incr column} {
     set west       [expr {$column * $column_pitch + $edge_margin}]
@@ -202,6 +164,7 @@ for {set column 0} {$column < $columns} {incr column} {
         if {$pipe >= $pipes} {
             continue
         }
+        dict set pipe_spans $pipe [list $west $east]
         place_bus [bus_ports req [expr {96 * $pipe}] 96] $west $east $die_height
         place_bus [bus_ports rsp [expr {96 * $pipe}] 96] $west $east 0
         lappend scan_ports {*}[bus_ports scan_in  [expr {16 * $pipe}] 16]
@@ -224,6 +187,129 @@ place_bus [bus_ports scan_in  [expr {16 * $pipes}] $top_chains] \
           [expr {$middle + $clock_gap}] [expr {$middle + $clock_gap + 0.32 * $top_chains}] $die_height
 place_bus [bus_ports scan_out [expr {16 * $pipes}] $top_chains] \
           [expr {$middle - 0.16 * $top_chains}] [expr {$middle + 0.16 * $top_chains}] 0
+
+# ----------------------------------------------------------------------------
+# Placement regions
+# ----------------------------------------------------------------------------
+# Each cell of the netlist belongs to one region (session.tcl). The first
+# request register of each pipe stands in the north strip under the pipe's
+# request pins, and its response register in the south strip over its
+# response pins, each with the gates between it and the pins. Every other
+# cell stands in the spine. Without the regions, a gate on a path from a pin
+# to the spine may stand anywhere along the path, and over a partition it is
+# pushed into a channel. A strip region spans its pipe's pins alone, because
+# in one region along the whole strip the placer spreads the registers over
+# its length.
+#
+# Until the groups are dissolved after the scan stitch, a cell that joined
+# none, such as a repeater that global placement or the stitch adds, is kept
+# out of every region. Rows along the die's edge in each strip and along
+# both edges of the spine belong to no region, so that such a cell stands
+# there and not over a partition, from where it would be moved 200 um.
+proc create_region {name west bottom east top} {
+    global block
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [ord::microns_to_dbu $west] [ord::microns_to_dbu $bottom] \
+                      [ord::microns_to_dbu $east] [ord::microns_to_dbu $top]
+    $region setRegionType INCLUSIVE
+    odb::dbGroup_create $region $name
+}
+
+set strip_free_rows  7
+set spine_free_rows  8
+
+set spine_bottom  [expr {$south_y + $partition_height + $halo_y}]
+set spine_top     [expr {$north_y - $halo_y}]
+set north_bottom  [expr {$north_y + $partition_height + $halo_y}]
+set north_top     [expr {$die_height - ($strip_free_rows + 1) * $row_height}]
+set south_bottom  [expr {($strip_free_rows + 1) * $row_height}]
+set south_top     [expr {$south_y - $halo_y}]
+
+create_region spine 0 [expr {$spine_bottom + $spine_free_rows * $row_height}] \
+              $die_width [expr {$spine_top - $spine_free_rows * $row_height}]
+dict for {pipe span} $pipe_spans {
+    lassign $span west east
+    create_region north_strip_$pipe $west $north_bottom $east $north_top
+    create_region south_strip_$pipe $west $south_bottom $east $south_top
+}
+
+join_placement_groups 0
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# Each net between a strip and the spine crosses a partition unbroken and is
+# kept from repair (session.tcl), so its driver is chosen here. A register
+# in a strip drives its crossing through a buffer beside it, because the
+# scan stitch hangs scan inputs on register outputs, which a kept net would
+# refuse. A gate that drives one register of a strip takes the strongest
+# cell of its kind, since repair can't size it once it is kept. A net that
+# reaches several cells of a strip, the column's reset, crosses between a
+# buffer in the spine and a buffer in the strip beside its loads.
+set crossing_buffer  BUFx12f_ASAP7_75t_L
+
+proc crossing_buffer {name loads group} {
+    global block crossing_buffer
+    set pins   [lmap load $loads { format %s/%s [[$load getInst] getName] [[$load getMTerm] getName] }]
+    set buffer [insert_buffer -buffer_cell $crossing_buffer -load_pins $pins -buffer_name $name -net_name $name]
+    set inst   [$block findInst [get_full_name $buffer]]
+    [$block findGroup $group] addInst $inst
+    $inst setPlacementStatus NONE
+    return $inst
+}
+
+proc strongest_variant {master} {
+    if {![regexp {^(\w+?)x(\d+)(f?)_(ASAP7_75t_\w+)$} [$master getName] -> function drive fast suffix]} {
+        return $master
+    }
+    set best $master
+    set most $drive
+    foreach library [[ord::get_db] getLibs] {
+        foreach candidate [$library getMasters] {
+            if {[regexp "^${function}x(\\d+)${fast}_${suffix}\$" [$candidate getName] -> strength] && $strength > $most} {
+                set best $candidate
+                set most $strength
+            }
+        }
+    }
+    return $best
+}
+
+set launch_buffers 0
+set strong_gates   0
+set buffer_pairs   0
+foreach crossing [strip_crossings] {
+    lassign $crossing strip net driver inside outside
+    set gate [$driver getInst]
+
+    if {[group_name $gate] eq $strip} {
+        [crossing_buffer ${strip}_[$net getName] $outside $strip] setDoNotTouch 1
+        incr launch_buffers
+    } elseif {[llength $inside] == 1 && ![llength $outside]} {
+        $gate swapMaster [strongest_variant [$gate getMaster]]
+        incr strong_gates
+    } else {
+        set far  [crossing_buffer ${strip}_[$net getName]_far $inside $strip]
+        set near [crossing_buffer ${strip}_[$net getName]_near [list [$far findITerm A]] spine]
+        $far  setDoNotTouch 1
+        $near setDoNotTouch 1
+        incr buffer_pairs
+    }
+}
+puts "Crossings: $launch_buffers launch buffers, $strong_gates gates made strongest, $buffer_pairs buffer pairs"
+
+keep_crossings
+
+# ----------------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------------
+# The end caps are tap cells too, so the rows of about 8 um in the channels
+# are tapped at both ends.
+tapcell -distance        25 \
+        -tapcell_master  TAPCELL_ASAP7_75t_L \
+        -endcap_master   TAPCELL_ASAP7_75t_L \
+        -halo_width_x    $halo_x \
+        -halo_width_y    $halo_y
 
 # ----------------------------------------------------------------------------
 # Routing layers

@@ -25,6 +25,7 @@ set aspect_least           1.8
 set aspect_most            2.2
 set clock_tolerance        5.0
 set m6_free_least          [expr {1.0 / 3.0}]
+set strip_span_margin      2.0
 
 # ----------------------------------------------------------------------------
 # Reporting
@@ -482,6 +483,60 @@ proc check_top {block die cells partitions abstract} {
     set passed [expr {$order && $chains > 0 && $scan_in == $chains && $scan_out == $chains && $clock_north && $clock_off <= $clock_tolerance}]
     report_item pin_sides $passed [format "%d of %d req and rsp pins in place and order, scan %d in north %d out south of %d, clk %.2f um from the north middle" \
         $placed $expected $scan_in $scan_out $chains $clock_off]
+
+    check_strip_registers $block $copies
+}
+
+# The first spine request register of each pipe stands in the north strip
+# and its spine response register in the south strip, each within the span
+# of its pipe's pins on that edge.
+proc check_strip_registers {block copies} {
+    global strip_span_margin
+    set north_edge 0
+    set south_edge [expr {1 << 30}]
+    dict for {pipe inst} $copies {
+        set box [$inst getBBox]
+        if {$pipe % 2} {
+            set south_edge [expr {min($south_edge, [$box yMin])}]
+        } else {
+            set north_edge [expr {max($north_edge, [$box yMax])}]
+        }
+    }
+
+    set spans {}
+    dict for {pipe inst} $copies {
+        foreach bus {req rsp} {
+            set boxes [bus_boxes $block $bus [expr {96 * $pipe}] 96]
+            if {[llength $boxes]} {
+                dict set spans $bus$pipe [list [expr {[[lindex $boxes 0] xMin] - [dbu $strip_span_margin]}] \
+                                               [expr {[[lindex $boxes end] xMax] + [dbu $strip_span_margin]}]]
+            }
+        }
+    }
+
+    set found 0
+    set wrong {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {![regexp {^g_spine\[(\d+)\]\.u_spine_pipe\.(request|response)_q\[\d+\]} $name -> pipe kind]} {
+            continue
+        }
+        incr found
+        set bus [expr {$kind eq "request" ? "req" : "rsp"}]
+        set box [$inst getBBox]
+        set in_strip [expr {$kind eq "request" ? [$box yMin] >= $north_edge : [$box yMax] <= $south_edge}]
+        set in_span  0
+        if {[dict exists $spans $bus$pipe]} {
+            lassign [dict get $spans $bus$pipe] west east
+            set in_span [expr {[$box xMin] >= $west && [$box xMax] <= $east}]
+        }
+        if {!$in_strip || !$in_span} {
+            lappend wrong $name
+        }
+    }
+    set expected [expr {2 * 96 * [dict size $copies]}]
+    report_item strip_registers [expr {$found == $expected && ![llength $wrong]}] \
+        "$found of $expected request and response registers found, [llength $wrong] outside their strip and pin span [lrange $wrong 0 1]"
 }
 
 # ----------------------------------------------------------------------------

@@ -124,37 +124,40 @@ endef
 
 FORCE:
 
+# Every layout session loads the shared script and the level's own, if any.
+SESSION_SCRIPTS := $(SCRIPTS_DIR)/load.tcl $(wildcard $(LEVEL_DIR)/session.tcl)
+
 $(STAMP_DIR)/synth.md5: $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk FORCE
 	$(call stamp,DESIGN_TOP RTL_FILES RESET_INPUTS SYNTH_LIBS MACRO_LIBS DONT_USE)
 
-$(STAMP_DIR)/floorplan.md5: $(LEVEL_DIR)/floorplan.tcl $(SCRIPTS_DIR)/load.tcl $(SDC_FILE) FORCE
+$(STAMP_DIR)/floorplan.md5: $(LEVEL_DIR)/floorplan.tcl $(SESSION_SCRIPTS) $(SDC_FILE) FORCE
 	$(call stamp,SLOW_LIBS FAST_LIBS MACRO_LEFS)
 
-$(STAMP_DIR)/pdn.md5: $(LEVEL_DIR)/pdn.tcl $(SCRIPTS_DIR)/load.tcl FORCE
+$(STAMP_DIR)/pdn.md5: $(LEVEL_DIR)/pdn.tcl $(SESSION_SCRIPTS) FORCE
 	$(call stamp)
 
-$(STAMP_DIR)/scan.md5: $(SCRIPTS_DIR)/scan_swap.tcl $(SCRIPTS_DIR)/load.tcl FORCE
+$(STAMP_DIR)/scan.md5: $(SCRIPTS_DIR)/scan_swap.tcl $(SESSION_SCRIPTS) FORCE
 	$(call stamp)
 
-$(STAMP_DIR)/global_place.md5: $(SCRIPTS_DIR)/global_place.tcl $(SCRIPTS_DIR)/load.tcl $(SDC_FILE) FORCE
+$(STAMP_DIR)/global_place.md5: $(SCRIPTS_DIR)/global_place.tcl $(SESSION_SCRIPTS) $(SDC_FILE) FORCE
 	$(call stamp,PLACE_DENSITY)
 
-$(STAMP_DIR)/scan_stitch.md5: $(SCRIPTS_DIR)/scan_stitch.tcl $(SCRIPTS_DIR)/common.tcl $(SCRIPTS_DIR)/load.tcl $(SDC_FILE) FORCE
+$(STAMP_DIR)/scan_stitch.md5: $(SCRIPTS_DIR)/scan_stitch.tcl $(SCRIPTS_DIR)/common.tcl $(SESSION_SCRIPTS) $(SDC_FILE) FORCE
 	$(call stamp,SCAN_CHAIN_LENGTH RESET_INPUTS)
 
-$(STAMP_DIR)/detail_place.md5: $(SCRIPTS_DIR)/detail_place.tcl $(SCRIPTS_DIR)/common.tcl $(SCRIPTS_DIR)/load.tcl $(SDC_FILE) FORCE
+$(STAMP_DIR)/detail_place.md5: $(SCRIPTS_DIR)/detail_place.tcl $(SCRIPTS_DIR)/common.tcl $(SESSION_SCRIPTS) $(SDC_FILE) FORCE
 	$(call stamp)
 
-$(STAMP_DIR)/clock_tree.md5: $(SCRIPTS_DIR)/clock_tree.tcl $(SCRIPTS_DIR)/common.tcl $(SCRIPTS_DIR)/load.tcl $(SDC_FILE) FORCE
+$(STAMP_DIR)/clock_tree.md5: $(SCRIPTS_DIR)/clock_tree.tcl $(SCRIPTS_DIR)/common.tcl $(SESSION_SCRIPTS) $(SDC_FILE) FORCE
 	$(call stamp,CLOCK_MAX_SKEW CLOCK_SKEW_LIMIT SRAM_LEAD_LIMIT SETUP_MARGIN HOLD_MARGIN)
 
-$(STAMP_DIR)/global_route.md5: $(SCRIPTS_DIR)/global_route.tcl $(SCRIPTS_DIR)/common.tcl $(SCRIPTS_DIR)/load.tcl $(SDC_FILE) $(ROUTE_SETTINGS) FORCE
+$(STAMP_DIR)/global_route.md5: $(SCRIPTS_DIR)/global_route.tcl $(SCRIPTS_DIR)/common.tcl $(SESSION_SCRIPTS) $(SDC_FILE) $(ROUTE_SETTINGS) FORCE
 	$(call stamp,SETUP_MARGIN HOLD_MARGIN CLOCK_SKEW_LIMIT SRAM_LEAD_LIMIT ALLOW_CONGESTION)
 
-$(STAMP_DIR)/detail_route.md5: $(SCRIPTS_DIR)/detail_route.tcl $(SCRIPTS_DIR)/load.tcl $(SDC_FILE) FORCE
+$(STAMP_DIR)/detail_route.md5: $(SCRIPTS_DIR)/detail_route.tcl $(SESSION_SCRIPTS) $(SDC_FILE) FORCE
 	$(call stamp)
 
-$(STAMP_DIR)/final.md5: $(SCRIPTS_DIR)/final.tcl $(SCRIPTS_DIR)/common.tcl $(SCRIPTS_DIR)/load.tcl $(SDC_FILE) FORCE
+$(STAMP_DIR)/final.md5: $(SCRIPTS_DIR)/final.tcl $(SCRIPTS_DIR)/common.tcl $(SESSION_SCRIPTS) $(SDC_FILE) FORCE
 	$(call stamp,CLOCK_SKEW_LIMIT SRAM_LEAD_LIMIT)
 
 $(STAMP_DIR)/gds.md5: $(SCRIPTS_DIR)/stream_gds.py FORCE

@@ -72,7 +72,7 @@ top-level bus pipelining that a timing report shows to be needed.
    ======  ========================================================================================  =========
    Edge    Register                                                                                  Level
    ======  ========================================================================================  =========
-   t       Spine request register, captures the north pins                                           top
+   t       First request register in the north strip, captures the north pins                        top
    t+1     Second spine request register with the decoder's verdict, broadcast register of column 0  top
    t+2     Partition input register, queue entries of column 0                                       partition
    t+3+3s  Stage ``s`` SRAM captures the address (s = 0 to 9)                                        partition
@@ -82,7 +82,7 @@ top-level bus pipelining that a timing report shows to be needed.
    t+34    Result SRAM captures the address                                                          partition
    t+35    Result register                                                                           partition
    t+36    Partition output register                                                                 partition
-   t+37    Spine response register, drives the south pins                                            top
+   t+37    Response register in the south strip, drives the south pins                               top
    ======  ========================================================================================  =========
 
 3.2 Stage
@@ -137,22 +137,30 @@ pipe order.
 
 .. table:: Block regions
 
-   =======================  ==================================================================================
+   =======================  ==========================================================================================================
    Region                   Contents
-   =======================  ==================================================================================
-   North strip, 6 um        Request and scan-in port buffers, clock port at the middle
+   =======================  ==========================================================================================================
+   North strip, 6 um        Request and scan-in port buffers, first request register of each pipe, clock port at the middle
    North row                Partitions of pipes 0, 2, 4 and 6, R0
-   Spine, 20 to 40 um       Spine registers, decoder, broadcast, reset synchronizer and pipeline, clock H-tree
+   Spine, 20 to 40 um       Second request registers, decoder, broadcast, credit return, reset synchronizer and pipeline, clock H-tree
    South row                Partitions of pipes 1, 3, 5 and 7, MX
-   South strip, 6 um        Response and scan-out port buffers
+   South strip, 6 um        Response and scan-out port buffers, response register of each pipe
    Channels, 12 um at most  Top routing and repeaters between columns
-   =======================  ==================================================================================
+   =======================  ==========================================================================================================
 
-A request crosses the north partition of its column on M7 from its port buffer
-to the spine, and a response crosses the south partition of its column on M7
-to its port buffer. The top routes signals up to M7 and keeps M8 and M9 for
-power. One third of the M6 tracks over each partition is reserved for the far
-row's buses and the configuration broadcast.
+The first request register of each pipe stands in the north strip under the
+pipe's request pins, and its response register in the south strip over the
+pipe's response pins. No repeater can stand over a partition, so a wire
+between a pin and the spine crosses about 200 um of partition unbroken, and
+the locked port delays of 290 ps and 360 ps leave too little of the period
+for it. With the registers beside their pins, the port paths stay inside the
+strips, and each crossing lies between two registers and has the whole
+cycle. A request crosses the north partition of its column on M7 from its
+first register to the spine. A response crosses the south partition of its
+column on M7 from the spine to its response register. The top routes
+signals up to M7 and keeps M8 and M9 for power. One third of the M6 tracks
+over each partition is reserved for the far row's buses and the
+configuration broadcast.
 
 5.2 Partition
 -------------
@@ -249,20 +257,108 @@ cycle to about 560 ps. SLVT is allowed on these cones within the 28% cap.
 7.3 Ports
 ---------
 
-The request input delay is 290 ps and the response output delay 360 ps, both
-against the mean clock arrival at the spine registers. The partition's port
-budgets are derived from the spine registers' launch and capture and must hold
-in all eight placements. They are given in the partition's constraints and in
-the table below.
+The request input delay is 290 ps and the response output delay 360 ps,
+both against the mean clock arrival at the registers. Each port meets a
+register in its own strip (section 5.1), so neither port path crosses a
+partition. The registers at the ports and at the partition's pins, and
+where they stand, are given below. Every other register of the top stands in
+the spine.
+
+.. table:: Registers at the ports and the partition pins
+
+   ================================  ======================================  ==============================================================
+   Register                          Place                                   Drives or captures
+   ================================  ======================================  ==============================================================
+   First request register            North strip, under its pipe's pins      Captures ``req`` of the block at edge t
+   Second request register           Spine, beside its partition's pins      Drives ``req`` of the partition
+   Broadcast register of a column    Spine, between its column's partitions  Drives ``cfg_*`` of both partitions
+   Spine reset register of a column  Spine, between its column's partitions  Drives ``rst_n`` of both partitions
+   Return register of a partition    Spine, beside its partition's pins      Captures ``cfg_done``
+   Response register                 South strip, over its pipe's pins       Captures ``rsp`` of the partition, drives ``rsp`` of the block
+   ================================  ======================================  ==============================================================
+
+The partition's port budgets are derived from these registers and must hold
+in all eight placements. The copies face the spine with their pin edge, the
+north ones R0 and the south ones MX, so every pin keeps its x in every
+placement, and the spine is 30.24 um high in every column. A register in the
+spine is taken to stand within 60 um of the pin that it serves, the height
+of the spine plus 30 um along it for the spread of a 96-bit register bank.
+
+The budgets assume that every register of the top in column c is clocked
+within 30 ps of the mean clock arrival at the registers of partitions 2c and
+2c+1, early or late, at SS and at FF. This window is a target of the top's
+clock tree. The spine's cell figures that enter the budgets are given below,
+at SS (0.63 V, 100 C) and FF, with the platform's layer resistance and
+capacitance. They are estimates until the top is extracted.
+
+.. table:: Spine register figures
+
+   ===========================================  =========  ==========
+   Figure                                       Value, ps  Cell
+   ===========================================  =========  ==========
+   Clock to partition pin, SS, 60 um            96.5       SDFHx2
+   Clock to partition pin, SS, 60 um            114.6      SDFHx1
+   Clock to partition pin, FF, 5 um             24.6       SDFHx4
+   Setup, SS, largest                           31.3       SDFHx4
+   Hold, FF, largest                            4.1        SDFHx2
+   RC delay of 60 um of M6 beyond the pin       4.2        any
+   ===========================================  =========  ==========
+
+An input budget is the latest or earliest time after the partition's mean
+clock arrival at which the data can change at the pin. An output budget is
+the time that the top takes after the pin, so the partition must deliver by
+the period less the maximum and hold until the negative of the minimum. Late
+figures carry the 5% late derate and early ones the 5% early derate.
+
+A response crosses the south partition, and from the north row the spine
+too, before its register captures it. The partition's response pins lie in
+its central column, while the pipe's response pins spread over about 100 um
+of the south edge, so the wire first runs up to 120 um along the spine to a
+gate of the strongest drive, which then drives the crossing of up to 230 um
+of M7 to the strip register, whose setup closes the sum. Its terms below are
+the worst of the placed top at SS, late derate included, with vertical wires
+estimated as M7.
+
+.. table:: Budget derivation
+
+   =====================  =================================================================  =======  ==========
+   Budget                 Terms                                                              Sum, ps  Needed, ps
+   =====================  =================================================================  =======  ==========
+   Input, maximum         30 clock + 1.05 x 96.5 clock to pin                                131.3    160
+   Input, minimum         -30 clock + 0.95 x 24.6 clock to pin                               -6.6     -10
+   ``cfg_done``, maximum  30 clock + 31.3 setup + 1.05 x 4.2 wire                            65.7     100
+   ``rsp``, maximum       30 clock + 101 along the spine + 64 gate + 42 crossing + 47 setup  284      300
+   Output, minimum        -(30 clock + 4.1 hold) + 0 wire                                    -34.1    -40
+   =====================  =================================================================  =======  ==========
+
+The maximum input budget also covers an SDFHx1 register, whose sum is 150.3
+ps. The minimum budgets are rounded down, which asks the partition for a
+little more hold margin. The scan ports have no register of the top. Their
+budget is the block port's, half the period in ``func`` and 40% in
+``shift``, plus the repeated wire of up to 236 um between the block's edge
+and the partition's pin edge, about 130 ps with the port buffer.
+
+The partition's constraints give the budgets below. Outputs see a load of
+5 fF and inputs the drive of a BUFx2, as at the block's own ports.
 
 .. table:: Partition port budgets
 
-   =============================  ==========  ==========
-   Ports                          Input, ps   Output, ps
-   =============================  ==========  ==========
-   ``req``, ``cfg_*``, ``rst_n``  -10 to 160  none
-   ``rsp``, ``cfg_done``          none        -40 to 100
-   =============================  ==========  ==========
+   ==========================================  ======  =========  =========  ==========  ==========
+   Ports                                       Mode    Input max  Input min  Output max  Output min
+   ==========================================  ======  =========  =========  ==========  ==========
+   ``req``, ``cfg_*``, ``rst_n``               func    160        -10
+   ``rsp``, ``cfg_done``                       func                          100         -40
+   ``scan_in``, ``scan_en``, ``test_mode``     func    500        0
+   ``scan_out``                                func                          500         0
+   Every port but ``clk``                      shift   2200       0          2200        0
+   ==========================================  ======  =========  =========  ==========  ==========
+
+These leave the partition 540 ps from a spine input to its first register
+and 600 ps from its last register to a spine output, after the 20 ps setup
+uncertainty. The 100 ps of ``rsp`` was derived when the response register
+stood in the spine. With the register in the south strip, ``rsp`` needs 300
+ps, which leaves the partition 400 ps from its output register to the pin,
+and its constraint is to be raised to that figure.
 
 8. Power
 ========

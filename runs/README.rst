@@ -22,13 +22,15 @@ the table names.
 
 .. table:: Runs
 
-   ====================================  ============  ======  =======  =====  ========  =======  =====  ======  ===========  =======
-   Record                                Stage         WNS     TNS      Hold   Overflow  DRC      Area   Cells   Utilization  Commit
-   ====================================  ============  ======  =======  =====  ========  =======  =====  ======  ===========  =======
-   ``lpm_partition_01_channels.rst``     detail_place  +23.0   0        +15.3  not run   not run  4,301  30,601  61.9%        51b01fa
-   ``lpm_partition_02_routability.rst``  detail_place  +36.3   0        +4.0   47,484    not run  4,305  30,517  61.7%        0ae961b
-   ``lpm_partition_02_routability.rst``  detail_place  +18.2   0        +7.5   15,387    not run  4,297  30,740  61.7%        32bffeb
-   ``lpm_partition_04_backend.rst``      final         -576.9  -55,053  -39.4  47        16,405   4,590  33,662  62.4%        f7bfa91
-   ``lpm_partition_04_backend.rst``      final         -589.7  -44,805  +0.6   40        18,310   4,586  33,522  62.4%        7b8cf31
-   ``lpm_partition_05_signoff.rst``      final         -434.7  -33,844  -64.9  516       13,229   4,553  33,526  62.3%        b6f1478
-   ====================================  ============  ======  =======  =====  ========  =======  =====  ======  ===========  =======
+   =====================================  ============  ======  =======  =====  ========  =======  =====  ======  ===========  =======
+   Record                                 Stage         WNS     TNS      Hold   Overflow  DRC      Area   Cells   Utilization  Commit
+   =====================================  ============  ======  =======  =====  ========  =======  =====  ======  ===========  =======
+   ``lpm_partition_01_channels.rst``      detail_place  +23.0   0        +15.3  not run   not run  4,301  30,601  61.9%        51b01fa
+   ``lpm_partition_02_routability.rst``   detail_place  +36.3   0        +4.0   47,484    not run  4,305  30,517  61.7%        0ae961b
+   ``lpm_partition_02_routability.rst``   detail_place  +18.2   0        +7.5   15,387    not run  4,297  30,740  61.7%        32bffeb
+   ``lpm_partition_04_backend.rst``       final         -576.9  -55,053  -39.4  47        16,405   4,590  33,662  62.4%        f7bfa91
+   ``lpm_partition_04_backend.rst``       final         -589.7  -44,805  +0.6   40        18,310   4,586  33,522  62.4%        7b8cf31
+   ``lpm_partition_05_signoff.rst``       final         -434.7  -33,844  -64.9  516       13,229   4,553  33,526  62.3%        b6f1478
+   ``carlow_lpm_01_port_paths.rst``       detail_place  -823.3  -71,693  +8.4   not run   not run  2,311  17,243  87.7%        89b1c1e
+   ``carlow_lpm_02_strip_registers.rst``  detail_place  +21.9   0        +9.8   0         not run  2,139  13,498  87.7%        b318c26
+   =====================================  ============  ======  =======  =====  ========  =======  =====  ======  ===========  =======

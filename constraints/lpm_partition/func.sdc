@@ -51,7 +51,7 @@ set outside [at_mean_arrival clk]
 
 # Spine interface. The top launches req, cfg_* and rst_n from its spine
 # registers and captures rsp and cfg_done in them, in all eight placements.
-# The budgets are derived in the partition port budgets, section 5.
+# The budgets are derived in the implementation plan, section 7.3.
 set spine_inputs      [get_ports {req[*] cfg_valid cfg_table[*] cfg_address[*] cfg_data[*] rst_n}]
 set spine_outputs     [get_ports {rsp[*] cfg_done}]
 set spine_input_max   160

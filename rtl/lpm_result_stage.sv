@@ -131,15 +131,33 @@ module lpm_result_stage
     assign write_done  = word_write;
     assign write_entry = best_payload[WORD_ENTRY_LSB +: 2];
 
-    logic [127:0] write_data;
+    // Write word by channel. Macros 2c and 2c+1 share a pin channel, and each
+    // channel selects its own word from the queue entries, so that no write
+    // word crosses between the channels. A channel that is not written sees
+    // zeros, which its macros ignore. The keep stops synthesis from sharing
+    // one select between the channels.
+    logic [3:0]   entry_select [2];
+    (* keep *) logic [127:0] write_data [2];
 
-    assign write_data = entry_data[128*write_entry +: 128];
+    for (genvar c = 0; c < 2; c++) begin : g_write_select
+        for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+            assign entry_select[c][e] = word_write & (macro[1] == 1'(c)) & (write_entry == 2'(e));
+        end
+
+        always_comb begin
+            write_data[c] = '0;
+            for (int e = 0; e < ENTRIES; e++) begin
+                write_data[c] = write_data[c] | ({128{entry_select[c][e]}} & entry_data[128*e +: 128]);
+            end
+        end
+    end
 
     // Access register
     logic [2:0]  access_type;
     logic [13:0] access_tag;
     logic [3:0]  access_status;
-    logic [3:0]  access_read;
+    logic [3:0]  access_low;
+    logic [3:0]  access_high;
     logic [2:0]  access_slot;
     logic        access_lookup;
     logic        access_word;
@@ -152,7 +170,8 @@ module lpm_result_stage
             access_type    <= '0;
             access_tag     <= '0;
             access_status  <= '0;
-            access_read    <= '0;
+            access_low     <= '0;
+            access_high    <= '0;
             access_slot    <= '0;
             access_lookup  <= 1'b0;
             access_word    <= 1'b0;
@@ -163,7 +182,8 @@ module lpm_result_stage
             access_type    <= best_header.request_type;
             access_tag     <= best_header.tag;
             access_status  <= best_header.status;
-            access_read    <= macro_enable & {4{~word_write}};
+            access_low     <= macro_enable & {4{~word_write & ~slot[2]}};
+            access_high    <= macro_enable & {4{~word_write & slot[2]}};
             access_slot    <= slot;
             access_lookup  <= lookup_read;
             access_word    <= word_read;
@@ -184,7 +204,7 @@ module lpm_result_stage
             .enable       (macro_enable[m]),
             .write_enable (word_write),
             .address      (row),
-            .write_data   (write_data),
+            .write_data   (write_data[m / 2]),
             .read_data    (macro_word[m])
         );
     end
@@ -194,23 +214,29 @@ module lpm_result_stage
     // ------------------------------------------------------------------------
 
     // Only the macro that was read passes, since the others' outputs are
-    // unknown. The reset is folded into the selects, as in the stages.
-    logic [3:0]   read_live;
-    logic [127:0] word;
-    logic [63:0]  half_word;
-    logic [15:0]  next_hop;
-    logic [63:0]  data_next;
+    // unknown. The reset is folded into the selects, as in the stages. The
+    // half is selected at each macro by registered flags, as at the node
+    // banks, and the two macros of a channel are joined there, so that 64
+    // wires a channel reach the result register instead of 256. The keep
+    // holds that grouping, which synthesis would otherwise mix.
+    logic [3:0]  read_low;
+    logic [3:0]  read_high;
+    (* keep *) logic [63:0] channel_word [2];
+    logic [63:0] half_word;
+    logic [15:0] next_hop;
+    logic [63:0] data_next;
 
-    assign read_live = access_read & {4{reset_n}};
+    assign read_low  = access_low & {4{reset_n}};
+    assign read_high = access_high & {4{reset_n}};
 
-    always_comb begin
-        word = '0;
-        for (int m = 0; m < 4; m++) begin
-            word = word | ({128{read_live[m]}} & macro_word[m]);
-        end
+    for (genvar c = 0; c < 2; c++) begin : g_channel
+        assign channel_word[c] = ({64{read_low[2*c]}}    & macro_word[2*c][63:0])
+                               | ({64{read_high[2*c]}}   & macro_word[2*c][127:64])
+                               | ({64{read_low[2*c+1]}}  & macro_word[2*c+1][63:0])
+                               | ({64{read_high[2*c+1]}} & macro_word[2*c+1][127:64]);
     end
 
-    assign half_word = access_slot[2] ? word[127:64] : word[63:0];
+    assign half_word = channel_word[0] | channel_word[1];
     assign next_hop  = half_word[16*access_slot[1:0] +: 16];
 
     assign data_next = ({64{access_lookup & reset_n}} & {48'd0, next_hop})
@@ -232,7 +258,7 @@ module lpm_result_stage
         end
     end
 
-    // The data register has its reset in data_next (see read_live).
+    // The data register has its reset in data_next (see read_low).
     always_ff @(posedge gated_clk) begin
         out_data <= data_next;
     end

@@ -42,12 +42,12 @@ are connected by the layout flow; in the RTL ``scan_out`` is driven low.
    ``rsp``        output     PIPES x 96                          Responses, one per pipe per cycle
    ``scan_en``    input      1                                   Scan shift enable
    ``test_mode``  input      1                                   Test mode, holds clock gates open
-   ``scan_in``    input      PIPES x 16 + 12 Scan chain inputs
-   ``scan_out``   output     PIPES x 16 + 12 Scan chain outputs
+   ``scan_in``    input      PIPES x 22 + 12                     Scan chain inputs
+   ``scan_out``   output     PIPES x 22 + 12                     Scan chain outputs
    =============  =========  ==================================  =================================
 
-Scan chain ``16p + k`` (``k`` = 0 to 15) belongs to partition ``p``, and chains
-``16 PIPES`` to ``16 PIPES + 11`` belong to the top level.
+Scan chain ``22p + k`` (``k`` = 0 to 21) belongs to partition ``p``, and chains
+``22 PIPES`` to ``22 PIPES + 11`` belong to the top level.
 
 3. Request format
 =================
@@ -373,8 +373,8 @@ synchronous reset driven by a register of the top level.
    ``cfg_done``     output     1      One pulse for each retired queue entry
    ``scan_en``      input      1      Scan shift enable
    ``test_mode``    input      1      Test mode
-   ``scan_in``      input      16     Scan chain inputs
-   ``scan_out``     output     16     Scan chain outputs
+   ``scan_in``      input      22     Scan chain inputs
+   ``scan_out``     output     22     Scan chain outputs
    ===============  =========  =====  =============================================
 
 9.1 Partition request format

@@ -4,7 +4,7 @@
 
 module carlow_lpm #(
   parameter  int PIPES                 = 8,
-  localparam int PARTITION_SCAN_CHAINS = 16,
+  localparam int PARTITION_SCAN_CHAINS = 22,
   localparam int TOP_SCAN_CHAINS       = 12,
   localparam int SCAN_CHAINS           = PIPES * PARTITION_SCAN_CHAINS + TOP_SCAN_CHAINS
 ) (

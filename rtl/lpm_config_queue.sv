@@ -26,8 +26,8 @@ module lpm_config_queue
     input  logic [WRITERS-1:0]     write_done,
     input  logic [2*WRITERS-1:0]   write_entry,
 
-    // Entry words for the memories and registers
-    output logic [128*ENTRIES-1:0] entry_data,
+    // Entry words for the memories and registers, one copy a column
+    output logic [128*ENTRIES-1:0] entry_data [COLUMNS],
 
     // Credit return
     output logic                   cfg_done
@@ -102,7 +102,6 @@ module lpm_config_queue
         logic         gated_clk;
         logic [1:0]   table_code;
         logic [11:0]  address;
-        logic [127:0] data;
 
         assign load = cfg_valid & (tail[1:0] == 2'(e));
 
@@ -117,17 +116,40 @@ module lpm_config_queue
             if (!reset_n) begin
                 table_code <= '0;
                 address    <= '0;
-                data       <= '0;
             end else begin
                 table_code <= cfg_table;
                 address    <= cfg_address;
-                data       <= cfg_data;
             end
         end
 
-        assign entry_table[e]           = table_code;
-        assign entry_address[e]         = address;
-        assign entry_data[128*e +: 128] = data;
+        assign entry_table[e]   = table_code;
+        assign entry_address[e] = address;
+
+        // The entry word is held once for each channel column, beside the
+        // macros that it writes, so that only the broadcast word runs along
+        // the logic band. A single copy sent all four entries, 512 wires,
+        // across every macro band. Each copy has its own clock gate.
+        for (genvar c = 0; c < COLUMNS; c++) begin : g_copy
+            logic         copy_clk;
+            logic [127:0] data;
+
+            lpm_clock_gate u_clock_gate (
+                .clk         (clk),
+                .enable      (load | ~reset_n),
+                .test_enable (test_enable),
+                .gated_clk   (copy_clk)
+            );
+
+            always_ff @(posedge copy_clk) begin
+                if (!reset_n) begin
+                    data <= '0;
+                end else begin
+                    data <= cfg_data;
+                end
+            end
+
+            assign entry_data[c][128*e +: 128] = data;
+        end
     end
 
     // ------------------------------------------------------------------------

@@ -5,7 +5,7 @@
 module lpm_partition
     import lpm_pkg::*;
 #(
-    parameter int SCAN_CHAINS = 16
+    parameter int SCAN_CHAINS = 22
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
@@ -145,7 +145,7 @@ module lpm_partition
 
     // A register token writes in stage 0's access cycle; every stage sees the
     // new value from the next edge on.
-    logic [128*ENTRIES-1:0] entry_data;
+    logic [128*ENTRIES-1:0] entry_data [COLUMNS];
     logic [4*BANKS-1:0]     register_data;
     logic                   register_token;
     logic                   map_write;
@@ -157,7 +157,7 @@ module lpm_partition
     assign register_token = offer_taken & (offer_table == TABLE_REGISTER);
     assign map_write      = register_token & (offer_address == 12'd0);
     assign root_write     = register_token & (offer_address == 12'd1);
-    assign register_data  = entry_data[128*offer_entry +: 4*BANKS];
+    assign register_data  = entry_data[1][128*offer_entry +: 4*BANKS];
 
     lpm_clock_gate u_map_gate (
         .clk         (clk),
@@ -247,6 +247,11 @@ module lpm_partition
     // Node banks
     // ------------------------------------------------------------------------
 
+    // Channel column of each bank, west to east, as the floorplan places it:
+    // banks 0 to 7 in the outer band, 8 and 9 in the western and 10 and 11
+    // in the eastern pin-side pair.
+    localparam int BANK_COLUMN [BANKS] = '{0, 0, 1, 1, 2, 2, 3, 3, 0, 0, 3, 3};
+
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
         logic [STAGES-1:0] request;
         logic [STAGES-1:0] write;
@@ -264,7 +269,7 @@ module lpm_partition
             .request_half  (stage_half),
             .request_write (write),
             .request_entry (stage_entry),
-            .entry_data    (entry_data),
+            .entry_data    (entry_data[BANK_COLUMN[b]]),
             .read_data     (bank_data[64*b +: 64]),
             .read_valid    (bank_read_valid[b])
         );
@@ -309,7 +314,7 @@ module lpm_partition
         .test_enable (test_enable),
         .in_header   (g_stage[STAGES-1].out_header),
         .in_payload  (g_stage[STAGES-1].out_payload),
-        .entry_data  (entry_data),
+        .entry_data  ('{entry_data[1], entry_data[2]}),
         .write_done  (write_done[STAGES]),
         .write_entry (write_entry[2*STAGES +: 2]),
         .out_valid   (result_valid),

@@ -36,6 +36,7 @@ package lpm_pkg;
     localparam int STAGES                      = 10;
     localparam int BANKS                       = 12;
     localparam int ENTRIES                     = 4;
+    localparam int COLUMNS                     = 4;
     localparam int WRITERS                     = STAGES + 1;
     localparam int UNOWNED                     = 10;
 

@@ -14,7 +14,7 @@ module lpm_result_stage
     input  logic [63:0]            in_payload,
 
     // Queue entries
-    input  logic [128*ENTRIES-1:0] entry_data,
+    input  logic [128*ENTRIES-1:0] entry_data [2],
 
     // Token completion
     output logic                   write_done,
@@ -147,7 +147,7 @@ module lpm_result_stage
         always_comb begin
             write_data[c] = '0;
             for (int e = 0; e < ENTRIES; e++) begin
-                write_data[c] = write_data[c] | ({128{entry_select[c][e]}} & entry_data[128*e +: 128]);
+                write_data[c] = write_data[c] | ({128{entry_select[c][e]}} & entry_data[c][128*e +: 128]);
             end
         end
     end
@@ -158,7 +158,7 @@ module lpm_result_stage
     logic [3:0]  access_status;
     logic [3:0]  access_low;
     logic [3:0]  access_high;
-    logic [2:0]  access_slot;
+    logic [1:0]  access_slot;
     logic        access_lookup;
     logic        access_word;
     logic        access_carry;
@@ -184,7 +184,7 @@ module lpm_result_stage
             access_status  <= best_header.status;
             access_low     <= macro_enable & {4{~word_write & ~slot[2]}};
             access_high    <= macro_enable & {4{~word_write & slot[2]}};
-            access_slot    <= slot;
+            access_slot    <= slot[1:0];
             access_lookup  <= lookup_read;
             access_word    <= word_read;
             access_carry   <= (best_header.kind == KIND_READ) & best_header.flag;
@@ -237,7 +237,7 @@ module lpm_result_stage
     end
 
     assign half_word = channel_word[0] | channel_word[1];
-    assign next_hop  = half_word[16*access_slot[1:0] +: 16];
+    assign next_hop  = half_word[16*access_slot +: 16];
 
     assign data_next = ({64{access_lookup & reset_n}} & {48'd0, next_hop})
                      | ({64{access_word & reset_n}} & half_word)

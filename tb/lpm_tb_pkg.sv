@@ -12,7 +12,7 @@ package lpm_tb_pkg;
   // ==========================================================================
 
   localparam int PIPES         = 8;
-  localparam int SCAN_CHAINS   = PIPES * 16 + 12;
+  localparam int SCAN_CHAINS   = PIPES * 22 + 12;
   localparam int LATENCY       = 37;
   localparam int STAGES        = 10;
   localparam int BANKS         = 12;

@@ -148,7 +148,15 @@ proc place_bus {ports west east y} {
 set edge_margin     2.0
 set middle_gap      9.0
 set scan_gap        3.0
-set scan_span       16.0
+set scan_span       22.0
+
+# Each partition has as many scan chains as its master has scan inputs.
+set partition_chains 0
+foreach mterm [$partition_master getMTerms] {
+    if {[string match {scan_in*} [$mterm getName]]} {
+        incr partition_chains
+    }
+}
 set pipe_spans      {}
 
 for {set column 0} {$column < $columns} {incr column} {
@@ -167,8 +175,8 @@ for {set column 0} {$column < $columns} {incr column} {
         dict set pipe_spans $pipe [list $west $east]
         place_bus [bus_ports req [expr {96 * $pipe}] 96] $west $east $die_height
         place_bus [bus_ports rsp [expr {96 * $pipe}] 96] $west $east 0
-        lappend scan_ports {*}[bus_ports scan_in  [expr {16 * $pipe}] 16]
-        lappend test_ports {*}[bus_ports scan_out [expr {16 * $pipe}] 16]
+        lappend scan_ports {*}[bus_ports scan_in  [expr {$partition_chains * $pipe}] $partition_chains]
+        lappend test_ports {*}[bus_ports scan_out [expr {$partition_chains * $pipe}] $partition_chains]
     }
     place_bus $scan_ports $scan_west $scan_east $die_height
     place_bus $test_ports $scan_west $scan_east 0
@@ -179,13 +187,13 @@ for {set column 0} {$column < $columns} {incr column} {
 # top's scan outputs face them on the south edge.
 set middle        [expr {$die_width / 2}]
 set clock_gap     1.5
-set top_chains    [expr {[llength [get_ports {scan_in[*]}]] - 16 * $pipes}]
+set top_chains    [expr {[llength [get_ports {scan_in[*]}]] - $partition_chains * $pipes}]
 
 place_on_edge clk $middle $die_height
 place_bus {test_mode scan_en rst_n} [expr {$middle - $clock_gap - 2.4}] [expr {$middle - $clock_gap}] $die_height
-place_bus [bus_ports scan_in  [expr {16 * $pipes}] $top_chains] \
+place_bus [bus_ports scan_in  [expr {$partition_chains * $pipes}] $top_chains] \
           [expr {$middle + $clock_gap}] [expr {$middle + $clock_gap + 0.32 * $top_chains}] $die_height
-place_bus [bus_ports scan_out [expr {16 * $pipes}] $top_chains] \
+place_bus [bus_ports scan_out [expr {$partition_chains * $pipes}] $top_chains] \
           [expr {$middle - 0.16 * $top_chains}] [expr {$middle + 0.16 * $top_chains}] 0
 
 # ----------------------------------------------------------------------------

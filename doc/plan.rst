@@ -111,6 +111,14 @@ column, and each ``cfg_done`` pulse returns to its credit count through one
 register per column. Credits are counted per partition, so the return delay
 only lengthens the time a credit is away.
 
+Inside the partition the queue keeps the word of each entry in four copies,
+one for each channel column, and each bank and result macro takes its write
+word from the copy of its own column. The four entries hold 512 bits, and
+a macro can take its word from any of them, since tokens of different
+entries may write different banks in the same cycle. With one copy those 512 wires ran
+across every macro band, where M6 is the only horizontal layer. With a copy
+a column only the 128-bit broadcast word runs along the logic band.
+
 4. Memories
 ===========
 
@@ -180,7 +188,7 @@ a logic band of about 30 um take 198 um.
    Outer band                                                         Node banks 0 to 7
    Logic band, 30 um                                                  Stage pipeline, configuration queue
    Pin-side band                                                      Node banks 8 to 11 and the four result macros, result macros nearest the response pins
-   Central column, 22 um Input and output registers under their pins
+   Central column, 22 um                                              Input and output registers under their pins
    Channels, 16 um                                                    Bank address muxes, half selects, write-data buffers
    =================================================================  ======================================================================================
 
@@ -310,6 +318,15 @@ the time that the top takes after the pin, so the partition must deliver by
 the period less the maximum and hold until the negative of the minimum. Late
 figures carry the 5% late derate and early ones the 5% early derate.
 
+The spine's share of a maximum budget was first derived from the cells
+above. The placed top then left its spine registers at SDFHx1 with an INVx1
+behind, because the partition's timing views ask for no more, and measured
+216 to 361 ps from the clock to the partition's input pins and up to 327 ps
+from ``cfg_done`` to its return register (the record "Top run 2: strip
+registers and unbroken crossings"). The maximum budgets therefore take the
+measured figures of the eight placements, with the 30 ps clock window added,
+and leave the partition the rest of the period.
+
 A response crosses the south partition, and from the north row the spine
 too, before its register captures it. The partition's response pins lie in
 its central column, while the pipe's response pins spread over about 100 um
@@ -324,41 +341,41 @@ estimated as M7.
    =====================  =================================================================  =======  ==========
    Budget                 Terms                                                              Sum, ps  Needed, ps
    =====================  =================================================================  =======  ==========
-   Input, maximum         30 clock + 1.05 x 96.5 clock to pin                                131.3    160
+   Input, maximum         30 clock + 361 clock to pin, measured                              391      400
    Input, minimum         -30 clock + 0.95 x 24.6 clock to pin                               -6.6     -10
-   ``cfg_done``, maximum  30 clock + 31.3 setup + 1.05 x 4.2 wire                            65.7     100
+   ``cfg_done``, maximum  30 clock + 327 pin to capture, measured                            357      360
    ``rsp``, maximum       30 clock + 101 along the spine + 64 gate + 42 crossing + 47 setup  284      300
    Output, minimum        -(30 clock + 4.1 hold) + 0 wire                                    -34.1    -40
    =====================  =================================================================  =======  ==========
 
-The maximum input budget also covers an SDFHx1 register, whose sum is 150.3
-ps. The minimum budgets are rounded down, which asks the partition for a
-little more hold margin. The scan ports have no register of the top. Their
-budget is the block port's, half the period in ``func`` and 40% in
-``shift``, plus the repeated wire of up to 236 um between the block's edge
-and the partition's pin edge, about 130 ps with the port buffer.
+The ``rsp`` sum agrees with the 175 to 256 ps measured in the placed top.
+The minimum budgets are rounded down, which asks the partition for a little
+more hold margin. The scan ports have no register of the top. Their budget
+is the block port's, half the period in ``func`` and 40% in ``shift``, plus
+the repeated wire of up to 236 um between the block's edge and the
+partition's pin edge, about 130 ps with the port buffer.
 
-The partition's constraints give the budgets below. Outputs see a load of
-5 fF and inputs the drive of a BUFx2, as at the block's own ports.
+The partition's constraints give the budgets below. Inputs see the drive of
+a BUFx2, as at the block's own ports. The spine outputs see a load of 25 fF,
+which covers the 14 to 22 fF of their wires in the eight placements, and the
+other outputs 5 fF.
 
 .. table:: Partition port budgets
 
    ==========================================  ======  =========  =========  ==========  ==========
    Ports                                       Mode    Input max  Input min  Output max  Output min
    ==========================================  ======  =========  =========  ==========  ==========
-   ``req``, ``cfg_*``, ``rst_n``               func    160        -10
-   ``rsp``, ``cfg_done``                       func                          100         -40
+   ``req``, ``cfg_*``, ``rst_n``               func    400        -10
+   ``rsp``                                     func                          300         -40
+   ``cfg_done``                                func                          360         -40
    ``scan_in``, ``scan_en``, ``test_mode``     func    500        0
    ``scan_out``                                func                          500         0
    Every port but ``clk``                      shift   2200       0          2200        0
    ==========================================  ======  =========  =========  ==========  ==========
 
-These leave the partition 540 ps from a spine input to its first register
-and 600 ps from its last register to a spine output, after the 20 ps setup
-uncertainty. The 100 ps of ``rsp`` was derived when the response register
-stood in the spine. With the register in the south strip, ``rsp`` needs 300
-ps, which leaves the partition 400 ps from its output register to the pin,
-and its constraint is to be raised to that figure.
+These leave the partition 300 ps from a spine input to its first register,
+400 ps from its last register to ``rsp`` and 340 ps to ``cfg_done``, after
+the 20 ps setup uncertainty.
 
 8. Power
 ========
@@ -374,7 +391,7 @@ pins.
 =======
 
 The design has full scan with chains of at most 300 flops, stitched by
-location, at both levels. Each partition has 16 chains and the top 12, 140 in
+location, at both levels. Each partition has 22 chains and the top 12, 188 in
 all, each with its own ``scan_in`` port on the north edge and ``scan_out`` port
 on the south edge. The ASAP7 scan flop has only an inverted output and no scan
 flop has an asynchronous reset, so every reset is synchronous. ``rst_n`` passes

@@ -32,27 +32,29 @@ sdc  = ["constraints/lpm_partition/shift.sdc"]
 [[timing.port]]
 name      = "req*"
 modes     = ["func"]
-input_ns  = [-0.010, 0.160]
+input_ns  = [-0.010, 0.400]
 
 [[timing.port]]
 name      = "cfg_done"
 modes     = ["func"]
-output_ns = [-0.040, 0.100]
+output_ns = [-0.040, 0.360]
+load_ff   = 25.0
 
 [[timing.port]]
 name      = "cfg_*"
 modes     = ["func"]
-input_ns  = [-0.010, 0.160]
+input_ns  = [-0.010, 0.400]
 
 [[timing.port]]
 name      = "rst_n"
 modes     = ["func"]
-input_ns  = [-0.010, 0.160]
+input_ns  = [-0.010, 0.400]
 
 [[timing.port]]
 name      = "rsp*"
 modes     = ["func"]
-output_ns = [-0.040, 0.100]
+output_ns = [-0.040, 0.300]
+load_ff   = 25.0
 
 # Scan and test ports run straight to the block's own ports.
 [[timing.port]]

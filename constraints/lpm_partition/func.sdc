@@ -38,8 +38,11 @@ set_case_analysis 0 [get_ports test_mode]
 # ----------------------------------------------------------------------------
 # Port drive and load
 # ----------------------------------------------------------------------------
+# The spine outputs see the wire to their register in the spine or the
+# south strip, measured at 14 to 22 fF in the eight placements.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
-set_load 5 [all_outputs]
+set_load 5  [all_outputs]
+set_load 25 [get_ports {rsp[*] cfg_done}]
 
 # ----------------------------------------------------------------------------
 # Port budgets
@@ -50,19 +53,25 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Spine interface. The top launches req, cfg_* and rst_n from its spine
-# registers and captures rsp and cfg_done in them, in all eight placements.
-# The budgets are derived in the implementation plan, section 7.3.
+# registers, captures cfg_done in a spine register and rsp in the south
+# strip's response register, in all eight placements. The budgets are
+# derived in the implementation plan, section 7.3.
 set spine_inputs      [get_ports {req[*] cfg_valid cfg_table[*] cfg_address[*] cfg_data[*] rst_n}]
-set spine_outputs     [get_ports {rsp[*] cfg_done}]
-set spine_input_max   160
+set spine_input_max   400
 set spine_input_min   -10
-set spine_output_max  100
+
+set_input_delay  {*}$outside -max $spine_input_max $spine_inputs
+set_input_delay  {*}$outside -min $spine_input_min $spine_inputs
+
+set response_outputs  [get_ports {rsp[*]}]
+set response_max      300
+set return_outputs    [get_ports {cfg_done}]
+set return_max        360
 set spine_output_min  -40
 
-set_input_delay  {*}$outside -max $spine_input_max  $spine_inputs
-set_input_delay  {*}$outside -min $spine_input_min  $spine_inputs
-set_output_delay {*}$outside -max $spine_output_max $spine_outputs
-set_output_delay {*}$outside -min $spine_output_min $spine_outputs
+set_output_delay {*}$outside -max $response_max     $response_outputs
+set_output_delay {*}$outside -max $return_max       $return_outputs
+set_output_delay {*}$outside -min $spine_output_min [get_ports {rsp[*] cfg_done}]
 
 # Scan interface. These ports run straight to the block's own ports, whose
 # budget and wire they carry.

@@ -11,12 +11,13 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # Netlist walks
 # ----------------------------------------------------------------------------
+# Placement repair may buffer scan_en with clock inverters too.
 proc is_buffer {inst} {
-    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+    return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
 }
 
 proc is_inverter {inst} {
-    return [string match INV* [[$inst getMaster] getName]]
+    return [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
 }
 
 proc output_net {inst} {

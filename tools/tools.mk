@@ -11,6 +11,14 @@ PLACE_ROUTE = laypnr -exit -no_splash -threads $(NUM_THREADS)
 # Simulation of one run of a bench: the file list, the bench's top, plusargs
 simulate    = poppy sim -f $(1) --top $(2) $(3)
 
+# Four-state run of a gate-level bench from X, in the folder ($(1)) that
+# holds its harness include, which the simulator seeks in its working
+# folder first: the file list with full paths ($(2)), the bench's top ($(3)),
+# plusargs ($(4)). The kit's cell models run without their specify blocks.
+# The run is stopped after CHECK_TIMEOUT seconds and then fails.
+simulate_netlist = (cd $(1) && timeout $(CHECK_TIMEOUT) poppy sim -f $(abspath $(2)) --top $(3) \
+                      -nospecify --threads $(CHECK_THREADS) $(4))
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------

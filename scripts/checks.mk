@@ -1,0 +1,209 @@
+# ============================================================================
+# checks.mk  Project checks of scan, reset, shares, IR split, picture
+# ============================================================================
+# Each check reads a level's build products and fails on any FAIL line,
+# missing input, crash or time-out. Each has a faulty input in tests/cases
+# that its *_bad target runs, expecting the failure.
+
+CHECK_STAGE    ?= final
+CHECK_DIR      := $(RESULT_DIR)/checks
+CHECK_THREADS  := 2
+CHECK_TIMEOUT  := 300
+
+CHECK_NETLIST  ?= $(RESULT_DIR)/$(CHECK_STAGE).v
+CHECK_DEF      ?= $(RESULT_DIR)/$(CHECK_STAGE).def
+
+# A level above simulates each partition as that partition's final netlist.
+PARTITION_STAGE    ?= final
+PARTITION_NETLISTS := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/$(PARTITION_STAGE).v)
+PARTITION_CHAINS   := $(foreach p,$(PARTITIONS),$(p)=$(BUILD_DIR)/$(p)/scan_chains.tsv)
+
+# The faulty inputs are made from the partition's build.
+BAD_LEVEL      := lpm_partition
+BAD_DIR        := $(BUILD_DIR)/$(BAD_LEVEL)/checks
+
+# Build products are never prerequisites here, since make would then redo
+# the flow stages behind them. A missing one fails the check.
+need_files = for file in $(1); do \
+               test -r $$file || { echo "FAIL  inputs  $$file is missing"; exit 1; }; \
+             done
+
+.PHONY: check_scan check_reset check_shares check_ir picture \
+        check_scan_bad check_reset_bad check_shares_bad check_ir_bad checks_bad
+
+# ----------------------------------------------------------------------------
+# Netlist benches
+# ----------------------------------------------------------------------------
+# The kit's cell models, with LVT and SLVT copies made for the run, and the
+# project's own models of the SRAM macro and of the RTL's clock gate cell.
+PROJECT_MODELS := tb/ICGx2_ASAP7_75t_L.sv tb/fakeram_256x128.sv
+KIT_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+
+# Run folder ($(1)), netlist ($(2)), bench ($(3)): cell models and file list.
+define bench_files
+	@rm -rf $(1) && mkdir -p $(1)
+	python3 scripts/kit_models.py --kit $(KIT_CELL_MODELS) --output $(1)/models \
+	  --exclude $(notdir $(basename $(PROJECT_MODELS)))
+	{ cat $(1)/models/models.f; realpath $(PROJECT_MODELS) $(PARTITION_NETLISTS) $(2) $(3); } > $(1)/files.f
+endef
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+# With scan_en and test_mode at 1, a pattern is shifted through every chain
+# of the level's netlist. Chain lengths come from the chain files and the
+# inversion of each chain from the netlist. A level above shifts through its
+# partitions' netlists, so each of its chains is checked from port to port.
+SCAN_NETLIST   ?= $(CHECK_NETLIST)
+SCAN_CHAINS    ?= $(SCAN_CHAINS_FILE)
+SCAN_RUN       ?= $(CHECK_DIR)/scan
+
+check_scan:
+	@$(call need_files,$(SCAN_NETLIST) $(SCAN_CHAINS) $(PARTITION_NETLISTS) $(foreach entry,$(PARTITION_CHAINS),$(lastword $(subst =, ,$(entry)))))
+	$(call bench_files,$(SCAN_RUN),$(SCAN_NETLIST),tb/scan_shift_tb.sv)
+	python3 scripts/netlist_bench.py scan --netlist $(SCAN_NETLIST) $(PARTITION_NETLISTS) --top $(DESIGN_TOP) \
+	  --chains $(SCAN_CHAINS) --block-chains $(PARTITION_CHAINS) --output $(SCAN_RUN)/scan_harness.svh
+	$(call simulate_netlist,$(SCAN_RUN),$(SCAN_RUN)/files.f,scan_shift_tb,) 2>&1 | tee $(SCAN_RUN)/run.log
+	grep -q '^SCAN SHIFT PASS' $(SCAN_RUN)/run.log
+
+# ----------------------------------------------------------------------------
+# Reset
+# ----------------------------------------------------------------------------
+# From X, rst_n is held low for the specification's minimum of two cycles
+# and released, and the control outputs must then be known and low for 48
+# cycles, beyond the 37-cycle latency, with no request. At the top the
+# level leaves reset four edges after the first that samples rst_n high
+# (the interface specification, section 8). A partition's own copy of its
+# rst_n is the last of those four registers, so it leaves reset one edge
+# after sampling it.
+RESET_NETLIST       ?= $(CHECK_NETLIST)
+RESET_RUN           ?= $(CHECK_DIR)/reset
+RESET_LOW_CYCLES    := 2
+RESET_CHECK_CYCLES  := 48
+RESET_LEAVE_EDGES   := $(if $(PARTITIONS),4,1)
+RESET_CONTROLS      := rsp[95::96] $(if $(PARTITIONS),,cfg_done)
+
+check_reset:
+	@$(call need_files,$(RESET_NETLIST) $(PARTITION_NETLISTS))
+	$(call bench_files,$(RESET_RUN),$(RESET_NETLIST),tb/reset_check_tb.sv)
+	python3 scripts/netlist_bench.py reset --netlist $(RESET_NETLIST) $(PARTITION_NETLISTS) --top $(DESIGN_TOP) \
+	  --controls $(RESET_CONTROLS) --output $(RESET_RUN)/reset_harness.svh
+	$(call simulate_netlist,$(RESET_RUN),$(RESET_RUN)/files.f,reset_check_tb, \
+	  +reset_cycles=$(RESET_LOW_CYCLES) +leave_edges=$(RESET_LEAVE_EDGES) +check_cycles=$(RESET_CHECK_CYCLES)) \
+	  2>&1 | tee $(RESET_RUN)/run.log
+	grep -q '^RESET CHECK PASS' $(RESET_RUN)/run.log
+
+# ----------------------------------------------------------------------------
+# Shares
+# ----------------------------------------------------------------------------
+# Hold and SLVT shares on the level's DEF of CHECK_STAGE, and for a
+# partition the utilization on its first placement.
+SHARES_LOG     := $(CHECK_DIR)/shares.log
+PLACED_DEF     := $(RESULT_DIR)/6_detail_place.def
+
+check_shares:
+	@$(call need_files,$(CHECK_DEF) $(if $(PARTITIONS),,$(PLACED_DEF)))
+	@mkdir -p $(CHECK_DIR)
+	SHARES_DEF=$(CHECK_DEF) SHARES_FIGURES="hold slvt" \
+	  timeout $(CHECK_TIMEOUT) $(OPENROAD) -threads $(CHECK_THREADS) scripts/check_shares.tcl 2>&1 | tee $(SHARES_LOG)
+	$(if $(PARTITIONS),,SHARES_DEF=$(PLACED_DEF) SHARES_FIGURES=utilization \
+	  timeout $(CHECK_TIMEOUT) $(OPENROAD) -threads $(CHECK_THREADS) scripts/check_shares.tcl 2>&1 | tee -a $(SHARES_LOG))
+
+# ----------------------------------------------------------------------------
+# IR-drop split
+# ----------------------------------------------------------------------------
+# The sign-off reports of both levels, as a whole sign-off run leaves them.
+IR_LEVELS      := lpm_partition carlow_lpm
+IR_REPORTS     ?= $(foreach level,$(IR_LEVELS),$(level)=$(BUILD_DIR)/signoff/$(level)/report.json)
+
+check_ir:
+	@mkdir -p $(BUILD_DIR)/signoff
+	python3 scripts/check_ir.py $(IR_REPORTS) 2>&1 | tee $(BUILD_DIR)/signoff/check_ir.log
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+# The README's picture of the placed top, with each partition drawn from
+# its own placed DEF.
+PICTURE        ?= doc/images/carlow_lpm_placed.png
+PICTURE_TOP    := $(BUILD_DIR)/carlow_lpm/6_detail_place.def
+PICTURE_BLOCK  := $(BUILD_DIR)/lpm_partition/6_detail_place.def
+PICTURE_LEFS    = $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                  $(BUILD_DIR)/lpm_partition/abstract/lpm_partition.lef
+
+picture:
+	@$(call need_files,$(PICTURE_TOP) $(PICTURE_BLOCK) $(PICTURE_LEFS))
+	@mkdir -p $(dir $(PICTURE))
+	timeout $(CHECK_TIMEOUT) klayout -zz -rd top=$(PICTURE_TOP) -rd blocks="lpm_partition=$(PICTURE_BLOCK)" \
+	  -rd lefs="$(PICTURE_LEFS)" -rd output=$(PICTURE) -rd width=800 \
+	  -r scripts/layout_picture.py
+
+# ----------------------------------------------------------------------------
+# Faulty inputs
+# ----------------------------------------------------------------------------
+# Each run must fail with its check's own FAIL line. They take a few
+# seconds each on the partition's final netlist.
+# Case edit ($(1)), run folder ($(2)): faulty copies of the partition's
+# final netlist and chain file.
+define faulty_copy
+	@rm -rf $(2) && mkdir -p $(2)
+	python3 scripts/netlist_edit.py $(1) \
+	  --netlist $(BUILD_DIR)/$(BAD_LEVEL)/final.v $(2)/netlist.v \
+	  --chains $(BUILD_DIR)/$(BAD_LEVEL)/scan_chains.tsv $(2)/scan_chains.tsv
+endef
+
+# Expects the command ($(1)) to fail and its log ($(2)) to hold a line
+# that starts with the text ($(3)).
+define expect_failure
+	if $(1) > $(2) 2>&1; then echo "the check passed the faulty input of $(2)"; exit 1; fi
+	grep -q '^$(3)' $(2) || { echo "the check failed without its FAIL line, see $(2)"; exit 1; }
+	@echo "failed on the faulty input, as it must: $(2)"
+endef
+
+SCAN_CASES     := $(wildcard tests/cases/check_scan/*.edit)
+RESET_CASES    := $(wildcard tests/cases/check_reset/*.edit)
+case_dir        = $(BAD_DIR)/bad_$(basename $(notdir $(1)))
+
+define scan_case
+$(call faulty_copy,$(1),$(call case_dir,$(1)))
+$(call expect_failure,$(MAKE) --no-print-directory LEVEL=$(BAD_LEVEL) check_scan \
+  SCAN_NETLIST=$(call case_dir,$(1))/netlist.v SCAN_CHAINS=$(call case_dir,$(1))/scan_chains.tsv \
+  SCAN_RUN=$(call case_dir,$(1))/run,$(call case_dir,$(1)).log,SCAN SHIFT FAIL)
+
+endef
+
+define reset_case
+$(call faulty_copy,$(1),$(call case_dir,$(1)))
+$(call expect_failure,$(MAKE) --no-print-directory LEVEL=$(BAD_LEVEL) check_reset \
+  RESET_NETLIST=$(call case_dir,$(1))/netlist.v RESET_RUN=$(call case_dir,$(1))/run,$(call case_dir,$(1)).log,RESET CHECK FAIL)
+
+endef
+
+check_scan_bad:
+	@$(call need_files,$(SCAN_CASES) $(BUILD_DIR)/$(BAD_LEVEL)/final.v $(BUILD_DIR)/$(BAD_LEVEL)/scan_chains.tsv)
+	$(foreach case,$(SCAN_CASES),$(call scan_case,$(case)))
+
+check_reset_bad:
+	@$(call need_files,$(RESET_CASES) $(BUILD_DIR)/$(BAD_LEVEL)/final.v $(BUILD_DIR)/$(BAD_LEVEL)/scan_chains.tsv)
+	$(foreach case,$(RESET_CASES),$(call reset_case,$(case)))
+
+# A placed partition that misses all three share targets.
+check_shares_bad: tests/cases/check_shares/bad_partition.def
+	@mkdir -p $(BAD_DIR)
+	$(call expect_failure,SHARES_DEF=$< MACRO_LEFS= SHARES_FIGURES="hold slvt utilization" \
+	  $(OPENROAD) -threads $(CHECK_THREADS) scripts/check_shares.tcl,$(BAD_DIR)/bad_shares.log,FAIL  hold)
+	grep -q '^FAIL  slvt' $(BAD_DIR)/bad_shares.log
+	grep -q '^FAIL  utilization' $(BAD_DIR)/bad_shares.log
+
+# A partition over its share of the drop, and a top report without the figure.
+IR_CASES       := tests/cases/check_ir
+
+check_ir_bad:
+	@mkdir -p $(BAD_DIR)
+	$(call expect_failure,python3 scripts/check_ir.py lpm_partition=$(IR_CASES)/over_budget_partition.json \
+	  carlow_lpm=$(IR_CASES)/over_budget_top.json,$(BAD_DIR)/bad_ir_budget.log,FAIL  sum)
+	grep -q '^FAIL  lpm_partition' $(BAD_DIR)/bad_ir_budget.log
+	$(call expect_failure,python3 scripts/check_ir.py lpm_partition=$(IR_CASES)/over_budget_partition.json \
+	  carlow_lpm=$(IR_CASES)/missing_figure_top.json,$(BAD_DIR)/bad_ir_missing.log,FAIL  carlow_lpm)
+
+checks_bad: check_scan_bad check_reset_bad check_shares_bad check_ir_bad

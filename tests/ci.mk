@@ -12,9 +12,9 @@ LEVELS       := lpm_partition carlow_lpm
 ci-tools:
 	@$(check_tools)
 
-.PHONY: ci ci-tools ci-lock ci-model ci-function ci-flow ci-early ci-floorplan ci-floorplan-bad
+.PHONY: ci ci-tools ci-lock ci-model ci-function ci-flow ci-early ci-floorplan ci-floorplan-bad ci-checks-bad
 
-ci: ci-tools ci-lock ci-model ci-function ci-flow ci-early ci-floorplan ci-floorplan-bad
+ci: ci-tools ci-lock ci-model ci-function ci-flow ci-early ci-floorplan ci-floorplan-bad ci-checks-bad
 	@echo "CI PASSED"
 
 # ----------------------------------------------------------------------------
@@ -81,3 +81,11 @@ ci-floorplan-bad:
 	grep -q '^FAIL  orientation' $(CI_DIR)/ci_floorplan_bad.log
 	grep -q '^FAIL  m6_reservation' $(CI_DIR)/ci_floorplan_bad.log
 	@echo "the floorplan check failed the bad floorplan, as it must"
+
+# ----------------------------------------------------------------------------
+# Project checks on faulty inputs
+# ----------------------------------------------------------------------------
+# Each project check must fail on its faulty input. The scan and reset cases
+# are copies of the partition's final netlist, which the flow step makes.
+ci-checks-bad: ci-flow
+	$(MAKE) LEVEL=lpm_partition checks_bad

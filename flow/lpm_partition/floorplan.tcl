@@ -140,6 +140,35 @@ foreach band_y [list $pin_side_y $outer_y] {
 }
 
 # ----------------------------------------------------------------------------
+# Central column
+# ----------------------------------------------------------------------------
+# The port registers and the result stage fill the lower 40 um of the column
+# to about half. Above them a blockage keeps stage logic out, so the column's
+# upper part carries only the wiring between the result channels, the ports
+# and the logic band. Stage logic placed there drew the crossbar down into
+# the column, and the detailed route failed where the column meets the band.
+# The blockage ends level with the top of the pin-side macros.
+set column_rows    40.0
+set column_west    [expr {2 * $pair_width}]
+set column_east    [expr {$column_west + $column}]
+set column_top     [expr {$pin_side_y + $macro_height}]
+
+create_blockage -region [list $column_west $column_rows $column_east $column_top]
+
+# Taps under the blockage would stand there unused and fail the placement
+# check, so they are removed. The rows below and beside it keep theirs.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[ord::dbu_to_microns [$box xMax]] > $column_west && [ord::dbu_to_microns [$box xMin]] < $column_east &&
+        [ord::dbu_to_microns [$box yMax]] > $column_rows && [ord::dbu_to_microns [$box yMin]] < $column_top} {
+        odb::dbInst_destroy $inst
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 # Every pin is on the south edge, which faces the spine in R0 (north row) and
@@ -148,8 +177,6 @@ foreach band_y [list $pin_side_y $outer_y] {
 # western channels and test pins those of the two eastern ones, where their
 # port buffers find rows, since pins over a macro draw their wires along the
 # pin strip to the nearest row.
-set column_west [expr {2 * $pair_width}]
-set column_east [expr {$column_west + $column}]
 set middle      [expr {$die_width / 2}]
 
 proc channel_mouth {pair} {
@@ -175,15 +202,17 @@ place_pins -hor_layers M4 -ver_layers M5
 # rails, so signals route from M2 and the clock from M4.
 set_routing_layers -signal M2-M6 -clock M4-M6
 
-# The top routes over the partition on a third of the M6 tracks, in one band
-# along the pin edge, beside the spine. Over the macros M6 is the
-# partition's only horizontal layer, and its wiring between the outer
-# channels and the logic band needs it most, so the band lies over the
-# pin-side band's lower part. Routing blockages keep the partition's wires
-# out of it. The band is half a micron wider than a third of the height,
-# since the tracks at its edge are lost to the spacing from the partition's
-# own M6.
-set free_band [expr {$die_height / 3 + 0.5}]
+# The top routes over the partition on a third of the M6 tracks, in two bands
+# of a sixth along the pin edge and the outer edge. Over the macros M6 is the
+# partition's only horizontal layer, and both macro bands carry wiring across
+# their macros to the central column and the logic band on the tracks
+# nearest the logic band, so the free bands lie at the edges. Each macro
+# band keeps M6 over about 50 of its 84 um. Routing blockages keep the
+# partition's wires out of the bands. Each band is a quarter micron wider
+# than a sixth of the height, since the tracks at its inner edge are lost to
+# the spacing from the partition's own M6.
+set free_band [expr {$die_height / 6 + 0.25}]
 create_obstruction -layer M6 -region [list 0 0 $die_width $free_band]
+create_obstruction -layer M6 -region [list 0 [expr {$die_height - $free_band}] $die_width $die_height]
 
 write_db $::env(OUTPUT)

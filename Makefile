@@ -308,10 +308,15 @@ check_floorplan: $(RESULT_DIR)/6_detail_place.def $(FLOORPLAN_ABSTRACT)
 # on the RTL. A run passes only if its last line is BENCH PASS.
 DESIGN_JSON := designs/$(LEVEL).json
 
+# The kit has no model of the clock gate cell that lpm_clock_gate takes, so
+# the project's own model joins the files. Sign-off brings its own.
+CLOCK_GATE_MODEL := tb/ICGx2_ASAP7_75t_L.sv
+
 sim: $(DESIGN_JSON)
 	@mkdir -p $(SIM_DIR)
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' \
 	  $< > $(SIM_DIR)/files.f
+	echo $(CLOCK_GATE_MODEL) >> $(SIM_DIR)/files.f
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(d["bench"]["top"]); print("\n".join(d["bench"]["plusargs"]))' \
 	  $< > $(SIM_DIR)/runs.txt
 	{ read -r bench; run=0; \

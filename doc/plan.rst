@@ -325,7 +325,12 @@ behind, because the partition's timing views ask for no more, and measured
 from ``cfg_done`` to its return register (the record "Top run 2: strip
 registers and unbroken crossings"). The maximum budgets therefore take the
 measured figures of the eight placements, with the 30 ps clock window added,
-and leave the partition the rest of the period.
+and leave the partition the rest of the period. The broadcast is the one
+exception. Inside the partition ``cfg_*`` reach the queue's four column
+copies across the whole width, which takes about 400 ps at SS, so their
+maximum is 250 ps. The top's share of 220 ps lies above the 131 ps that
+an SDFHx2 register within 60 um gives, and the partition's timing views
+ask the top for it.
 
 A response crosses the south partition, and from the north row the spine
 too, before its register captures it. The partition's response pins lie in
@@ -365,7 +370,8 @@ other outputs 5 fF.
    ==========================================  ======  =========  =========  ==========  ==========
    Ports                                       Mode    Input max  Input min  Output max  Output min
    ==========================================  ======  =========  =========  ==========  ==========
-   ``req``, ``cfg_*``, ``rst_n``               func    400        -10
+   ``req``, ``rst_n``                          func    400        -10
+   ``cfg_*``                                   func    250        -10
    ``rsp``                                     func                          300         -40
    ``cfg_done``                                func                          360         -40
    ``scan_in``, ``scan_en``, ``test_mode``     func    500        0
@@ -373,9 +379,9 @@ other outputs 5 fF.
    Every port but ``clk``                      shift   2200       0          2200        0
    ==========================================  ======  =========  =========  ==========  ==========
 
-These leave the partition 300 ps from a spine input to its first register,
-400 ps from its last register to ``rsp`` and 340 ps to ``cfg_done``, after
-the 20 ps setup uncertainty.
+These leave the partition 300 ps from ``req`` or ``rst_n`` to its first
+register, 450 ps from ``cfg_*``, 400 ps from its last register to ``rsp`` and
+340 ps to ``cfg_done``, after the 20 ps setup uncertainty.
 
 8. Power
 ========

@@ -56,15 +56,30 @@ module lpm_config_queue
     // Completion
     // ------------------------------------------------------------------------
 
-    logic [3:0] done_set;
-    logic [3:0] retire_clear;
-    logic [3:0] complete_next;
+    // The writers' done flags are registered beside the queue, since they
+    // come from stages all along the logic band. An entry then completes one
+    // cycle after its write, which only delays its credit by that cycle.
+    logic [WRITERS-1:0]   done_seen;
+    logic [2*WRITERS-1:0] done_entry;
+    logic [3:0]           done_set;
+    logic [3:0]           retire_clear;
+    logic [3:0]           complete_next;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            done_seen  <= '0;
+            done_entry <= '0;
+        end else begin
+            done_seen  <= write_done;
+            done_entry <= write_entry;
+        end
+    end
 
     always_comb begin
         done_set = '0;
         for (int w = 0; w < WRITERS; w++) begin
             for (int e = 0; e < ENTRIES; e++) begin
-                done_set[e] = done_set[e] | (write_done[w] & (write_entry[2*w +: 2] == 2'(e)));
+                done_set[e] = done_set[e] | (done_seen[w] & (done_entry[2*w +: 2] == 2'(e)));
             end
         end
     end

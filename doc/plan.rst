@@ -193,8 +193,10 @@ a logic band of about 30 um take 198 um.
    =================================================================  ======================================================================================
 
 All pins are on the spine-facing edge. The request and response buses are in
-the middle over the central column, and the configuration and scan pins are at
-the sides. The partition routes on M1 to M6 and leaves one third of its M6
+the middle over the central column. The configuration pins take the mouths of
+the two channels beside it, since the broadcast reaches the queue's copies
+under all four channel columns, and the scan pins those of the two outer
+channels. The partition routes on M1 to M6 and leaves one third of its M6
 tracks free for the top, which its abstract shows.
 
 The partition is sized for 62% utilization at first placement, counting
@@ -325,12 +327,7 @@ behind, because the partition's timing views ask for no more, and measured
 from ``cfg_done`` to its return register (the record "Top run 2: strip
 registers and unbroken crossings"). The maximum budgets therefore take the
 measured figures of the eight placements, with the 30 ps clock window added,
-and leave the partition the rest of the period. The broadcast is the one
-exception. Inside the partition ``cfg_*`` reach the queue's four column
-copies across the whole width, which takes about 400 ps at SS, so their
-maximum is 250 ps. The top's share of 220 ps lies above the 131 ps that
-an SDFHx2 register within 60 um gives, and the partition's timing views
-ask the top for it.
+and leave the partition the rest of the period.
 
 A response crosses the south partition, and from the north row the spine
 too, before its register captures it. The partition's response pins lie in
@@ -370,8 +367,7 @@ other outputs 5 fF.
    ==========================================  ======  =========  =========  ==========  ==========
    Ports                                       Mode    Input max  Input min  Output max  Output min
    ==========================================  ======  =========  =========  ==========  ==========
-   ``req``, ``rst_n``                          func    400        -10
-   ``cfg_*``                                   func    250        -10
+   ``req``, ``cfg_*``, ``rst_n``               func    400        -10
    ``rsp``                                     func                          300         -40
    ``cfg_done``                                func                          360         -40
    ``scan_in``, ``scan_en``, ``test_mode``     func    500        0
@@ -379,9 +375,9 @@ other outputs 5 fF.
    Every port but ``clk``                      shift   2200       0          2200        0
    ==========================================  ======  =========  =========  ==========  ==========
 
-These leave the partition 300 ps from ``req`` or ``rst_n`` to its first
-register, 450 ps from ``cfg_*``, 400 ps from its last register to ``rsp`` and
-340 ps to ``cfg_done``, after the 20 ps setup uncertainty.
+These leave the partition 300 ps from a spine input to its first register,
+400 ps from its last register to ``rsp`` and 340 ps to ``cfg_done``, after
+the 20 ps setup uncertainty.
 
 8. Power
 ========

@@ -43,7 +43,7 @@ load_ff   = 25.0
 [[timing.port]]
 name      = "cfg_*"
 modes     = ["func"]
-input_ns  = [-0.010, 0.250]
+input_ns  = [-0.010, 0.400]
 
 [[timing.port]]
 name      = "rst_n"

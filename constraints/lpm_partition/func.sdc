@@ -56,18 +56,11 @@ set outside [at_mean_arrival clk]
 # registers, captures cfg_done in a spine register and rsp in the south
 # strip's response register, in all eight placements. The budgets are
 # derived in the implementation plan, section 7.3.
-# The broadcast fans out to the queue's four column copies across the whole
-# partition, so cfg_* take a smaller maximum than the other spine inputs,
-# which meet their registers under the pins.
 set spine_inputs      [get_ports {req[*] cfg_valid cfg_table[*] cfg_address[*] cfg_data[*] rst_n}]
-set broadcast_inputs  [get_ports {cfg_valid cfg_table[*] cfg_address[*] cfg_data[*]}]
-set request_inputs    [get_ports {req[*] rst_n}]
 set spine_input_max   400
-set broadcast_max     250
 set spine_input_min   -10
 
-set_input_delay  {*}$outside -max $spine_input_max $request_inputs
-set_input_delay  {*}$outside -max $broadcast_max   $broadcast_inputs
+set_input_delay  {*}$outside -max $spine_input_max $spine_inputs
 set_input_delay  {*}$outside -min $spine_input_min $spine_inputs
 
 set response_outputs  [get_ports {rsp[*]}]

@@ -174,9 +174,11 @@ foreach inst [$block getInsts] {
 # Every pin is on the south edge, which faces the spine in R0 (north row) and
 # in MX (south row). Requests and responses sit over the central column and
 # the clock at its middle. Configuration pins take the mouths of the two
-# western channels and test pins those of the two eastern ones, where their
-# port buffers find rows, since pins over a macro draw their wires along the
-# pin strip to the nearest row.
+# channels beside the column, since the broadcast reaches the queue's copies
+# under all four channel columns, and test pins those of the two outer
+# channels. Pins stand at channel mouths, where their port buffers find
+# rows, since pins over a macro draw their wires along the pin strip to the
+# nearest row.
 set middle      [expr {$die_width / 2}]
 
 proc channel_mouth {pair} {
@@ -188,9 +190,9 @@ proc channel_mouth {pair} {
 set_io_pin_constraint -pin_names [get_ports {req[*]}] -region bottom:$column_west-[expr {$middle - 0.5}] -group -order
 set_io_pin_constraint -pin_names [get_ports {rsp[*]}] -region bottom:[expr {$middle + 0.5}]-$column_east -group -order
 set_io_pin_constraint -pin_names [get_ports {clk rst_n}] -region bottom:[expr {$middle - 0.5}]-[expr {$middle + 0.5}]
-set_io_pin_constraint -pin_names [get_ports {cfg_data[*]}] -region [channel_mouth 0]
-set_io_pin_constraint -pin_names [get_ports {cfg_valid cfg_table[*] cfg_address[*] cfg_done}] -region [channel_mouth 1]
-set_io_pin_constraint -pin_names [get_ports {scan_in[*] scan_en test_mode}] -region [channel_mouth 2]
+set_io_pin_constraint -pin_names [get_ports {cfg_data[*]}] -region [channel_mouth 1]
+set_io_pin_constraint -pin_names [get_ports {cfg_valid cfg_table[*] cfg_address[*] cfg_done}] -region [channel_mouth 2]
+set_io_pin_constraint -pin_names [get_ports {scan_in[*] scan_en test_mode}] -region [channel_mouth 0]
 set_io_pin_constraint -pin_names [get_ports {scan_out[*]}] -region [channel_mouth 3]
 
 place_pins -hor_layers M4 -ver_layers M5

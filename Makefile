@@ -90,6 +90,9 @@ CLOCK_MAX_SKEW    ?= 30
 CLOCK_SKEW_LIMIT  ?= 60
 SRAM_LEAD_LIMIT   ?= 10
 
+# A level that builds its own tree keeps its script beside its floorplan.
+CLOCK_TREE_SCRIPT := $(or $(wildcard $(LEVEL_DIR)/clock_tree.tcl),$(SCRIPTS_DIR)/clock_tree.tcl)
+
 # Repair behind the tree and on global routes. The hold margin covers the
 # step from estimated to extracted wires and the few ps that flat timing
 # reads worse than the partition alone.
@@ -108,7 +111,8 @@ export LEVEL NUM_THREADS DESIGN_TOP RTL_FILES PLATFORM_DIR TECH_LEF CELL_LEFS MA
        SLOW_LIBS FAST_LIBS SYNTH_LIBS MACRO_LIBS DONT_USE SDC_FILE SIGNOFF_DIR \
        SCRIPTS_DIR REPORT_DIR KIT_MACROS RESET_INPUTS PLACE_DENSITY \
        SCAN_CHAIN_LENGTH SCAN_CHAINS_FILE CLOCK_MAX_SKEW CLOCK_SKEW_LIMIT SRAM_LEAD_LIMIT \
-       SETUP_MARGIN HOLD_MARGIN ALLOW_CONGESTION LEVEL_DIR
+       SETUP_MARGIN HOLD_MARGIN ALLOW_CONGESTION LEVEL_DIR \
+       CLOCK_INSERTION_LIMIT CLOCK_WINDOW CLOCK_REQUEST_LEAD
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -148,8 +152,8 @@ $(STAMP_DIR)/scan_stitch.md5: $(SCRIPTS_DIR)/scan_stitch.tcl $(SCRIPTS_DIR)/comm
 $(STAMP_DIR)/detail_place.md5: $(SCRIPTS_DIR)/detail_place.tcl $(SCRIPTS_DIR)/common.tcl $(SESSION_SCRIPTS) $(SDC_FILE) FORCE
 	$(call stamp)
 
-$(STAMP_DIR)/clock_tree.md5: $(SCRIPTS_DIR)/clock_tree.tcl $(SCRIPTS_DIR)/common.tcl $(SESSION_SCRIPTS) $(SDC_FILE) FORCE
-	$(call stamp,CLOCK_MAX_SKEW CLOCK_SKEW_LIMIT SRAM_LEAD_LIMIT SETUP_MARGIN HOLD_MARGIN)
+$(STAMP_DIR)/clock_tree.md5: $(CLOCK_TREE_SCRIPT) $(SCRIPTS_DIR)/common.tcl $(SESSION_SCRIPTS) $(SDC_FILE) FORCE
+	$(call stamp,CLOCK_MAX_SKEW CLOCK_SKEW_LIMIT SRAM_LEAD_LIMIT SETUP_MARGIN HOLD_MARGIN CLOCK_INSERTION_LIMIT CLOCK_WINDOW CLOCK_REQUEST_LEAD)
 
 $(STAMP_DIR)/global_route.md5: $(SCRIPTS_DIR)/global_route.tcl $(SCRIPTS_DIR)/common.tcl $(SESSION_SCRIPTS) $(SDC_FILE) $(ROUTE_SETTINGS) FORCE
 	$(call stamp,SETUP_MARGIN HOLD_MARGIN CLOCK_SKEW_LIMIT SRAM_LEAD_LIMIT ALLOW_CONGESTION)
@@ -207,7 +211,7 @@ $(RESULT_DIR)/6_detail_place.odb $(RESULT_DIR)/6_detail_place.v &: $(RESULT_DIR)
 	$(call layout_stage,$(SCRIPTS_DIR)/detail_place.tcl,$<,6_detail_place,$(RESULT_DIR)/6_detail_place.odb)
 
 $(RESULT_DIR)/7_clock_tree.odb: $(RESULT_DIR)/6_detail_place.odb $(STAMP_DIR)/clock_tree.md5
-	$(call layout_stage,$(SCRIPTS_DIR)/clock_tree.tcl,$<,7_clock_tree)
+	$(call layout_stage,$(CLOCK_TREE_SCRIPT),$<,7_clock_tree)
 
 $(RESULT_DIR)/8_global_route.odb: $(RESULT_DIR)/7_clock_tree.odb $(STAMP_DIR)/global_route.md5
 	$(call layout_stage,$(SCRIPTS_DIR)/global_route.tcl,$<,8_global_route)

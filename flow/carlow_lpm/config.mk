@@ -24,3 +24,15 @@ RTL_FILES     = rtl/carlow_lpm.sv \
 # Placement
 # ----------------------------------------------------------------------------
 PLACE_DENSITY = 0.60
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Skew and insertion are the block's limits. The registers that meet a
+# partition are held within the window of its registers (the plan, section
+# 7.3). The request registers are clocked ahead of the rest by the lead, in
+# ps at the balance, to spare hold cells on the request inputs.
+CLOCK_SKEW_LIMIT      = 120
+CLOCK_INSERTION_LIMIT = 646
+CLOCK_WINDOW          = 30
+CLOCK_REQUEST_LEAD    = 25

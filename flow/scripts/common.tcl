@@ -146,10 +146,42 @@ proc clock_arrival {pin corner} {
     return [expr {($early + $late) / 2}]
 }
 
+# Clock tree delay inside a hardened block, from its clock pin to its
+# earliest and latest register, as its timing view of the corner gives it.
+# A view without these arcs, such as the SRAM's, gives none.
+proc internal_latency {master corner} {
+    global internal_latencies
+    if {[info exists internal_latencies($master,$corner)]} {
+        return $internal_latencies($master,$corner)
+    }
+    set latency {0.0 0.0}
+    set libraries [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}]
+    foreach library $libraries {
+        if {[file extension $library] ne ".lib" || ![string match ${master}_* [file tail $library]]} {
+            continue
+        }
+        set file [open $library]
+        set text [read $file]
+        close $file
+        set scale [expr {[regexp {time_unit\s*:\s*"1ns"} $text] ? 1000.0 : 1.0}]
+        set latency {}
+        foreach side {min max} {
+            set pattern [format {timing_type\s*:\s*%s_clock_tree_path\s*;\s*cell_rise\s*\(\s*\w+\s*\)\s*\{\s*values\s*\(\s*"([-0-9.eE+]+)} $side]
+            if {![regexp $pattern $text -> value]} {
+                set value 0.0
+            }
+            lappend latency [expr {$scale * $value}]
+        }
+    }
+    set internal_latencies($master,$corner) $latency
+    return $latency
+}
+
 # Writes the table of insertion by group and corner to a file and returns,
 # for each corner, the spread over all sinks and the most that an SRAM is
 # ahead of the flops' mean. A partition's clock pin is no SRAM: it leads its
-# own flops by design.
+# own flops by design. A hardened block's registers count at its pin plus
+# its earliest and its latest internal delay.
 proc report_clock_tree {file} {
     set sinks  [clock_sinks]
     set result {}
@@ -158,23 +190,28 @@ proc report_clock_tree {file} {
     puts $report "Insertion from the clock port in ps, midway between early and late arrival."
     foreach corner {slow fast} {
         set all {}
+        set count 0
         set means {}
         set earliest_sram {}
         dict for {group pins} $sinks {
-            set times [lsort -real [lmap pin $pins {clock_arrival $pin $corner}]]
-            set mean  [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            lassign [internal_latency $group $corner] inside_early inside_late
+            set arrivals [lmap pin $pins {clock_arrival $pin $corner}]
+            set earliest [lsort -real [lmap time $arrivals {expr {$time + $inside_early}}]]
+            set latest   [lsort -real [lmap time $arrivals {expr {$time + $inside_late}}]]
+            set mean     [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + ($inside_early + $inside_late) / 2}]
             dict set means $group $mean
-            lappend all {*}$times
+            lappend all {*}$earliest {*}$latest
+            incr count [llength $arrivals]
             if {$group in {"node banks" "result macros"} || $group in $::env(KIT_MACROS)} {
-                lappend earliest_sram [lindex $times 0]
+                lappend earliest_sram [lindex $earliest 0]
             }
-            puts $report [format "%-14s %-6s %6d %8.1f %8.1f %8.1f %8.1f" $group $corner [llength $times] \
-                              [lindex $times 0] $mean [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}]]
+            puts $report [format "%-14s %-6s %6d %8.1f %8.1f %8.1f %8.1f" $group $corner [llength $arrivals] \
+                              [lindex $earliest 0] $mean [lindex $latest end] [expr {[lindex $latest end] - [lindex $earliest 0]}]]
         }
         set all    [lsort -real $all]
         set spread [expr {[lindex $all end] - [lindex $all 0]}]
         set lead   [expr {[llength $earliest_sram] ? [dict get $means flops] - [tcl::mathfunc::min {*}$earliest_sram] : 0}]
-        puts $report [format "%-14s %-6s %6d %8.1f %8s %8.1f %8.1f" "all sinks" $corner [llength $all] \
+        puts $report [format "%-14s %-6s %6d %8.1f %8s %8.1f %8.1f" "all sinks" $corner $count \
                           [lindex $all 0] "" [lindex $all end] $spread]
         dict set result $corner [list $spread $lead]
     }

@@ -47,6 +47,49 @@ FLAVOURS     := LVT RVT SLVT
 DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICGx*DC*
 
 # ----------------------------------------------------------------------------
+# Stage settings
+# ----------------------------------------------------------------------------
+# Times are in ps. A level's config.mk, included below, may set its own
+# values. Defaults are plain assignments, because a partition is built by a
+# make of its own under the level above, whose exported values would
+# otherwise stand in for the partition's.
+
+# Scan stitch: chains of at most 300 flops (the plan, section 9). The scan
+# outputs, tied low in the RTL, are driven by the chains.
+SCAN_CHAIN_LENGTH  = 300
+SCAN_OUTPUTS      := scan_out
+
+# Clock tree: built to half of the partition's 60 ps skew limit, with the
+# SRAM clock pins at most 10 ps ahead of the flops (the plan, section 6).
+CLOCK_MAX_SKEW     = 30
+CLOCK_SKEW_LIMIT   = 60
+SRAM_LEAD_LIMIT    = 10
+
+# A level that builds its own tree keeps its script beside its floorplan.
+CLOCK_TREE_SCRIPT := $(or $(wildcard $(LEVEL_DIR)/clock_tree.tcl),$(SCRIPTS_DIR)/clock_tree.tcl)
+
+# Repair behind the tree and on global routes. The hold margin covers the
+# step from estimated to extracted wires and the few ps that flat timing
+# reads worse than the partition alone.
+SETUP_MARGIN       = 0
+HOLD_MARGIN        = 10
+
+# Global route: overflow stops the flow, unless ALLOW_CONGESTION=1 hands it
+# to the detailed router. A level may add its own layer adjustments.
+ALLOW_CONGESTION   = 0
+ROUTE_SETTINGS    := $(wildcard $(LEVEL_DIR)/route_settings.tcl)
+
+# GDS: streamed by KLayout.
+STREAM            := klayout -zz
+
+export LEVEL NUM_THREADS DESIGN_TOP RTL_FILES PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS \
+       SLOW_LIBS FAST_LIBS SYNTH_LIBS MACRO_LIBS DONT_USE SDC_FILE SIGNOFF_DIR \
+       SCRIPTS_DIR REPORT_DIR KIT_MACROS RESET_INPUTS PLACE_DENSITY \
+       SCAN_CHAIN_LENGTH SCAN_CHAINS_FILE CLOCK_MAX_SKEW CLOCK_SKEW_LIMIT SRAM_LEAD_LIMIT \
+       SETUP_MARGIN HOLD_MARGIN ALLOW_CONGESTION LEVEL_DIR \
+       CLOCK_INSERTION_LIMIT CLOCK_WINDOW CLOCK_REQUEST_LEAD
+
+# ----------------------------------------------------------------------------
 # Level
 # ----------------------------------------------------------------------------
 include $(LEVEL_DIR)/config.mk
@@ -73,46 +116,6 @@ SYNTH_LIBS   := $(call kit_libs,SS,$(FLAVOURS))
 MACRO_LIBS   := $(KIT_MACRO_LIBS) $(foreach p,$(PARTITIONS),$(call partition_view,$(p),_slow.lib))
 
 SDC_FILE     := constraints/$(LEVEL)/func.sdc
-
-# ----------------------------------------------------------------------------
-# Stage settings
-# ----------------------------------------------------------------------------
-# Times are in ps. A level's config.mk may set its own values.
-
-# Scan stitch: chains of at most 300 flops (the plan, section 9). The scan
-# outputs, tied low in the RTL, are driven by the chains.
-SCAN_CHAIN_LENGTH ?= 300
-SCAN_OUTPUTS      := scan_out
-
-# Clock tree: built to half of the partition's 60 ps skew limit, with the
-# SRAM clock pins at most 10 ps ahead of the flops (the plan, section 6).
-CLOCK_MAX_SKEW    ?= 30
-CLOCK_SKEW_LIMIT  ?= 60
-SRAM_LEAD_LIMIT   ?= 10
-
-# A level that builds its own tree keeps its script beside its floorplan.
-CLOCK_TREE_SCRIPT := $(or $(wildcard $(LEVEL_DIR)/clock_tree.tcl),$(SCRIPTS_DIR)/clock_tree.tcl)
-
-# Repair behind the tree and on global routes. The hold margin covers the
-# step from estimated to extracted wires and the few ps that flat timing
-# reads worse than the partition alone.
-SETUP_MARGIN      ?= 0
-HOLD_MARGIN       ?= 10
-
-# Global route: overflow stops the flow, unless ALLOW_CONGESTION=1 hands it
-# to the detailed router. A level may add its own layer adjustments.
-ALLOW_CONGESTION  ?= 0
-ROUTE_SETTINGS    := $(wildcard $(LEVEL_DIR)/route_settings.tcl)
-
-# GDS: streamed by KLayout.
-STREAM            := klayout -zz
-
-export LEVEL NUM_THREADS DESIGN_TOP RTL_FILES PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS \
-       SLOW_LIBS FAST_LIBS SYNTH_LIBS MACRO_LIBS DONT_USE SDC_FILE SIGNOFF_DIR \
-       SCRIPTS_DIR REPORT_DIR KIT_MACROS RESET_INPUTS PLACE_DENSITY \
-       SCAN_CHAIN_LENGTH SCAN_CHAINS_FILE CLOCK_MAX_SKEW CLOCK_SKEW_LIMIT SRAM_LEAD_LIMIT \
-       SETUP_MARGIN HOLD_MARGIN ALLOW_CONGESTION LEVEL_DIR \
-       CLOCK_INSERTION_LIMIT CLOCK_WINDOW CLOCK_REQUEST_LEAD
 
 # ----------------------------------------------------------------------------
 # Content stamps

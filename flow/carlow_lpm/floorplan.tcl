@@ -150,6 +150,7 @@ set middle_gap      9.0
 set scan_gap        3.0
 set scan_span       16.0
 set pipe_spans      {}
+set scan_spans      {}
 
 for {set column 0} {$column < $columns} {incr column} {
     set west       [expr {$column * $column_pitch + $edge_margin}]
@@ -172,6 +173,7 @@ for {set column 0} {$column < $columns} {incr column} {
     }
     place_bus $scan_ports $scan_west $scan_east $die_height
     place_bus $test_ports $scan_west $scan_east 0
+    dict set scan_spans $column [list $scan_west $scan_east]
 }
 
 # Clock group at the middle of the north edge: the clock, with the reset and
@@ -231,6 +233,11 @@ dict for {pipe span} $pipe_spans {
     lassign $span west east
     create_region north_strip_$pipe $west $north_bottom $east $north_top
     create_region south_strip_$pipe $west $south_bottom $east $south_top
+}
+dict for {column span} $scan_spans {
+    lassign $span west east
+    create_region north_strip_scan_$column $west $north_bottom $east $north_top
+    create_region south_strip_scan_$column $west $south_bottom $east $south_top
 }
 
 join_placement_groups 0
@@ -297,6 +304,48 @@ foreach crossing [strip_crossings] {
     }
 }
 puts "Crossings: $launch_buffers launch buffers, $strong_gates gates made strongest, $buffer_pairs buffer pairs"
+
+# A partition's scan port runs between the block's edge and the partition's
+# pin edge across one partition, with no register of the top on the way, and
+# with its func budget of half the period it has no time for a repeater that
+# the legalizer threw into a channel. Its crossing lies between a buffer in
+# the strip under the column's scan pins and one in the spine, both of the
+# crossing cell, and is kept from repair like the others. Each buffer goes in
+# next to the driver of the port's net, so the spine buffer goes in first.
+proc scan_buffer {name port group} {
+    global block crossing_buffer
+    set net    [[$block findBTerm $port] getNet]
+    set buffer [insert_buffer -buffer_cell $crossing_buffer -net [$net getName] -buffer_name $name -net_name $name]
+    set inst   [$block findInst [get_full_name $buffer]]
+    [$block findGroup $group] addInst $inst
+    $inst setPlacementStatus NONE
+    return $inst
+}
+
+set scan_crossings 0
+dict for {pipe name} $partitions {
+    set column [expr {$pipe / 2}]
+    foreach port [concat [bus_ports scan_in [expr {16 * $pipe}] 16] [bus_ports scan_out [expr {16 * $pipe}] 16]] {
+        set index [regsub -all {\D} $port {}]
+        set strip  [expr {[string match scan_in* $port] ? "north" : "south"}]
+        set near   [scan_buffer scan_near_$index $port spine]
+        set far    [scan_buffer scan_far_$index  $port ${strip}_strip_scan_$column]
+        set shared {}
+        foreach {from to} [list $near $far $far $near] {
+            if {[[$from findITerm Y] getNet] eq [[$to findITerm A] getNet]} {
+                set shared [[$from findITerm Y] getNet]
+            }
+        }
+        if {$shared eq ""} {
+            error "scan port $port has no crossing between its two buffers"
+        }
+        $near   setDoNotTouch 1
+        $far    setDoNotTouch 1
+        $shared setDoNotTouch 1
+        incr scan_crossings
+    }
+}
+puts "Scan crossings: $scan_crossings kept between a strip buffer and a spine buffer"
 
 keep_crossings
 

@@ -201,7 +201,13 @@ clock_tree_synthesis -clk_nets                     [lmap net $leaf_nets {$net ge
                      -max_skew                     $::env(CLOCK_MAX_SKEW) \
                      -sink_clustering_max_diameter 15
 report_cts
-estimate_parasitics -placement
+
+# The balance is struck on routed wires. On placement estimates it read the
+# leaf trees 25 to 35 ps later than the global route and the extraction did,
+# since their long wires go to M6 and M7, and the routed block lost its
+# balance by that much.
+global_route
+estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------------
 # Balance
@@ -302,12 +308,16 @@ dict for {group iterms} $sinks {
     dict set added $group 0
     set errors [group_errors $group]
     while {[dict get $added $group] < $most_delay_cells && [tcl::mathfunc::max {*}$errors] > 0} {
+        global_route -start_incremental
         insert_delay $group
-        estimate_parasitics -placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
         set next [group_errors $group]
         if {[worst_error $next] >= [worst_error $errors]} {
+            global_route -start_incremental
             remove_delay $group
-            estimate_parasitics -placement
+            global_route -end_incremental
+            estimate_parasitics -global_routing
             break
         }
         set errors $next
@@ -334,13 +344,18 @@ detailed_placement
 # which the constraints find once the tree is balanced.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
+global_route
+estimate_parasitics -global_routing
 
 report_clock_latency -digits 1
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Repair runs on the routed wires too, so that the hold cells go where the
+# global route stage finds them needed.
+global_route -start_incremental
+
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 # Hold is repaired at both corners, the scan paths of the shift mode too.
@@ -352,7 +367,8 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 detailed_placement
 check_placement
-estimate_parasitics -placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------------
 # Reports

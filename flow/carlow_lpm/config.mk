@@ -36,3 +36,10 @@ CLOCK_SKEW_LIMIT      = 120
 CLOCK_INSERTION_LIMIT = 646
 CLOCK_WINDOW          = 30
 CLOCK_REQUEST_LEAD    = 25
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# The kit's hold cells, which the cell list bars with the other weak cells,
+# are offered to hold repair alone.
+HOLD_CELLS            = HB*xp67_ASAP7_75t_*

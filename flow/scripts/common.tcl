@@ -86,7 +86,8 @@ proc with_test_controls_free {body} {
 }
 
 # Cells that a hold repair added are renamed, so that later stages and the
-# final report can still tell them apart.
+# final report can still tell them apart. A level may offer hold repair
+# cells that every other step leaves alone.
 proc hold_repair {args} {
     set block  [ord::get_db_block]
     set before {}
@@ -94,7 +95,13 @@ proc hold_repair {args} {
         dict set before [$inst getName] 1
     }
 
+    if {$::env(HOLD_CELLS) ne ""} {
+        unset_dont_use $::env(HOLD_CELLS)
+    }
     repair_timing -hold {*}$args
+    if {$::env(HOLD_CELLS) ne ""} {
+        set_dont_use $::env(HOLD_CELLS)
+    }
 
     set count [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] hold_*]]
     foreach inst [$block getInsts] {

@@ -93,11 +93,13 @@ set clock_cells  {}
 set clock_nets   [list $clock_net]
 
 # Places a buffer on the input net and returns its output net, which takes
-# the given loads. Its cell and net are kept from repair.
+# the given loads. Its cell and net are kept from repair. The net's name
+# differs from the cell's, since a parasitics reader takes a node of a net
+# that shares its name with a cell for a pin of that cell and drops the net.
 proc clock_buffer {name cell input x y {loads {}}} {
     global block clock_cells clock_nets
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    set net  [odb::dbNet_create $block $name]
+    set net  [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $net

@@ -1455,9 +1455,10 @@ module carlow_lpm_tb;
   // A wrapped sum would land at index 0 or pointer 0, so result word 0 and
   // leaf nodes in spare bank 0, owned by the next stage, make it show.
   task automatic review_carry();
-    int         r, pointer;
+    int         r, pointer, child, flipped;
     bit [63:0]  node;
     bit [47:0]  map_saved;
+    bit [127:0] saved_child, broken;
     step_name = "review carry";
 
     side_traffic(MODE_RANDOM, 50);
@@ -1502,6 +1503,26 @@ module carlow_lpm_tb;
       node    = current_node(13'(pointer));
       focus_on_route(r, 8);
       hold_node(pointer, node_word(node[14:0], node[30:15] | 16'h0001, 13'h1FFF, node[56:44], node[62:57]), 40);
+    end
+
+    // Internal carry in stage s ahead of a bad-parity child in stage s+1.
+    // The carry is found only in the child's own stage, which must end the
+    // walk there with TABLE_ERROR before the child's parity is checked.
+    for (int s = 0; s < STAGES - 1; s++) begin
+      r = pick_route(4 * (s + 1));
+      if (r < 0) continue;
+      pointer = path_pointer(route_key[r], s);
+      child   = path_pointer(route_key[r], s + 1);
+      if (pointer < 0 || child < 0) continue;
+      node    = current_node(13'(pointer));
+      focus_on_route(r, 8);
+      saved_child = current_word(NODE_TABLE, 12'(child >> 1));
+      broken      = saved_child;
+      flipped     = 64 * (child % 2) + int'(random_below(64));
+      broken[flipped] = ~broken[flipped];
+      write_word(NODE_TABLE, 12'(child >> 1), broken);
+      hold_node(pointer, node_word(node[14:0] | 15'h0007, node[30:15], node[43:31], 13'h1FFF, node[62:57]), 40);
+      write_word(NODE_TABLE, 12'(child >> 1), saved_child);
     end
 
     settle();

@@ -1531,6 +1531,107 @@ module carlow_lpm_tb;
     focus_percent = 0;
   endtask
 
+  // Every nibble against varied bitmaps in every stage. The node's results
+  // and stage 9's full matches name their own result slots, and its children
+  // in stages 0 to 8 are sixteen leaves that each name their own slot, so
+  // that a wrong hit, count or child shows in the next hop.
+  localparam int DECODE_WORD     = 1008;
+  localparam int DECODE_INTERNAL = 8 * DECODE_WORD;
+  localparam int DECODE_FULL     = 8 * DECODE_WORD + 16;
+  localparam int DECODE_LEAF     = 8 * DECODE_WORD + 32;
+  localparam int DECODE_PATTERNS = 14;
+
+  // First of eight free rows in a bank, or -1
+  function automatic int free_rows(int bank);
+    int run;
+    run = 0;
+    for (int row = 0; row < ROWS; row++) begin
+      run = node_known[0][{4'(bank), 8'(row)}] ? 0 : run + 1;
+      if (run == 8) return row - 7;
+    end
+    return -1;
+  endfunction
+
+  task automatic review_decode();
+    int         r, pointer, first_row;
+    bit [63:0]  node, leaf_low, leaf_high;
+    bit [127:0] saved;
+    bit [14:0]  internal;
+    bit [15:0]  external;
+    bit [12:0]  child_base;
+    bit [39:0]  key;
+    step_name = "review decode";
+
+    side_traffic(MODE_IDLE, 0);
+    cross_mode    = CROSS_NONE;
+    focus_percent = 0;
+
+    // Result slots of the decode nodes
+    for (int w = 0; w < 6; w++) write_word(RESULT_TABLE, 12'(DECODE_WORD + w), random_word());
+
+    for (int s = 0; s < STAGES; s++) begin
+      r       = pick_route(4 * s);
+      pointer = (r < 0) ? -1 : path_pointer(route_key[r], s);
+      if (pointer < 0) begin
+        bench_fault($sformatf("decode check: no route reaches stage %0d", s));
+        continue;
+      end
+
+      // Sixteen leaves in free rows of the next stage's bank
+      child_base = 13'(DECODE_FULL);
+      if (s < STAGES - 1) begin
+        first_row = free_rows(stage_bank[s + 1]);
+        if (first_row < 0) begin
+          bench_fault($sformatf("decode check: bank %0d has no eight free rows", stage_bank[s + 1]));
+          continue;
+        end
+        child_base = {4'(stage_bank[s + 1]), 8'(first_row), 1'b0};
+        for (int row = 0; row < 8; row++) begin
+          leaf_low  = node_word(15'd1, 16'd0, 13'd0, 13'(DECODE_LEAF + 2 * row), 6'(random32()));
+          leaf_high = node_word(15'd1, 16'd0, 13'd0, 13'(DECODE_LEAF + 2 * row + 1), 6'(random32()));
+          write_word(NODE_TABLE, {4'(stage_bank[s + 1]), 8'(first_row + row)}, {leaf_high, leaf_low});
+        end
+      end
+
+      saved = current_word(NODE_TABLE, 12'(pointer >> 1));
+      for (int pattern = 0; pattern < DECODE_PATTERNS; pattern++) begin
+        internal = 15'(random32());
+        external = 16'(random32());
+
+        // One prefix of each length and two children, then the extremes and random maps
+        if (pattern < 8) begin
+          internal = (15'd1 << (7 + pattern)) | (15'd1 << (3 + pattern % 4)) | (15'd1 << (1 + pattern % 2))
+                   | 15'(pattern % 2 == 0);
+          external = 16'h0101 << pattern;
+        end
+        case (pattern)
+          8:       begin internal = '1; external = '1; end
+          9:       internal = '0;
+          10:      external = '0;
+          11:      begin internal = internal & 15'(random32()); external = external & 16'(random32()); end
+          default: ;
+        endcase
+        node = node_word(internal, external, child_base, 13'(DECODE_INTERNAL), 6'(random32()));
+        write_word(NODE_TABLE, 12'(pointer >> 1), word_with_node(13'(pointer), node));
+
+        // Each pipe sends the sixteen nibbles in its own order
+        for (int p = 0; p < PIPES; p++) begin
+          for (int n = 0; n < 16; n++) begin
+            key = (route_key[r] & key_mask(4 * s)) | (40'((n + 5 * p) % 16) << (36 - 4 * s))
+                | (40'(random64()) & ~key_mask(4 * s + 4));
+            pipe_fifo[p].push_back(lookup_request(next_tag(), key));
+          end
+        end
+        flush();
+      end
+      write_word(NODE_TABLE, 12'(pointer >> 1), saved);
+    end
+
+    settle();
+    cycles(LATENCY);
+    cross_mode = CROSS_INDEX;
+  endtask
+
   // C1: a map write is busy while a write is queued and for 36 cycles after a taken read
   task automatic review_map_busy();
     bit [47:0] map_value;
@@ -1613,6 +1714,7 @@ module carlow_lpm_tb;
     review_unowned();
     review_parity();
     review_carry();
+    review_decode();
     review_map_busy();
     review_retire_order();
     credit_check("after the review sequences");

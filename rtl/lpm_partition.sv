@@ -355,10 +355,22 @@ module lpm_partition
     // Assertions
     // ------------------------------------------------------------------------
 
+    // The selects and read flags hold no defined value until a reset has
+    // reached them, so the check waits until a reset has been seen. The flag
+    // is two-state, so it starts at zero in every simulator, and synthesis
+    // drops it with the assertion that reads it.
+    bit reset_seen;
+
+    always @(posedge clk) begin
+        if (!reset_n[RESET_BANKS]) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // A stage passes only a bank that was read for it in the previous cycle;
     // with the one-hot bank request check this covers a map change under traffic.
     always @(posedge clk) begin
-        if (reset_n[RESET_BANKS]) begin
+        if (reset_seen && reset_n[RESET_BANKS]) begin
             for (int s = 0; s < STAGES; s++) begin
                 assert ((stage_select[s] & ~bank_read_valid) == '0);
             end

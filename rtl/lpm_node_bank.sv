@@ -92,8 +92,20 @@ module lpm_node_bank
     // Assertions
     // ------------------------------------------------------------------------
 
+    // Inputs and state hold no defined value until a reset has reached
+    // them, so the checks wait until a reset has been seen. The flag is
+    // two-state, so it starts at zero in every simulator, and synthesis
+    // drops it with the assertions that read it.
+    bit reset_seen;
+
     always @(posedge clk) begin
-        if (reset_n) begin
+        if (!reset_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset_n && reset_seen) begin
             assert ((request & (request - 1'b1)) == '0);
             assert ((request_write & ~request) == '0);
         end

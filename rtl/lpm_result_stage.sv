@@ -267,9 +267,21 @@ module lpm_result_stage
     // Assertions
     // ------------------------------------------------------------------------
 
+    // Inputs and state hold no defined value until a reset has reached
+    // them, so the checks wait until a reset has been seen. The flag is
+    // two-state, so it starts at zero in every simulator, and synthesis
+    // drops it with the assertions that read it.
+    bit reset_seen;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // Every token other than a result write has finished in the stages.
     always @(posedge clk) begin
-        if (reset_n) begin
+        if (reset_n && reset_seen) begin
             assert (!((in_header.kind == KIND_TOKEN) & (in_payload[WORD_TABLE_LSB +: 2] != TABLE_RESULT)));
         end
     end

@@ -195,8 +195,8 @@ a logic band of about 30 um take 198 um.
 All pins are on the spine-facing edge. The request and response buses are in
 the middle over the central column. The configuration pins take the mouths of
 the two channels beside it, since the broadcast reaches the queue's copies
-under all four channel columns, and the scan pins those of the two outer
-channels. The partition routes on M1 to M6 and leaves one third of its M6
+under all four channel columns, and the scan pins that of the eastern
+channel, under the top's scan ports of the column. The partition routes on M1 to M6 and leaves one third of its M6
 tracks free for the top, which its abstract shows.
 
 The partition is sized for 62% utilization at first placement, counting

@@ -175,10 +175,12 @@ foreach inst [$block getInsts] {
 # in MX (south row). Requests and responses sit over the central column and
 # the clock at its middle. Configuration pins take the mouths of the two
 # channels beside the column, since the broadcast reaches the queue's copies
-# under all four channel columns, and test pins those of the two outer
-# channels. Pins stand at channel mouths, where their port buffers find
-# rows, since pins over a macro draw their wires along the pin strip to the
-# nearest row.
+# under all four channel columns. Test pins take the mouth of the eastern
+# channel, under the top's scan ports of the column, since in the functional
+# mode a scan input has only the block port's budget and the crossing to
+# reach the chain. Pins stand at channel mouths, where their port buffers
+# find rows, since pins over a macro draw their wires along the pin strip to
+# the nearest row.
 set middle      [expr {$die_width / 2}]
 
 proc channel_mouth {pair} {
@@ -192,8 +194,7 @@ set_io_pin_constraint -pin_names [get_ports {rsp[*]}] -region bottom:[expr {$mid
 set_io_pin_constraint -pin_names [get_ports {clk rst_n}] -region bottom:[expr {$middle - 0.5}]-[expr {$middle + 0.5}]
 set_io_pin_constraint -pin_names [get_ports {cfg_data[*]}] -region [channel_mouth 1]
 set_io_pin_constraint -pin_names [get_ports {cfg_valid cfg_table[*] cfg_address[*] cfg_done}] -region [channel_mouth 2]
-set_io_pin_constraint -pin_names [get_ports {scan_in[*] scan_en test_mode}] -region [channel_mouth 0]
-set_io_pin_constraint -pin_names [get_ports {scan_out[*]}] -region [channel_mouth 3]
+set_io_pin_constraint -pin_names [get_ports {scan_in[*] scan_en test_mode scan_out[*]}] -region [channel_mouth 3]
 
 place_pins -hor_layers M4 -ver_layers M5
 
@@ -210,10 +211,11 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # their macros to the central column and the logic band on the tracks
 # nearest the logic band, so the free bands lie at the edges. Each macro
 # band keeps M6 over about 50 of its 84 um. Routing blockages keep the
-# partition's wires out of the bands. Each band is a quarter micron wider
-# than a sixth of the height, since the tracks at its inner edge are lost to
-# the spacing from the partition's own M6.
-set free_band [expr {$die_height / 6 + 0.25}]
+# partition's wires out of the bands. The partition's M6 power straps run
+# through the bands as well (see the power grid). Each band is 1.75 um wider
+# than a sixth of the height, for the tracks that its three straps take and
+# those lost at its inner edge to the spacing from the partition's own M6.
+set free_band [expr {$die_height / 6 + 1.75}]
 create_obstruction -layer M6 -region [list 0 0 $die_width $free_band]
 create_obstruction -layer M6 -region [list 0 [expr {$die_height - $free_band}] $die_width $die_height]
 

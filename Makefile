@@ -165,6 +165,9 @@ $(STAMP_DIR)/global_route.md5: $(SCRIPTS_DIR)/global_route.tcl $(SCRIPTS_DIR)/co
 $(STAMP_DIR)/detail_route.md5: $(SCRIPTS_DIR)/detail_route.tcl $(SESSION_SCRIPTS) $(SDC_FILE) FORCE
 	$(call stamp)
 
+$(STAMP_DIR)/eco.md5: $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/common.tcl $(SESSION_SCRIPTS) $(SDC_FILE) FORCE
+	$(call stamp,SETUP_MARGIN HOLD_MARGIN HOLD_CELLS)
+
 $(STAMP_DIR)/final.md5: $(SCRIPTS_DIR)/final.tcl $(SCRIPTS_DIR)/common.tcl $(SESSION_SCRIPTS) $(SDC_FILE) FORCE
 	$(call stamp,CLOCK_SKEW_LIMIT SRAM_LEAD_LIMIT)
 
@@ -223,11 +226,15 @@ $(RESULT_DIR)/8_global_route.odb: $(RESULT_DIR)/7_clock_tree.odb $(STAMP_DIR)/gl
 $(RESULT_DIR)/9_detail_route.odb: $(RESULT_DIR)/8_global_route.odb $(STAMP_DIR)/detail_route.md5
 	$(call layout_stage,$(SCRIPTS_DIR)/detail_route.tcl,$<,9_detail_route)
 
+# The routed database is repaired on extracted wires, as an ECO of its own.
+$(RESULT_DIR)/9_1_eco.odb: $(RESULT_DIR)/9_detail_route.odb $(STAMP_DIR)/eco.md5
+	$(call layout_stage,$(SCRIPTS_DIR)/eco.tcl,$<,9_1_eco)
+
 # The last stage fills the rows and writes the hand-off database, DEF,
 # netlist, parasitics and constraints.
 FINAL := $(RESULT_DIR)/final
 
-$(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef $(FINAL).sdc &: $(RESULT_DIR)/9_detail_route.odb $(STAMP_DIR)/final.md5
+$(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef $(FINAL).sdc &: $(RESULT_DIR)/9_1_eco.odb $(STAMP_DIR)/final.md5
 	$(call layout_stage,$(SCRIPTS_DIR)/final.tcl,$<,final,$(FINAL).odb)
 
 # The GDS is streamed from the final DEF with the kit's cell layouts, and a
@@ -337,7 +344,7 @@ sim: $(DESIGN_JSON)
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: FORCE synth floorplan pdn scan global_place scan_stitch detail_place place clock_tree global_route detail_route final gds abstract def check_floorplan equivalence sim clean
+.PHONY: FORCE synth floorplan pdn scan global_place scan_stitch detail_place place clock_tree global_route detail_route eco final gds abstract def check_floorplan equivalence sim clean
 
 synth:        $(RESULT_DIR)/1_synth.v
 floorplan:    $(RESULT_DIR)/2_floorplan.odb
@@ -349,6 +356,7 @@ detail_place: $(RESULT_DIR)/6_detail_place.odb
 clock_tree:   $(RESULT_DIR)/7_clock_tree.odb
 global_route: $(RESULT_DIR)/8_global_route.odb
 detail_route: $(RESULT_DIR)/9_detail_route.odb
+eco:          $(RESULT_DIR)/9_1_eco.odb
 final:        $(FINAL).odb
 gds:          $(FINAL).gds
 place:        detail_place

@@ -74,6 +74,23 @@ driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
 
 # ----------------------------------------------------------------------------
+# Allowed structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["rsp[64]", "rsp[65]", "rsp[66]", "rsp[67]", "rsp[68]",
+          "rsp[69]", "rsp[70]", "rsp[71]", "rsp[72]", "rsp[73]"]
+reason = "response bits 73 to 64 are reserved and always zero (the specification, section 4)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["req[40]", "req[41]", "req[42]", "req[43]", "req[44]",
+          "req[45]", "req[46]", "req[47]", "req[48]", "req[49]",
+          "req[50]", "req[51]", "req[52]", "req[53]", "req[54]",
+          "req[55]", "req[56]", "req[57]", "req[58]", "req[59]"]
+reason = "no request type uses payload bits 59 to 40 in the partition; the table words arrive on cfg_data (the specification, sections 3 and 9.1)"
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 # The kit's model ORs each write into an unknown array, so the project's own

@@ -12,9 +12,9 @@ LEVELS       := lpm_partition carlow_lpm
 ci-tools:
 	@$(check_tools)
 
-.PHONY: ci ci-tools ci-lock ci-model ci-function ci-flow ci-early ci-floorplan ci-floorplan-bad ci-checks-bad
+.PHONY: ci ci-tools ci-lock ci-model ci-function ci-flow ci-route ci-route-bad ci-equivalence ci-early ci-floorplan ci-floorplan-bad ci-checks-bad
 
-ci: ci-tools ci-lock ci-model ci-function ci-flow ci-early ci-floorplan ci-floorplan-bad ci-checks-bad
+ci: ci-tools ci-lock ci-model ci-function ci-flow ci-route ci-route-bad ci-equivalence ci-early ci-floorplan ci-floorplan-bad ci-checks-bad
 	@echo "CI PASSED"
 
 # ----------------------------------------------------------------------------
@@ -38,16 +38,30 @@ ci-function:
 # ----------------------------------------------------------------------------
 # Flow at full size, both levels
 # ----------------------------------------------------------------------------
-# The top's make builds the partition and its views first. Until the
-# partition routes without overflow, the top is placed on the partition's
-# placed views, and the partition's routing runs on as far as it goes with
-# the overflow handed on, its figures recorded but not judged.
-CI_ABSTRACT_STAGE ?= 6_detail_place
-
+# The top's make builds the partition through routing, its ECO, the final
+# stage and its views first. The top then runs as far as its flow goes,
+# which is the global route.
 ci-flow:
-	$(MAKE) LEVEL=carlow_lpm def ABSTRACT_STAGE=$(CI_ABSTRACT_STAGE)
+	$(MAKE) LEVEL=carlow_lpm global_route
+	$(MAKE) LEVEL=carlow_lpm def
 	$(MAKE) LEVEL=lpm_partition def
-	$(MAKE) LEVEL=lpm_partition final ALLOW_CONGESTION=1
+
+# Router violations and negative slack of the routed partition fail here
+# unless signoff/pending lists them. The bad case must fail.
+ROUTE_BAD_CASE := tests/cases/check_flow_result
+
+ci-route: ci-flow
+	python3 scripts/check_flow_result.py lpm_partition $(BUILD_DIR)/lpm_partition/logs signoff/pending
+
+ci-route-bad:
+	if python3 scripts/check_flow_result.py lpm_partition $(ROUTE_BAD_CASE) $(ROUTE_BAD_CASE)/pending; then \
+	  echo "the route check passed a bad route"; exit 1; \
+	fi
+
+# The last netlist of each level's flow against the RTL.
+ci-equivalence: ci-flow
+	$(MAKE) LEVEL=lpm_partition equivalence
+	$(MAKE) LEVEL=carlow_lpm equivalence EQUIVALENCE_NETLIST=$(BUILD_DIR)/carlow_lpm/6_detail_place.v
 
 # ----------------------------------------------------------------------------
 # Constraints and taps on each level's placed DEF
@@ -63,7 +77,7 @@ ci-early: ci-flow
 # ----------------------------------------------------------------------------
 ci-floorplan: ci-flow
 	for level in $(LEVELS); do \
-	  $(MAKE) LEVEL=$$level check_floorplan ABSTRACT_STAGE=$(CI_ABSTRACT_STAGE); \
+	  $(MAKE) LEVEL=$$level check_floorplan; \
 	done
 
 # The check must fail on a top whose partitions are turned and whose abstract

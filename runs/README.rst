@@ -33,4 +33,8 @@ the table names.
    ``lpm_partition_05_signoff.rst``       final         -434.7  -33,844  -64.9  516       13,229   4,553  33,526  62.3%        b6f1478
    ``carlow_lpm_01_port_paths.rst``       detail_place  -823.3  -71,693  +8.4   not run   not run  2,311  17,243  87.7%        89b1c1e
    ``carlow_lpm_02_strip_registers.rst``  detail_place  +21.9   0        +9.8   0         not run  2,139  13,498  87.7%        b318c26
+   ``carlow_lpm_03_clock_tree.rst``       clock_tree    -31.8   -1,382   +10.1  not run   not run  2,403  16,244  87.8%        49014f3
+   ``carlow_lpm_03_clock_tree.rst``       clock_tree    -29.4   -734     +0.9   not run   not run  2,325  15,265  87.7%        b3f9322
+   ``carlow_lpm_04_routed.rst``           final         -151.4  -6,519   -0.2   0         0        2,488  17,313  87.8%        b3f9322
+   ``carlow_lpm_04_routed.rst``           final         -22.9   -263     +0.5   0         0        2,436  16,315  87.8%        0e6de51
    =====================================  ============  ======  =======  =====  ========  =======  =====  ======  ===========  =======

@@ -10,7 +10,7 @@ patience = 3
 # ----------------------------------------------------------------------------
 [files]
 synth = "build/carlow_lpm/1_synth.v"
-def   = "build/carlow_lpm/6_detail_place.def"
+def   = "build/carlow_lpm/final.def"
 gds   = "build/carlow_lpm/final.gds"
 
 # ----------------------------------------------------------------------------

@@ -220,6 +220,18 @@ top is met by balance rather than by buffers.
    Shift clock                               5.0 ns
    ========================================  =============
 
+Each tap drives a feed for each partition clock pin, a feed for the spine's
+leaf tree of its column and a driver for each strip, whose wire crosses the
+partition on M7 to a feed at the middle of the strip. The leaf trees are built
+below the feeds, and delay cells between each tap and its feeds bring every
+group of registers to the latest. The request registers in the north strip
+are clocked 25 ps ahead of the rest. Their budget is timed from the early
+arrival at the register nearest the mean to their own late arrival, and the
+lead takes back part of the derates on both, which hold cells would otherwise
+make up on every request bit. They meet no partition, so they are held to the
+port skew of 36 ps that sign-off allows rather than to the window of section
+7.3.
+
 Clock gates, one for each stage register group and enabled by slot activity,
 are in every partition. In the ``shift`` mode ``scan_en`` and ``test_mode``
 hold them open.
@@ -284,9 +296,9 @@ placement, and the spine is 30.24 um high in every column. A register in the
 spine is taken to stand within 60 um of the pin that it serves, the height
 of the spine plus 30 um along it for the spread of a 96-bit register bank.
 
-The budgets assume that every register of the top in column c is clocked
-within 30 ps of the mean clock arrival at the registers of partitions 2c and
-2c+1, early or late, at SS and at FF. This window is a target of the top's
+The budgets assume that every register of the top in column c that meets a
+partition is clocked within 30 ps of the mean clock arrival at the registers
+of partitions 2c and 2c+1, early or late, at SS and at FF. This window is a target of the top's
 clock tree. The spine's cell figures that enter the budgets are given below,
 at SS (0.63 V, 100 C) and FF, with the platform's layer resistance and
 capacitance. They are estimates until the top is extracted.

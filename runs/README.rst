@@ -37,4 +37,5 @@ the table names.
    ``carlow_lpm_03_clock_tree.rst``       clock_tree    -29.4   -734     +0.9   not run   not run  2,325  15,265  87.7%        b3f9322
    ``carlow_lpm_04_routed.rst``           final         -151.4  -6,519   -0.2   0         0        2,488  17,313  87.8%        b3f9322
    ``carlow_lpm_04_routed.rst``           final         -22.9   -263     +0.5   0         0        2,436  16,315  87.8%        0e6de51
+   ``carlow_lpm_04_routed.rst``           final         -16.6   -56      +0.9   0         0        2,443  16,439  87.8%        6317543
    =====================================  ============  ======  =======  =====  ========  =======  =====  ======  ===========  =======

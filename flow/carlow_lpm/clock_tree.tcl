@@ -406,8 +406,7 @@ foreach corner $corners {
         set reference [expr {[tcl::mathop::+ {*}[lmap pin $pins {clock_arrival $pin $corner}]] / [llength $pins] + ($inside_early + $inside_late) / 2}]
         set offsets   [lsort -real [lmap iterm [dict get $sinks $group] {expr {[clock_arrival [iterm_pin $iterm] $corner] - $reference}}]]
         if {$region eq "partitions"} {
-            set offsets [list [expr {[lindex $offsets 0] + $inside_early - ($inside_early + $inside_late) / 2}] \
-                              [expr {[lindex $offsets end] + $inside_late - ($inside_early + $inside_late) / 2}]]
+            set offsets [list [expr {[lindex $offsets 0] + $inside_early}] [expr {[lindex $offsets end] + $inside_late}]]
         }
         set mean   [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
         set latest [expr {max($latest, $reference + [lindex $offsets end])}]

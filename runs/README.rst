@@ -18,7 +18,8 @@ repair, and DRC as the detailed router's violations.
 Area is the standard-cell area without taps and macros, and cells are the
 standard cells without taps. Utilization counts cells, taps and macros over
 the core. The first run was made on the flow before its commit, which
-the table names.
+the table names. The final row of top run 3 is a scratch build on the routed
+partition's views, and every other row of the top rests on its placed views.
 
 .. table:: Runs
 
@@ -35,6 +36,7 @@ the table names.
    ``carlow_lpm_02_strip_registers.rst``  detail_place  +21.9   0        +9.8   0         not run  2,139  13,498  87.7%        b318c26
    ``carlow_lpm_03_clock_tree.rst``       clock_tree    -31.8   -1,382   +10.1  not run   not run  2,403  16,244  87.8%        49014f3
    ``carlow_lpm_03_clock_tree.rst``       clock_tree    -29.4   -734     +0.9   not run   not run  2,325  15,265  87.7%        b3f9322
+   ``carlow_lpm_03_clock_tree.rst``       final         -171.6  -7,308   +4.9   0         0        2,515  17,242  87.8%        6d5ac18
    ``carlow_lpm_04_routed.rst``           final         -151.4  -6,519   -0.2   0         0        2,488  17,313  87.8%        b3f9322
    ``carlow_lpm_04_routed.rst``           final         -22.9   -263     +0.5   0         0        2,436  16,315  87.8%        0e6de51
    ``carlow_lpm_04_routed.rst``           final         -16.6   -56      +0.9   0         0        2,443  16,439  87.8%        6317543

@@ -25,12 +25,35 @@ alone (``-clk_nets``). Delay cells between each tap and its heads then bring
 every group to the latest, where a partition's registers count at its pin
 plus the middle of the internal delay that its timing view gives
 (``min_clock_tree_path`` and ``max_clock_tree_path``). The placed views give
-0 ps there, so today the partitions are balanced at their pins. The routed
-partition gives 198 to 259 ps at SS inside, 208 ps at its mean register.
-With its views the taps stay at about 250 ps, the spine and strip leaves take
-about 120 ps more delay, and the insertion should come to about 470 ps at the
-partitions' mean register and 525 ps at their latest, against the limit of
-646 ps. These are estimates and have not been run.
+0 ps there, so on them the partitions are balanced at their pins.
+
+A scratch build in a folder of its own took the routed partition's views
+(``make LEVEL=carlow_lpm final BUILD_DIR=... ABSTRACT_STAGE=final
+ALLOW_CONGESTION=1``, 502 s with the partition's route), on the scripts of
+commit 6d5ac18. Those views give 186.5 to 257.7 ps inside at SS, read at the
+sharpest clock edge of their tables, and a clock pin of 1.4 fF. The balance
+then put no delay cell before the partition feeds, 9 to 11 before each spine
+feed and 4 to 6 before each strip driver. Its figures at the tree stage, after
+the column report was mended, are given below, with the partitions'
+registers counted inside them.
+
+.. table:: Tree stage on the routed partition's views
+
+   =======================================  ===============  ===============
+   Figure                                   SS               FF
+   =======================================  ===============  ===============
+   Mean of the partitions' registers        471.2 ps         328.4 ps
+   Mean of the top's registers              471.5 ps         326.9 ps
+   Latest register, inside a partition      509.2 ps         360.5 ps
+   Skew over the block                      75.1 ps          63.2 ps
+   =======================================  ===============  ===============
+
+Over both corners the spine registers lay within -12.6 to +22.4 ps of their
+column's partition mean, the south strip within -3.4 to +13.8 ps and the
+request registers within -24.6 to -3.9 ps. The routed scratch build met every
+functional path after extraction, with hold +4.9 ps at FF, 5.4% hold cells and
+no router violation. It missed only on the partitions' scan ports in the func
+mode, 82 scan inputs down to -171.6 ps and 78 scan outputs down to -110.9 ps.
 
 Three faults showed on the way. A placed partition's clock pin drives all its
 registers, 474 fF, so a BUFx2 delay cell on two such pins put 5 ns into the
@@ -90,6 +113,8 @@ configuration (run 4) read::
    0      slow   south           3.2      7.8     12.4
    Insertion at slow to the latest register 441.9 ps (limit 646)
 
-Not checked: the tree on the routed partition's views, whose internal delay
-sets the spine's delay, the clock slew at the partition pins with those views,
-the shift mode's tree, and whether the lead holds the port skew in sign-off.
+The lead held the port skew in the trial sign-offs of run 4, on the placed
+views. Not checked: the routed scratch build in sign-off, its port skew and
+clock pin slews, the tree in the shift mode, and whether the first entry of
+the views' clock tree tables, which the balance reads, stands for the edge at
+the pins.

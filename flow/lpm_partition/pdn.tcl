@@ -18,13 +18,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # M1 rails on the rows, M5 straps that also cross the macros' M4 supply
 # stripes, and M6 straps that are the partition's supply pins for the top.
-# The M6 straps stand 10.8 um apart, twice the M5 step, because M6 is the
-# only horizontal layer over the macros and its tracks are short.
+# The M5 straps stand 2.7 um apart and the M6 straps 10.96 um, so that the
+# last M6 strap lies within 1.5 um of the outer edge. M6 is the only
+# horizontal layer over the macros, and its tracks are short. With M5 at
+# 5.4 um and M6 at 10.8 um, leaf clock buffers 4 um above the last strap
+# saw 1.7% of static drop against the partition's 1.0%.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.800 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.700 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.960 -offset 0.513
 
 # The default via arrays break the kit's cut spacing only from M6 up, at the
 # top, so these connections take no cut pitch.

@@ -207,3 +207,25 @@ check_ir_bad:
 	  carlow_lpm=$(IR_CASES)/missing_figure_top.json,$(BAD_DIR)/bad_ir_missing.log,FAIL  carlow_lpm)
 
 checks_bad: check_scan_bad check_reset_bad check_shares_bad check_ir_bad
+
+# ----------------------------------------------------------------------------
+# Partition port budgets at the placed top
+# ----------------------------------------------------------------------------
+# The top's share at every partition pin against the partition's budgets.
+# The bad run asks for an input budget that no placement can hold.
+BUDGET_SDC   := constraints/lpm_partition/func.sdc
+BUDGET_LOG    = $(CHECK_DIR)/budgets.log
+
+check_budgets:
+	@mkdir -p $(CHECK_DIR)
+	INPUT=$(RESULT_DIR)/6_detail_place.odb BUDGET_SDC=$(BUDGET_SDC) BUDGET_OVERRIDE="" \
+	  timeout $(CHECK_TIMEOUT) $(PLACE_ROUTE) scripts/check_budgets.tcl 2>&1 | tee $(BUDGET_LOG)
+	grep -q '^BUDGET CHECK PASSED' $(BUDGET_LOG)
+
+check_budgets_bad:
+	@mkdir -p $(CHECK_DIR)
+	if INPUT=$(RESULT_DIR)/6_detail_place.odb BUDGET_SDC=$(BUDGET_SDC) BUDGET_OVERRIDE="spine_input_max=40" \
+	   timeout $(CHECK_TIMEOUT) $(PLACE_ROUTE) scripts/check_budgets.tcl > $(CHECK_DIR)/budgets_bad.log 2>&1 \
+	   && grep -q '^BUDGET CHECK PASSED' $(CHECK_DIR)/budgets_bad.log; then \
+	  echo "the budget check passed a budget that no placement holds"; exit 1; \
+	fi

@@ -73,6 +73,16 @@ set_input_delay  {*}$outside -min $other_min [get_ports {scan_en test_mode scan_
 set_output_delay {*}$outside -max $other_max [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min $other_min [get_ports {scan_out[*]}]
 
+# With scan_en held at 0 every scan flop takes its functional input, so no
+# value on scan_in reaches a register, and scan_out, which the RTL ties low,
+# carries no function. The equivalence check proves the netlist equal to the
+# RTL with scan_en at 0 and the scan outputs removed. The chains' setup is
+# timed in the shift mode at 5 ns, and their hold is kept here. A chain
+# crosses up to two partitions and the spine, which no functional budget of
+# half the period at the port can hold.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to   [get_ports {scan_out[*]}]
+
 # ----------------------------------------------------------------------------
 # Asynchronous reset
 # ----------------------------------------------------------------------------
@@ -85,3 +95,16 @@ set_max_delay    720 -ignore_clock_latency -from [get_ports rst_n]
 
 # The synchronizer accepts a change in any cycle, so hold is not checked.
 set_false_path -hold -from [get_ports rst_n]
+
+# ----------------------------------------------------------------------------
+# Partition budgets
+# ----------------------------------------------------------------------------
+# The partition's timing views ask less of the spine than its input budget
+# of 400 ps allows, so repair left the spine's drivers weak and the share
+# grew past the budget. The spine's share is bounded here at the budget less
+# the 30 ps clock window (the implementation plan, section 7.3), from the
+# launching register's clock pin.
+set partition_inputs [get_pins -quiet {g_pipe[*].u_partition/req[*] g_pipe[*].u_partition/rst_n
+                                       g_pipe[*].u_partition/cfg_valid g_pipe[*].u_partition/cfg_table[*]
+                                       g_pipe[*].u_partition/cfg_address[*] g_pipe[*].u_partition/cfg_data[*]}]
+set_max_delay 370 -ignore_clock_latency -to $partition_inputs

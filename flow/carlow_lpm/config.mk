@@ -11,6 +11,7 @@ DESIGN_TOP    = carlow_lpm
 KIT_MACROS    = fakeram_256x128
 PARTITIONS    = lpm_partition
 RESET_INPUTS  = rst_n
+TEST_CONTROLS = scan_en test_mode
 
 RTL_FILES     = rtl/carlow_lpm.sv \
                 rtl/lpm_spine_pipe.sv \

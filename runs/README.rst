@@ -32,6 +32,8 @@ partition's views, and every other row of the top rests on its placed views.
    ``lpm_partition_04_backend.rst``       final         -576.9  -55,053  -39.4  47        16,405   4,590  33,662  62.4%        f7bfa91
    ``lpm_partition_04_backend.rst``       final         -589.7  -44,805  +0.6   40        18,310   4,586  33,522  62.4%        7b8cf31
    ``lpm_partition_05_signoff.rst``       final         -434.7  -33,844  -64.9  516       13,229   4,553  33,526  62.3%        b6f1478
+   ``lpm_partition_06_clean_route.rst``   final         -85.2   -2,452   +2.8   0         0        5,276  35,852  63.9%        fe7e043
+   ``lpm_partition_07_signoff.rst``       final         -30.3   -415     +8.6   0         0        5,411  38,016  64.2%        80c0f94
    ``carlow_lpm_01_port_paths.rst``       detail_place  -823.3  -71,693  +8.4   not run   not run  2,311  17,243  87.7%        89b1c1e
    ``carlow_lpm_02_strip_registers.rst``  detail_place  +21.9   0        +9.8   0         not run  2,139  13,498  87.7%        b318c26
    ``carlow_lpm_03_clock_tree.rst``       clock_tree    -31.8   -1,382   +10.1  not run   not run  2,403  16,244  87.8%        49014f3

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. carlow_lpm_03_project_checks.rst  First runs of the project checks
+.. carlow_lpm_05_project_checks.rst  First runs of the project checks
 .. ============================================================================
 
 ===========================================
-Top run 3: project checks on both levels
+Top run 5: project checks on both levels
 ===========================================
 
 The project checks of ``scripts/checks.mk`` were run on the build of 23

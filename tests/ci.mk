@@ -103,3 +103,4 @@ ci-floorplan-bad:
 # are copies of the partition's final netlist, which the flow step makes.
 ci-checks-bad: ci-flow
 	$(MAKE) LEVEL=lpm_partition checks_bad
+	$(MAKE) LEVEL=carlow_lpm check_budgets_bad

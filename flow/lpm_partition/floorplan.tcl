@@ -212,10 +212,10 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # nearest the logic band, so the free bands lie at the edges. Each macro
 # band keeps M6 over about 50 of its 84 um. Routing blockages keep the
 # partition's wires out of the bands. The partition's M6 power straps run
-# through the bands as well (see the power grid). Each band is 1.75 um wider
-# than a sixth of the height, for the tracks that its three straps take and
-# those lost at its inner edge to the spacing from the partition's own M6.
-set free_band [expr {$die_height / 6 + 1.75}]
+# through the bands as well (see the power grid). Each band is 4.25 um wider
+# than a sixth of the height, for the tracks that its straps take and those
+# lost at its inner edge to the spacing from the partition's own M6.
+set free_band [expr {$die_height / 6 + 4.25}]
 create_obstruction -layer M6 -region [list 0 0 $die_width $free_band]
 create_obstruction -layer M6 -region [list 0 [expr {$die_height - $free_band}] $die_width $die_height]
 

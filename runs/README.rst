@@ -34,6 +34,7 @@ partition's views, and every other row of the top rests on its placed views.
    ``lpm_partition_05_signoff.rst``       final         -434.7  -33,844  -64.9  516       13,229   4,553  33,526  62.3%        b6f1478
    ``lpm_partition_06_clean_route.rst``   final         -85.2   -2,452   +2.8   0         0        5,276  35,852  63.9%        fe7e043
    ``lpm_partition_07_signoff.rst``       final         -30.3   -415     +8.6   0         0        5,411  38,016  64.2%        80c0f94
+   ``lpm_partition_07_signoff.rst``       final         -42.6   -1,222   +13.5  0         0        5,425  38,643  64.3%        203a99a
    ``carlow_lpm_01_port_paths.rst``       detail_place  -823.3  -71,693  +8.4   not run   not run  2,311  17,243  87.7%        89b1c1e
    ``carlow_lpm_02_strip_registers.rst``  detail_place  +21.9   0        +9.8   0         not run  2,139  13,498  87.7%        b318c26
    ``carlow_lpm_03_clock_tree.rst``       clock_tree    -31.8   -1,382   +10.1  not run   not run  2,403  16,244  87.8%        49014f3
@@ -42,4 +43,5 @@ partition's views, and every other row of the top rests on its placed views.
    ``carlow_lpm_04_routed.rst``           final         -151.4  -6,519   -0.2   0         0        2,488  17,313  87.8%        b3f9322
    ``carlow_lpm_04_routed.rst``           final         -22.9   -263     +0.5   0         0        2,436  16,315  87.8%        0e6de51
    ``carlow_lpm_04_routed.rst``           final         -16.6   -56      +0.9   0         0        2,443  16,439  87.8%        6317543
+   ``carlow_lpm_04_routed.rst``           final         -7.6    -31      +15.8  0         0        2,543  18,368  87.8%        203a99a
    =====================================  ============  ======  =======  =====  ========  =======  =====  ======  ===========  =======

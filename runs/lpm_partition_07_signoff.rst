@@ -66,3 +66,15 @@ not carry. The setup misses are the broadcast into the far column copies.
 The project's own checks passed on the same build: the shift of all 22
 chains, the reset check, hold cells at 6.79% of the area and SLVT at 19.3%
 of the cells.
+
+Three grids were tried against the drop. M6 straps 10.96 um apart, which
+bring the last one within 1.5 um of the outer edge, left 1.59% with M5
+every 5.4 um. M5 every 2.7 um as well gave 0.58% and passed, so the grid
+keeps both (commit 063bb09). The denser M5 raised the hold cells
+to 7.35% of the cell area, against 7%, and a third whole run on that grid
+passed the IR check and failed on port skew (36.4 ps against 36 ps) and
+slew at seven scan enable pins, with setup at -45.0 ps. The floorplan check
+then found 31.2% of the M6 tracks free, since the straps now cross the
+top's bands, and the bands were widened by 2.5 um each. The rebuilt
+partition routes with no violation, misses setup by 42.6 ps in the flow and
+passes the floorplan check. It was not signed off again.

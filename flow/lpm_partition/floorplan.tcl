@@ -110,6 +110,49 @@ puts [format "Outline %.3f x %.3f um, column %.3f um, logic band %.3f um" \
           $die_width $die_height $column [expr {$outer_y - $pin_side_y - $macro_height}]]
 
 # ----------------------------------------------------------------------------
+# Central column
+# ----------------------------------------------------------------------------
+# The port registers and the result stage fill the lower 40 um of the column
+# to about half. Above them the rows are cut out and a blockage covers the
+# gap, so the column's upper part carries only the wiring between the result
+# channels, the ports and the logic band. Stage logic placed there drew the
+# crossbar down into the column, and the detailed route failed where the
+# column meets the band. The cut ends level with the top of the pin-side
+# macros. Rows are cut rather than only blocked, since a blocked row keeps
+# no taps and would fail the tap check.
+set column_rows    40.0
+set column_west    [expr {2 * $pair_width}]
+set column_east    [expr {$column_west + $column}]
+set column_top     [expr {$pin_side_y + $macro_height}]
+
+set cut_west [ord::microns_to_dbu $column_west]
+set cut_east [ord::microns_to_dbu $column_east]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[ord::dbu_to_microns [$box yMax]] <= $column_rows || [ord::dbu_to_microns [$box yMin]] >= $column_top} {
+        continue
+    }
+    set site    [$row getSite]
+    set step    [$site getWidth]
+    set name    [$row getName]
+    set orient  [$row getOrient]
+    set spacing [$row getSpacing]
+    lassign [$row getOrigin] x y
+    set west_sites [expr {($cut_west - $x) / $step}]
+    set east_x     [expr {$x + $step * int(ceil(double($cut_east - $x) / $step))}]
+    set east_sites [expr {([$box xMax] - $east_x) / $step}]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+        odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $spacing
+    }
+    if {$east_sites > 0} {
+        odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $spacing
+    }
+}
+
+create_blockage -region [list $column_west $column_rows $column_east $column_top]
+
+# ----------------------------------------------------------------------------
 # Rows and taps
 # ----------------------------------------------------------------------------
 # A halo of 1 um keeps the rows off the macros' edges. The channels are
@@ -136,35 +179,6 @@ foreach band_y [list $pin_side_y $outer_y] {
         set channel_west [expr {[slot_x [expr {2 * $pair}]] + $macro_width}]
         create_blockage -region [list [expr {$channel_west + $halo + $bank_rows}] $band_y \
                                       [expr {$channel_west + $channel - $halo - $bank_rows}] [expr {$band_y + $macro_height}]]
-    }
-}
-
-# ----------------------------------------------------------------------------
-# Central column
-# ----------------------------------------------------------------------------
-# The port registers and the result stage fill the lower 40 um of the column
-# to about half. Above them a blockage keeps stage logic out, so the column's
-# upper part carries only the wiring between the result channels, the ports
-# and the logic band. Stage logic placed there drew the crossbar down into
-# the column, and the detailed route failed where the column meets the band.
-# The blockage ends level with the top of the pin-side macros.
-set column_rows    40.0
-set column_west    [expr {2 * $pair_width}]
-set column_east    [expr {$column_west + $column}]
-set column_top     [expr {$pin_side_y + $macro_height}]
-
-create_blockage -region [list $column_west $column_rows $column_east $column_top]
-
-# Taps under the blockage would stand there unused and fail the placement
-# check, so they are removed. The rows below and beside it keep theirs.
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} {
-        continue
-    }
-    set box [$inst getBBox]
-    if {[ord::dbu_to_microns [$box xMax]] > $column_west && [ord::dbu_to_microns [$box xMin]] < $column_east &&
-        [ord::dbu_to_microns [$box yMax]] > $column_rows && [ord::dbu_to_microns [$box yMin]] < $column_top} {
-        odb::dbInst_destroy $inst
     }
 }
 

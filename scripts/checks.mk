@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk  Project checks of scan, reset, shares, IR split, picture
+# checks.mk  Project checks of scan, reset, shares, IR, flat timing
 # ============================================================================
 # Each check reads a level's build products and fails on any FAIL line,
 # missing input, crash or time-out. Each has a faulty input in tests/cases
@@ -28,8 +28,10 @@ need_files = for file in $(1); do \
                test -r $$file || { echo "FAIL  inputs  $$file is missing"; exit 1; }; \
              done
 
-.PHONY: check_scan check_reset check_shares check_ir picture \
-        check_scan_bad check_reset_bad check_shares_bad check_ir_bad checks_bad
+.PHONY: check_scan check_reset check_shares check_ir picture flat_sessions \
+        check_flat_timing check_clock_report \
+        check_scan_bad check_reset_bad check_shares_bad check_ir_bad \
+        check_flat_timing_bad check_clock_report_bad checks_bad
 
 # ----------------------------------------------------------------------------
 # Netlist benches
@@ -119,6 +121,66 @@ IR_REPORTS     ?= $(foreach level,$(IR_LEVELS),$(level)=$(BUILD_DIR)/signoff/$(l
 check_ir:
 	@mkdir -p $(BUILD_DIR)/signoff
 	python3 scripts/check_ir.py $(IR_REPORTS) 2>&1 | tee $(BUILD_DIR)/signoff/check_ir.log
+
+# ----------------------------------------------------------------------------
+# Flat timing and clock report
+# ----------------------------------------------------------------------------
+# The top's final netlist is linked with its partitions' final netlists, and
+# each partition instance reads its partition's parasitics. One sta session
+# runs for each mode of the sign-off configuration at SS and at FF, the two
+# corners of a mode side by side. Setup is judged at SS and hold at both.
+# The clock report comes from the func sessions.
+FLAT_MODES        ?= func shift
+FLAT_CORNERS      := SS FF
+FLAT_DIR          ?= $(CHECK_DIR)/flat
+FLAT_TOP_NETLIST  ?= $(CHECK_NETLIST)
+FLAT_TOP_SPEF     ?= $(RESULT_DIR)/$(CHECK_STAGE).spef
+FLAT_NETLISTS     ?= $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/final.v) $(FLAT_TOP_NETLIST)
+FLAT_SPEFS        ?= $(foreach p,$(PARTITIONS),$(p)=$(BUILD_DIR)/$(p)/final.spef)
+FLAT_TIMEOUT      := 1800
+FLAT_LOGS          = $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(FLAT_DIR)/$(m)_$(c).log))
+
+# Clock targets of the plan, section 6.
+CLOCK_INSERTION_LIMIT ?= 646
+PARTITION_SKEW_LIMIT  := 60
+BLOCK_SKEW_LIMIT      := 120
+FLAT_SRAM_LEAD_LIMIT  := 10
+
+# Mode ($(1)) and corner ($(2)): one session, whose log must end its run
+# with FLAT TIMING DONE.
+define flat_session
+FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORTS=$(FLAT_DIR)/$(1)_$(2) FLAT_SDC=constraints/$(LEVEL)/$(1).sdc \
+  FLAT_LIBS="$(call kit_libs,$(2),$(FLAVOURS)) $(KIT_MACRO_LIBS)" FLAT_NETLISTS="$(FLAT_NETLISTS)" \
+  FLAT_TOP=$(DESIGN_TOP) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PARTITION_SPEFS="$(FLAT_SPEFS)" \
+  FLAT_THREADS=$(CHECK_THREADS) FLAT_CLOCKS=$(if $(filter func,$(1)),1,0) FLAT_CLOCK_SCRIPT=scripts/clock_report.tcl \
+  FLAT_CLOCK_PORT=clk FLAT_SRAM="$(KIT_MACROS)" FLAT_SRAM_CLOCK_PIN=clk \
+  CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) PARTITION_SKEW_LIMIT=$(PARTITION_SKEW_LIMIT) \
+  BLOCK_SKEW_LIMIT=$(BLOCK_SKEW_LIMIT) SRAM_LEAD_LIMIT=$(FLAT_SRAM_LEAD_LIMIT) \
+  timeout $(FLAT_TIMEOUT) sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1 || true
+endef
+
+# A session that stops early leaves no DONE line, which the checks fail.
+flat_sessions:
+	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	$(foreach m,$(FLAT_MODES),$(call flat_session,$(m),SS) & $(call flat_session,$(m),FF) & wait
+	)
+
+# Logs ($(1)), checks whose lines count ($(2)), summary ($(3)): every
+# session finished, and no line of those checks fails.
+define flat_verdict
+	@for log in $(1); do \
+	  grep -q '^FLAT TIMING DONE' $$log || { grep -h '^FAIL' $$log; echo "FAIL  session  $$log did not finish"; exit 1; }; \
+	done
+	grep -h -E '^(PASS|FAIL)  ($(2))/' $(1) | tee $(3)
+	@grep -q -E '^(PASS|FAIL)' $(3) || { echo "FAIL  report  no result of $(2) was read"; exit 1; }
+	@! grep -q '^FAIL' $(3)
+endef
+
+check_flat_timing: flat_sessions
+	$(call flat_verdict,$(FLAT_LOGS),parasitics|setup|hold,$(FLAT_DIR)/flat_timing.log)
+
+check_clock_report: flat_sessions
+	$(call flat_verdict,$(filter $(FLAT_DIR)/func_%,$(FLAT_LOGS)),clocks|insertion|skew|sram_lead,$(FLAT_DIR)/clock_report.log)
 
 # ----------------------------------------------------------------------------
 # Layout picture

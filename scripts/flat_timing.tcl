@@ -1,0 +1,166 @@
+# ============================================================================
+# flat_timing.tcl  Flat timing of the top across its partitions
+# ============================================================================
+# One sta session for one mode and one corner. The top's netlist is linked
+# with each partition's netlist, and every partition instance gets its own
+# copy of the partition's parasitics. Results are written as PASS and FAIL
+# lines, and the last line is FLAT TIMING DONE.
+
+set mode    $::env(FLAT_MODE)
+set corner  $::env(FLAT_CORNER)
+set reports $::env(FLAT_REPORTS)
+file mkdir $reports
+
+sta::set_thread_count $::env(FLAT_THREADS)
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+# Partition parasitics are given as MODULE=FILE.
+set partition_spefs {}
+foreach entry $::env(FLAT_PARTITION_SPEFS) {
+    lassign [split $entry =] module spef
+    dict set partition_spefs $module $spef
+}
+
+set inputs [concat $::env(FLAT_LIBS) $::env(FLAT_NETLISTS) $::env(FLAT_TOP_SPEF) \
+                   [dict values $partition_spefs] $::env(FLAT_SDC)]
+set missing 0
+foreach file $inputs {
+    if {![file readable $file]} {
+        puts "FAIL  inputs  $file is missing"
+        incr missing
+    }
+}
+if {$missing} {
+    exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+foreach library $::env(FLAT_LIBS) {
+    read_liberty $library
+}
+foreach netlist $::env(FLAT_NETLISTS) {
+    read_verilog $netlist
+}
+link_design $::env(FLAT_TOP)
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# The constraints come before the parasitics, since a port load set after
+# them is timed without its wire. The port budgets' reference register is
+# therefore chosen on arrivals without wires, and timed on the wires.
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+read_spef $::env(FLAT_TOP_SPEF)
+
+set partitions {}
+foreach cell [get_cells *] {
+    set module [get_property $cell ref_name]
+    if {[dict exists $partition_spefs $module]} {
+        set instance [get_full_name $cell]
+        read_spef -path $instance [dict get $partition_spefs $module]
+        lappend partitions $instance
+    }
+}
+if {![llength $partitions]} {
+    puts "FAIL  inputs  no instance of [dict keys $partition_spefs] in $::env(FLAT_TOP)"
+    exit 1
+}
+puts "Partition instances [llength $partitions]: [join $partitions {, }]"
+
+# Every driver must carry extracted wires, or a missing or misplaced SPEF
+# would read as fast wires.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set annotation_file [open $reports/annotation.rpt w]
+puts $annotation_file $annotation
+close $annotation_file
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    puts "FAIL  parasitics  the annotation report could not be read"
+    exit 1
+}
+set verdict [expr {$unannotated + $partial == 0 ? "PASS" : "FAIL"}]
+puts [format "%s  parasitics/%s/%s  %d unannotated and %d partially annotated drivers" \
+          $verdict $mode $corner $unannotated $partial]
+
+# ----------------------------------------------------------------------------
+# Path groups
+# ----------------------------------------------------------------------------
+# Endpoints inside each partition instance form a group of their own, so
+# that the worst slack is read a group at a time. The rest stay in the
+# top's groups.
+foreach instance $partitions {
+    set pattern [string map {[ \\[ ] \\]} $instance]/*
+    group_path -name $instance -to [get_cells $pattern]
+}
+
+# ----------------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------------
+# Worst slack of each path group, in ps.
+proc group_slacks {side} {
+    with_output_to_variable text [list report_checks -path_delay $side -format slack_only -digits 3]
+    set slacks {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+(-?[0-9.]+)\s*$} $line -> group slack]} {
+            dict set slacks $group $slack
+        }
+    }
+    return $slacks
+}
+
+# Setup is judged at the slow corner and hold at both.
+set checks [expr {$corner eq "SS" ? {setup hold} : {hold}}]
+set side_of {setup max hold min}
+
+foreach check $checks {
+    set side [dict get $side_of $check]
+    report_checks -path_delay $side -group_path_count 20 \
+                  -fields {slew capacitance input_pin fanout} -digits 1 > $reports/$check.rpt
+    report_checks -path_delay $side -format end -slack_max 0 \
+                  -group_path_count 100000 -endpoint_path_count 1 -digits 1 > $reports/${check}_violators.rpt
+
+    set slacks [group_slacks $side]
+    if {![dict size $slacks]} {
+        puts "FAIL  $check/$mode/$corner  no slack could be read from the report"
+        continue
+    }
+    set groups [open $reports/${check}_groups.rpt w]
+    dict for {group slack} $slacks {
+        puts $groups [format "%-28s %9.1f" $group $slack]
+    }
+    close $groups
+
+    set worst      [tcl::mathfunc::min {*}[dict values $slacks]]
+    set violations [sta::endpoint_violation_count $side]
+    set top_worst  {}
+    set block_worst {}
+    dict for {group slack} $slacks {
+        if {$group in $partitions} {
+            lappend block_worst $slack
+        } else {
+            lappend top_worst $slack
+        }
+    }
+    set verdict [expr {$worst >= 0 && $violations == 0 ? "PASS" : "FAIL"}]
+    puts [format "%s  %s/%s/%s  worst %.1f ps on %d violating endpoints; inside the partitions %.1f ps, top %.1f ps" \
+              $verdict $check $mode $corner $worst $violations \
+              [tcl::mathfunc::min {*}$block_worst] [tcl::mathfunc::min {*}$top_worst]]
+}
+
+# ----------------------------------------------------------------------------
+# Clock report
+# ----------------------------------------------------------------------------
+if {$::env(FLAT_CLOCKS)} {
+    source $::env(FLAT_CLOCK_SCRIPT)
+}
+
+puts "FLAT TIMING DONE $mode $corner"

@@ -162,8 +162,7 @@ endef
 # A session that stops early leaves no DONE line, which the checks fail.
 flat_sessions:
 	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
-	$(foreach m,$(FLAT_MODES),$(call flat_session,$(m),SS) & $(call flat_session,$(m),FF) & wait
-	)
+	$(foreach m,$(FLAT_MODES),$(call flat_session,$(m),SS) & $(call flat_session,$(m),FF) & wait;)
 
 # Logs ($(1)), checks whose lines count ($(2)), summary ($(3)): every
 # session finished, and no line of those checks fails.
@@ -268,7 +267,31 @@ check_ir_bad:
 	$(call expect_failure,python3 scripts/check_ir.py lpm_partition=$(IR_CASES)/over_budget_partition.json \
 	  carlow_lpm=$(IR_CASES)/missing_figure_top.json,$(BAD_DIR)/bad_ir_missing.log,FAIL  carlow_lpm)
 
-checks_bad: check_scan_bad check_reset_bad check_shares_bad check_ir_bad
+# A top of two partitions whose second clock feed runs through four delay
+# cells. Its netlist and parasitics are written by the case's script, and
+# each check runs it in the func mode alone.
+FLAT_CASE      := tests/cases/check_flat_timing/late_feed.py
+FLAT_BAD_DIR   := $(BAD_DIR)/bad_flat
+
+# Check ($(1)): the faulty top written and the check run on it.
+define flat_case
+	@rm -rf $(FLAT_BAD_DIR)/$(1) && mkdir -p $(FLAT_BAD_DIR)/$(1)
+	python3 $(FLAT_CASE) $(FLAT_BAD_DIR)/$(1)/late_feed.v $(FLAT_BAD_DIR)/$(1)/late_feed.spef
+	$(call expect_failure,$(MAKE) --no-print-directory LEVEL=carlow_lpm $(1) FLAT_MODES=func \
+	  FLAT_TOP_NETLIST=$(FLAT_BAD_DIR)/$(1)/late_feed.v FLAT_TOP_SPEF=$(FLAT_BAD_DIR)/$(1)/late_feed.spef \
+	  FLAT_DIR=$(FLAT_BAD_DIR)/$(1)/run,$(FLAT_BAD_DIR)/$(1).log,$(2))
+endef
+
+check_flat_timing_bad:
+	@$(call need_files,$(FLAT_CASE) $(BUILD_DIR)/$(BAD_LEVEL)/final.v $(BUILD_DIR)/$(BAD_LEVEL)/final.spef)
+	$(call flat_case,check_flat_timing,FAIL  hold)
+
+check_clock_report_bad:
+	@$(call need_files,$(FLAT_CASE) $(BUILD_DIR)/$(BAD_LEVEL)/final.v $(BUILD_DIR)/$(BAD_LEVEL)/final.spef)
+	$(call flat_case,check_clock_report,FAIL  skew)
+	grep -q '^FAIL  insertion' $(FLAT_BAD_DIR)/check_clock_report.log
+
+checks_bad: check_scan_bad check_reset_bad check_shares_bad check_ir_bad check_flat_timing_bad check_clock_report_bad
 
 # ----------------------------------------------------------------------------
 # Partition port budgets at the placed top

@@ -20,11 +20,18 @@ set sram_lead_limit      $::env(SRAM_LEAD_LIMIT)
 # ----------------------------------------------------------------------------
 # Every edge-triggered register's clock pin and every SRAM clock pin. Clock
 # gates are no sinks.
-set port_arrival [get_property [get_ports $::env(FLAT_CLOCK_PORT)] arrival_max_rise]
+with_output_to_variable text [list report_arrival -digits 3 [get_ports $::env(FLAT_CLOCK_PORT)]]
+if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> port_early port_late]} {
+    puts "FAIL  clocks/$mode/$corner  no clock arrives at the port $::env(FLAT_CLOCK_PORT)"
+    return
+}
 
+# The SRAM's view models it as a register, so it is taken out of the flops.
 set sinks {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
-    dict lappend sinks flops $pin
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne $::env(FLAT_SRAM)} {
+        dict lappend sinks flops $pin
+    }
 }
 foreach cell [get_cells -hierarchical -filter "ref_name == $::env(FLAT_SRAM)"] {
     set group [expr {[regexp {result} [get_full_name $cell]] ? "result macros" : "node banks"}]
@@ -55,8 +62,8 @@ dict for {kind pins} $sinks {
         if {$slash > 0 && [string range $name 0 [expr {$slash - 1}]] in $partitions} {
             set owner [string range $name 0 [expr {$slash - 1}]]
         }
-        set early [expr {$early - $port_arrival}]
-        set late  [expr {$late  - $port_arrival}]
+        set early [expr {$early - $port_early}]
+        set late  [expr {$late  - $port_late}]
         set entry [list $early [expr {($early + $late) / 2}] $late $name]
         dict lappend arrivals [list $owner $kind] $entry
         dict lappend arrivals [list $owner all]   $entry
@@ -109,7 +116,7 @@ close $text
 # ----------------------------------------------------------------------------
 set verdict [expr {$unclocked == 0 ? "PASS" : "FAIL"}]
 puts [format "%s  clocks/%s/%s  %d sinks clocked, %d without a clock arrival" \
-          $verdict $mode $corner [dict get $figures {block all} 0] $unclocked]
+          $verdict $mode $corner [lindex [dict get $figures {block all}] 0] $unclocked]
 
 lassign [dict get $figures {block all}] count earliest mean latest skew last_sink
 set verdict [expr {$latest <= $insertion_limit ? "PASS" : "FAIL"}]

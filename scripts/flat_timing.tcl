@@ -76,20 +76,43 @@ if {![llength $partitions]} {
 }
 puts "Partition instances [llength $partitions]: [join $partitions {, }]"
 
-# Every driver must carry extracted wires, or a missing or misplaced SPEF
-# would read as fast wires.
+# Every driver with a load must carry extracted wires, or a missing or
+# misplaced SPEF would read as fast wires. Adder outputs that drive nothing
+# have no wire in the SPEF and are not counted.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set annotation_file [open $reports/annotation.rpt w]
 puts $annotation_file $annotation
 close $annotation_file
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     puts "FAIL  parasitics  the annotation report could not be read"
     exit 1
 }
-set verdict [expr {$unannotated + $partial == 0 ? "PASS" : "FAIL"}]
-puts [format "%s  parasitics/%s/%s  %d unannotated and %d partially annotated drivers" \
-          $verdict $mode $corner $unannotated $partial]
+set unannotated 0
+set unloaded    0
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        set pin [get_ports -quiet $name]
+    }
+    set loads 0
+    foreach net [get_nets -quiet -of_objects $pin] {
+        incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    if {$loads} {
+        incr unannotated
+    } else {
+        incr unloaded
+    }
+}
+set verdict [expr {$unannotated + $partial == 0 && $unannotated + $unloaded == $listed ? "PASS" : "FAIL"}]
+puts [format "%s  parasitics/%s/%s  %d unannotated and %d partially annotated drivers with loads, %d drivers without a load" \
+          $verdict $mode $corner $unannotated $partial $unloaded]
 
 # ----------------------------------------------------------------------------
 # Path groups

@@ -153,6 +153,24 @@ foreach row [$block getRows] {
 create_blockage -region [list $column_west $column_rows $column_east $column_top]
 
 # ----------------------------------------------------------------------------
+# Rows under the top's outer M6 band
+# ----------------------------------------------------------------------------
+# Under the top's band of M6 along the outer edge no horizontal layer of the
+# partition crosses a macro, so a clock net that joined two channels there
+# detoured about 80 um round the macros, and two node banks were clocked
+# 90 ps late after routing. The rows there are removed, which keeps the tree
+# and its sinks below the band. The banks' pins in the band are reached
+# straight up their channels.
+set free_band  [expr {$die_height / 6 + 4.25}]
+set band_floor [expr {$die_height - $free_band}]
+
+foreach row [$block getRows] {
+    if {[ord::dbu_to_microns [[$row getBBox] yMax]] > $band_floor} {
+        odb::dbRow_destroy $row
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Rows and taps
 # ----------------------------------------------------------------------------
 # A halo of 1 um keeps the rows off the macros' edges. The channels are
@@ -229,7 +247,6 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # through the bands as well (see the power grid). Each band is 4.25 um wider
 # than a sixth of the height, for the tracks that its straps take and those
 # lost at its inner edge to the spacing from the partition's own M6.
-set free_band [expr {$die_height / 6 + 4.25}]
 create_obstruction -layer M6 -region [list 0 0 $die_width $free_band]
 create_obstruction -layer M6 -region [list 0 [expr {$die_height - $free_band}] $die_width $die_height]
 

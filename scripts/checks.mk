@@ -30,8 +30,7 @@ need_files = for file in $(1); do \
 
 .PHONY: check_scan check_reset check_shares check_ir picture flat_sessions \
         check_flat_timing check_clock_report \
-        check_scan_bad check_reset_bad check_shares_bad check_ir_bad \
-        check_flat_timing_bad check_clock_report_bad checks_bad
+        check_scan_bad check_reset_bad check_shares_bad check_ir_bad check_flat_bad checks_bad
 
 # ----------------------------------------------------------------------------
 # Netlist benches
@@ -130,7 +129,9 @@ check_ir:
 # runs for each mode of the sign-off configuration at SS and at FF, the two
 # corners of a mode side by side. Setup is judged at SS and hold at both.
 # The clock report comes from the func sessions.
-FLAT_MODES        ?= func shift
+FLAT_MODES        ?= $(shell python3 -c 'import sys, tomllib; \
+                       print(" ".join(mode["name"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' \
+                       signoff/$(LEVEL).toml)
 FLAT_CORNERS      := SS FF
 FLAT_DIR          ?= $(CHECK_DIR)/flat
 FLAT_TOP_NETLIST  ?= $(CHECK_NETLIST)
@@ -167,10 +168,11 @@ flat_sessions:
 # Logs ($(1)), checks whose lines count ($(2)), summary ($(3)): every
 # session finished, and no line of those checks fails.
 define flat_verdict
+	@test -n "$(strip $(1))" || { echo "FAIL  session  no session of this check was run"; exit 1; }
 	@for log in $(1); do \
 	  grep -q '^FLAT TIMING DONE' $$log || { grep -h '^FAIL' $$log; echo "FAIL  session  $$log did not finish"; exit 1; }; \
 	done
-	grep -h -E '^(PASS|FAIL)  ($(2))/' $(1) | tee $(3)
+	{ grep -h -E '^(PASS|FAIL)  ($(2))/' $(1) || true; } | tee $(3)
 	@grep -q -E '^(PASS|FAIL)' $(3) || { echo "FAIL  report  no result of $(2) was read"; exit 1; }
 	@! grep -q '^FAIL' $(3)
 endef
@@ -269,29 +271,21 @@ check_ir_bad:
 
 # A top of two partitions whose second clock feed runs through four delay
 # cells. Its netlist and parasitics are written by the case's script, and
-# each check runs it in the func mode alone.
+# both checks run on it from one set of func sessions.
 FLAT_CASE      := tests/cases/check_flat_timing/late_feed.py
 FLAT_BAD_DIR   := $(BAD_DIR)/bad_flat
 
-# Check ($(1)): the faulty top written and the check run on it.
-define flat_case
-	@rm -rf $(FLAT_BAD_DIR)/$(1) && mkdir -p $(FLAT_BAD_DIR)/$(1)
-	python3 $(FLAT_CASE) $(FLAT_BAD_DIR)/$(1)/late_feed.v $(FLAT_BAD_DIR)/$(1)/late_feed.spef
-	$(call expect_failure,$(MAKE) --no-print-directory LEVEL=carlow_lpm $(1) FLAT_MODES=func \
-	  FLAT_TOP_NETLIST=$(FLAT_BAD_DIR)/$(1)/late_feed.v FLAT_TOP_SPEF=$(FLAT_BAD_DIR)/$(1)/late_feed.spef \
-	  FLAT_DIR=$(FLAT_BAD_DIR)/$(1)/run,$(FLAT_BAD_DIR)/$(1).log,$(2))
-endef
-
-check_flat_timing_bad:
+check_flat_bad:
 	@$(call need_files,$(FLAT_CASE) $(BUILD_DIR)/$(BAD_LEVEL)/final.v $(BUILD_DIR)/$(BAD_LEVEL)/final.spef)
-	$(call flat_case,check_flat_timing,FAIL  hold)
+	@rm -rf $(FLAT_BAD_DIR) && mkdir -p $(FLAT_BAD_DIR)
+	python3 $(FLAT_CASE) $(FLAT_BAD_DIR)/late_feed.v $(FLAT_BAD_DIR)/late_feed.spef
+	$(call expect_failure,$(MAKE) --no-print-directory -k LEVEL=carlow_lpm check_flat_timing check_clock_report \
+	  FLAT_MODES=func FLAT_TOP_NETLIST=$(FLAT_BAD_DIR)/late_feed.v FLAT_TOP_SPEF=$(FLAT_BAD_DIR)/late_feed.spef \
+	  FLAT_DIR=$(FLAT_BAD_DIR)/run,$(FLAT_BAD_DIR).log,FAIL  hold)
+	grep -q '^FAIL  skew/func/SS/block' $(FLAT_BAD_DIR).log
+	grep -q '^FAIL  insertion' $(FLAT_BAD_DIR).log
 
-check_clock_report_bad:
-	@$(call need_files,$(FLAT_CASE) $(BUILD_DIR)/$(BAD_LEVEL)/final.v $(BUILD_DIR)/$(BAD_LEVEL)/final.spef)
-	$(call flat_case,check_clock_report,FAIL  skew)
-	grep -q '^FAIL  insertion' $(FLAT_BAD_DIR)/check_clock_report.log
-
-checks_bad: check_scan_bad check_reset_bad check_shares_bad check_ir_bad check_flat_timing_bad check_clock_report_bad
+checks_bad: check_scan_bad check_reset_bad check_shares_bad check_ir_bad check_flat_bad
 
 # ----------------------------------------------------------------------------
 # Partition port budgets at the placed top

@@ -138,7 +138,7 @@ FLAT_TOP_NETLIST  ?= $(CHECK_NETLIST)
 FLAT_TOP_SPEF     ?= $(RESULT_DIR)/$(CHECK_STAGE).spef
 FLAT_NETLISTS     ?= $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/final.v) $(FLAT_TOP_NETLIST)
 FLAT_SPEFS        ?= $(foreach p,$(PARTITIONS),$(p)=$(BUILD_DIR)/$(p)/final.spef)
-FLAT_TIMEOUT      := 1800
+FLAT_TIMEOUT      := 3600
 FLAT_LOGS          = $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(FLAT_DIR)/$(m)_$(c).log))
 
 # Clock targets of the plan, section 6.

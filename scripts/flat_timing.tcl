@@ -140,6 +140,33 @@ proc group_slacks {side} {
     return $slacks
 }
 
+# Worst slack of the paths that cross a partition pin, clock pins aside.
+# These are the paths that the top alone times on the partition's views.
+set crossing_pins {}
+foreach cell [get_cells $partitions] {
+    foreach pin [get_pins -of_objects $cell] {
+        if {![sta::is_clock $pin]} {
+            lappend crossing_pins $pin
+        }
+    }
+}
+
+proc crossing_slack {side} {
+    global crossing_pins
+    with_output_to_variable text [list report_checks -path_delay $side -through $crossing_pins \
+                                       -format end -group_path_count 1 -digits 3]
+    set slacks {}
+    foreach line [split $text \n] {
+        if {[regexp {\s(-?[0-9.]+)\s*(\(\w+\))?\s*$} $line -> slack]} {
+            lappend slacks $slack
+        }
+    }
+    if {![llength $slacks]} {
+        return "none"
+    }
+    return [format "%.1f ps" [tcl::mathfunc::min {*}$slacks]]
+}
+
 # Setup is judged at the slow corner and hold at both.
 set checks [expr {$corner eq "SS" ? {setup hold} : {hold}}]
 set side_of {setup max hold min}
@@ -174,9 +201,9 @@ foreach check $checks {
         }
     }
     set verdict [expr {$worst >= 0 && $violations == 0 ? "PASS" : "FAIL"}]
-    puts [format "%s  %s/%s/%s  worst %.1f ps on %d violating endpoints; inside the partitions %.1f ps, top %.1f ps" \
+    puts [format "%s  %s/%s/%s  worst %.1f ps on %d violating endpoints; inside the partitions %.1f ps, top %.1f ps, across partition pins %s" \
               $verdict $check $mode $corner $worst $violations \
-              [tcl::mathfunc::min {*}$block_worst] [tcl::mathfunc::min {*}$top_worst]]
+              [tcl::mathfunc::min {*}$block_worst] [tcl::mathfunc::min {*}$top_worst] [crossing_slack $side]]
 }
 
 # ----------------------------------------------------------------------------

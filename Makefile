@@ -65,6 +65,13 @@ CLOCK_MAX_SKEW     = 30
 CLOCK_SKEW_LIMIT   = 60
 SRAM_LEAD_LIMIT    = 10
 
+# A level that builds its own tree sets its insertion limit, window and
+# request lead. They stay empty here, so that a partition built under the
+# top does not take the top's values into its stamps and rebuild.
+CLOCK_INSERTION_LIMIT =
+CLOCK_WINDOW          =
+CLOCK_REQUEST_LEAD    =
+
 # A level that builds its own tree keeps its script beside its floorplan.
 CLOCK_TREE_SCRIPT := $(or $(wildcard $(LEVEL_DIR)/clock_tree.tcl),$(SCRIPTS_DIR)/clock_tree.tcl)
 

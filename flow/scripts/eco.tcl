@@ -72,8 +72,14 @@ puts "Router violations $count"
 # ----------------------------------------------------------------------------
 # Timing after the repair
 # ----------------------------------------------------------------------------
+# As before the repair, the timer sees the new extraction only once it is
+# written and read back.
+set repaired [file join $::env(REPORT_DIR) 9_1_eco_repaired.spef]
+
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules \
                    -allow_connection_faults
+write_spef $repaired
+read_spef  $repaired
 report_corner_slacks
 report_cell_usage
 

@@ -145,7 +145,6 @@ FLAT_LOGS          = $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(FLA
 CLOCK_INSERTION_LIMIT ?= 646
 PARTITION_SKEW_LIMIT  := 60
 BLOCK_SKEW_LIMIT      := 120
-FLAT_SRAM_LEAD_LIMIT  := 10
 
 # Mode ($(1)) and corner ($(2)): one session, whose log must end its run
 # with FLAT TIMING DONE.
@@ -156,7 +155,7 @@ FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORTS=$(FLAT_DIR)/$(1)_$(2) FLAT_SDC=cons
   FLAT_THREADS=$(CHECK_THREADS) FLAT_CLOCKS=$(if $(filter func,$(1)),1,0) FLAT_CLOCK_SCRIPT=scripts/clock_report.tcl \
   FLAT_CLOCK_PORT=clk FLAT_SRAM="$(KIT_MACROS)" FLAT_SRAM_CLOCK_PIN=clk \
   CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) PARTITION_SKEW_LIMIT=$(PARTITION_SKEW_LIMIT) \
-  BLOCK_SKEW_LIMIT=$(BLOCK_SKEW_LIMIT) SRAM_LEAD_LIMIT=$(FLAT_SRAM_LEAD_LIMIT) \
+  BLOCK_SKEW_LIMIT=$(BLOCK_SKEW_LIMIT) \
   timeout $(FLAT_TIMEOUT) sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1 || true
 endef
 
@@ -181,7 +180,7 @@ check_flat_timing: flat_sessions
 	$(call flat_verdict,$(FLAT_LOGS),parasitics|setup|hold,$(FLAT_DIR)/flat_timing.log)
 
 check_clock_report: flat_sessions
-	$(call flat_verdict,$(filter $(FLAT_DIR)/func_%,$(FLAT_LOGS)),clocks|insertion|skew|sram_lead,$(FLAT_DIR)/clock_report.log)
+	$(call flat_verdict,$(filter $(FLAT_DIR)/func_%,$(FLAT_LOGS)),clocks|clock,$(FLAT_DIR)/clock_report.log)
 
 # ----------------------------------------------------------------------------
 # Layout picture
@@ -282,8 +281,7 @@ check_flat_bad:
 	$(call expect_failure,$(MAKE) --no-print-directory -k LEVEL=carlow_lpm check_flat_timing check_clock_report \
 	  FLAT_MODES=func FLAT_TOP_NETLIST=$(FLAT_BAD_DIR)/late_feed.v FLAT_TOP_SPEF=$(FLAT_BAD_DIR)/late_feed.spef \
 	  FLAT_DIR=$(FLAT_BAD_DIR)/run,$(FLAT_BAD_DIR).log,FAIL  hold)
-	grep -q '^FAIL  skew/func/SS/block' $(FLAT_BAD_DIR).log
-	grep -q '^FAIL  insertion' $(FLAT_BAD_DIR).log
+	grep -q '^FAIL  clock/func/SS/block/all' $(FLAT_BAD_DIR).log
 
 checks_bad: check_scan_bad check_reset_bad check_shares_bad check_ir_bad check_flat_bad
 

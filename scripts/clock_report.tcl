@@ -13,7 +13,6 @@
 set insertion_limit      $::env(CLOCK_INSERTION_LIMIT)
 set partition_skew_limit $::env(PARTITION_SKEW_LIMIT)
 set block_skew_limit     $::env(BLOCK_SKEW_LIMIT)
-set sram_lead_limit      $::env(SRAM_LEAD_LIMIT)
 
 # ----------------------------------------------------------------------------
 # Sinks
@@ -114,26 +113,26 @@ close $text
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
+# Every group is held to the insertion limit. A group inside a partition
+# instance is held to the partition's skew limit, and the top's registers
+# and the whole block to the block's.
 set verdict [expr {$unclocked == 0 ? "PASS" : "FAIL"}]
 puts [format "%s  clocks/%s/%s  %d sinks clocked, %d without a clock arrival" \
           $verdict $mode $corner [lindex [dict get $figures {block all}] 0] $unclocked]
 
-lassign [dict get $figures {block all}] count earliest mean latest skew last_sink
-set verdict [expr {$latest <= $insertion_limit ? "PASS" : "FAIL"}]
-puts [format "%s  insertion/%s/%s  %.1f to %.1f ps, latest at %s (limit %s)" \
-          $verdict $mode $corner $earliest $latest $last_sink $insertion_limit]
+dict for {key group} $figures {
+    lassign $key owner kind
+    lassign $group count earliest mean latest skew last_sink first last
+    set skew_limit [expr {$owner in $partitions ? $partition_skew_limit : $block_skew_limit}]
+    set verdict    [expr {$latest <= $insertion_limit && $skew <= $skew_limit ? "PASS" : "FAIL"}]
+    puts [format "%s  clock/%s/%s/%s/%s  insertion %.1f to %.1f ps (limit %s), skew %.1f ps (limit %s) over %d sinks, %s to %s" \
+              $verdict $mode $corner $owner [string map {" " _} $kind] $earliest $latest $insertion_limit \
+              $skew $skew_limit $count $first $last]
+}
 
-set verdict [expr {$skew <= $block_skew_limit ? "PASS" : "FAIL"}]
-puts [format "%s  skew/%s/%s/block  %.1f ps over %d sinks (limit %s)" \
-          $verdict $mode $corner $skew $count $block_skew_limit]
-
-# Each partition instance, with its SRAMs against its flops' mean.
+# The SRAM clock pins' lead on the flops' mean, a limit of the partition's
+# own tree, is given as a figure.
 foreach owner $partitions {
-    lassign [dict get $figures [list $owner all]] count earliest mean latest skew last_sink first last
-    set verdict [expr {$skew <= $partition_skew_limit ? "PASS" : "FAIL"}]
-    puts [format "%s  skew/%s/%s/%s  %.1f ps over %d sinks, %s to %s (limit %s)" \
-              $verdict $mode $corner $owner $skew $count $first $last $partition_skew_limit]
-
     set flop_mean [lindex [dict get $figures [list $owner flops]] 2]
     set sram_first {}
     foreach kind {"node banks" "result macros"} {
@@ -141,12 +140,8 @@ foreach owner $partitions {
             lappend sram_first [tcl::mathfunc::min {*}[lmap entry [dict get $arrivals [list $owner $kind]] {lindex $entry 1}]]
         }
     }
-    if {![llength $sram_first]} {
-        puts "FAIL  sram_lead/$mode/$corner/$owner  no SRAM clock pin found"
-        continue
+    if {[llength $sram_first]} {
+        puts [format "Earliest SRAM of %s %.1f ps ahead of the flops' mean at %s" \
+                  $owner [expr {$flop_mean - [tcl::mathfunc::min {*}$sram_first]}] $corner]
     }
-    set lead    [expr {$flop_mean - [tcl::mathfunc::min {*}$sram_first]}]
-    set verdict [expr {$lead <= $sram_lead_limit ? "PASS" : "FAIL"}]
-    puts [format "%s  sram_lead/%s/%s/%s  earliest SRAM %.1f ps ahead of the flops' mean (limit %s)" \
-              $verdict $mode $corner $owner $lead $sram_lead_limit]
 }

@@ -48,15 +48,6 @@ foreach netlist $::env(FLAT_NETLISTS) {
 link_design $::env(FLAT_TOP)
 
 # ----------------------------------------------------------------------------
-# Constraints
-# ----------------------------------------------------------------------------
-# The constraints come before the parasitics, since a port load set after
-# them is timed without its wire. The port budgets' reference register is
-# therefore chosen on arrivals without wires, and timed on the wires.
-set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
-
-# ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
 read_spef $::env(FLAT_TOP_SPEF)
@@ -75,6 +66,15 @@ if {![llength $partitions]} {
     exit 1
 }
 puts "Partition instances [llength $partitions]: [join $partitions {, }]"
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# The constraints follow the parasitics, so that the port budgets' register
+# of reference is chosen on extracted wires, as sign-off chooses it. Every
+# port load is set ahead of that choice, which is the first timing update.
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
 
 # Every driver with a load must carry extracted wires, or a missing or
 # misplaced SPEF would read as fast wires. Adder outputs that drive nothing

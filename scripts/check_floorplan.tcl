@@ -261,14 +261,27 @@ proc pin_side {inst} {
 proc check_partition {block die cells macros} {
     global target_utilization utilization_tolerance macro_halo
 
-    # Utilization of the core by cells, taps and macros
+    # Utilization of the core by cells, taps and macros. A DEF gives the core
+    # only as the rows' extent, and the partition has no rows under the top's
+    # outer band, so the core is taken over the rows and the macros together.
     set core [$block getCoreArea]
+    set core_x0 [$core xMin]
+    set core_y0 [$core yMin]
+    set core_x1 [$core xMax]
+    set core_y1 [$core yMax]
     set used 0.0
     foreach inst [concat $cells $macros] {
         set master [$inst getMaster]
         set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
     }
-    set utilization [expr {100 * $used / (double([$core dx]) * [$core dy])}]
+    foreach macro $macros {
+        set box [$macro getBBox]
+        set core_x0 [expr {min($core_x0, [$box xMin])}]
+        set core_y0 [expr {min($core_y0, [$box yMin])}]
+        set core_x1 [expr {max($core_x1, [$box xMax])}]
+        set core_y1 [expr {max($core_y1, [$box yMax])}]
+    }
+    set utilization [expr {100 * $used / (double($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
     report_item utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
         [format "%.1f%% of the core (target %.0f%% +- %.0f)" $utilization $target_utilization $utilization_tolerance]
 

@@ -100,7 +100,8 @@ ci-floorplan-bad:
 # Project checks on faulty inputs
 # ----------------------------------------------------------------------------
 # Each project check must fail on its faulty input. The scan and reset cases
-# are copies of the partition's final netlist, which the flow step makes.
+# are copies of the partition's final netlist, which the flow step makes, and
+# the flat timing case is a written top around that netlist.
 ci-checks-bad: ci-flow
 	$(MAKE) LEVEL=lpm_partition checks_bad
 	$(MAKE) LEVEL=carlow_lpm check_budgets_bad

@@ -162,7 +162,7 @@ endef
 # A session that stops early leaves no DONE line, which the checks fail.
 flat_sessions:
 	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
-	$(foreach m,$(FLAT_MODES),$(call flat_session,$(m),SS) & $(call flat_session,$(m),FF) & wait;)
+	$(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(call flat_session,$(m),$(c)) &) wait;)
 
 # Logs ($(1)), checks whose lines count ($(2)), summary ($(3)): every
 # session finished, and no line of those checks fails.

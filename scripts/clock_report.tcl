@@ -76,12 +76,12 @@ dict for {kind pins} $sinks {
 proc group_figures {entries} {
     set by_middle [lsort -real -index 1 $entries]
     set earliest  [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 0}]]
-    set latest    [lsort -real -index 2 $entries]
+    set latest    [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 2}]]
     set middles   [lmap entry $entries {lindex $entry 1}]
     set mean      [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
     set skew      [expr {[lindex $by_middle end 1] - [lindex $by_middle 0 1]}]
-    return [list [llength $entries] $earliest $mean [lindex $latest end 2] $skew \
-                 [lindex $latest end 3] [lindex $by_middle 0 3] [lindex $by_middle end 3]]
+    return [list [llength $entries] $earliest $mean $latest $skew \
+                 [lindex $by_middle 0 3] [lindex $by_middle end 3]]
 }
 
 # ----------------------------------------------------------------------------
@@ -122,7 +122,7 @@ puts [format "%s  clocks/%s/%s  %d sinks clocked, %d without a clock arrival" \
 
 dict for {key group} $figures {
     lassign $key owner kind
-    lassign $group count earliest mean latest skew last_sink first last
+    lassign $group count earliest mean latest skew first last
     set skew_limit [expr {$owner in $partitions ? $partition_skew_limit : $block_skew_limit}]
     set verdict    [expr {$latest <= $insertion_limit && $skew <= $skew_limit ? "PASS" : "FAIL"}]
     puts [format "%s  clock/%s/%s/%s/%s  insertion %.1f to %.1f ps (limit %s), skew %.1f ps (limit %s) over %d sinks, %s to %s" \

@@ -167,7 +167,7 @@ proc crossing_slack {side} {
     return [format "%.1f ps" [tcl::mathfunc::min {*}$slacks]]
 }
 
-# Setup is judged at the slow corner and hold at both.
+# Setup is judged at SS and hold at both corners.
 set checks [expr {$corner eq "SS" ? {setup hold} : {hold}}]
 set side_of {setup max hold min}
 
@@ -189,9 +189,9 @@ foreach check $checks {
     }
     close $groups
 
-    set worst      [tcl::mathfunc::min {*}[dict values $slacks]]
-    set violations [sta::endpoint_violation_count $side]
-    set top_worst  {}
+    set worst       [tcl::mathfunc::min {*}[dict values $slacks]]
+    set violations  [sta::endpoint_violation_count $side]
+    set top_worst   {}
     set block_worst {}
     dict for {group slack} $slacks {
         if {$group in $partitions} {

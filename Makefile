@@ -32,14 +32,6 @@ TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SIGNOFF_DIR  := /opt/signoff
 
-# The layout reads a copy of the technology LEF in which the power grid's
-# V1 arrays end their M2 6 nm past the cuts, to hold the kit deck's V1
-# corner rule (flow/scripts/tech_lef.py). The copy is written into the
-# build, never into the checkout. Synthesis, the GDS and the checks read
-# the kit's file. The grid's vias reach the GDS with their own shapes in
-# the DEF, and the library's vias are the same in both files.
-LAYOUT_TECH_LEF := $(BUILD_DIR)/platform/$(notdir $(TECH_LEF))
-
 # Liberty of one corner (SS, TT or FF) for the flavours given, LVT first.
 kit_libs = $(foreach vt,$(2), \
              $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -98,7 +90,7 @@ ROUTE_SETTINGS    := $(wildcard $(LEVEL_DIR)/route_settings.tcl)
 # GDS: streamed by KLayout.
 STREAM            := klayout -zz
 
-export LEVEL NUM_THREADS DESIGN_TOP RTL_FILES PLATFORM_DIR TECH_LEF LAYOUT_TECH_LEF CELL_LEFS MACRO_LEFS \
+export LEVEL NUM_THREADS DESIGN_TOP RTL_FILES PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS \
        SLOW_LIBS FAST_LIBS SYNTH_LIBS MACRO_LIBS DONT_USE SDC_FILE SIGNOFF_DIR \
        SCRIPTS_DIR REPORT_DIR KIT_MACROS RESET_INPUTS PLACE_DENSITY \
        SCAN_CHAIN_LENGTH SCAN_CHAINS_FILE CLOCK_MAX_SKEW CLOCK_SKEW_LIMIT SRAM_LEAD_LIMIT \
@@ -153,7 +145,7 @@ SESSION_SCRIPTS := $(SCRIPTS_DIR)/load.tcl $(wildcard $(LEVEL_DIR)/session.tcl)
 $(STAMP_DIR)/synth.md5: $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk FORCE
 	$(call stamp,DESIGN_TOP RTL_FILES RESET_INPUTS SYNTH_LIBS MACRO_LIBS DONT_USE)
 
-$(STAMP_DIR)/floorplan.md5: $(LEVEL_DIR)/floorplan.tcl $(SESSION_SCRIPTS) $(SDC_FILE) $(LAYOUT_TECH_LEF) FORCE
+$(STAMP_DIR)/floorplan.md5: $(LEVEL_DIR)/floorplan.tcl $(SESSION_SCRIPTS) $(SDC_FILE) FORCE
 	$(call stamp,SLOW_LIBS FAST_LIBS MACRO_LEFS)
 
 $(STAMP_DIR)/pdn.md5: $(LEVEL_DIR)/pdn.tcl $(SESSION_SCRIPTS) FORCE
@@ -194,13 +186,6 @@ $(STAMP_DIR)/abstract.md5: $(SCRIPTS_DIR)/abstract.tcl $(SDC_FILE) FORCE
 
 $(STAMP_DIR)/def.md5: $(SCRIPTS_DIR)/write_def.tcl FORCE
 	$(call stamp)
-
-# The layout's technology LEF is written on every run and replaced only when
-# its content changes, so the floorplan's stamp follows its content.
-$(LAYOUT_TECH_LEF): $(SCRIPTS_DIR)/tech_lef.py FORCE
-	@mkdir -p $(@D)
-	python3 $(SCRIPTS_DIR)/tech_lef.py $(TECH_LEF) $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
 
 # ----------------------------------------------------------------------------
 # Stages

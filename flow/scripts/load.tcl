@@ -21,7 +21,7 @@ foreach library $::env(FAST_LIBS) {
 if {[file extension $::env(INPUT)] eq ".odb"} {
     read_db $::env(INPUT)
 } else {
-    read_lef $::env(LAYOUT_TECH_LEF)
+    read_lef $::env(TECH_LEF)
     foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
         read_lef $lef
     }

@@ -37,6 +37,7 @@ partition's views, and every other row of the top rests on its placed views.
    ``lpm_partition_07_signoff.rst``       final         -42.6   -1,222   +13.5  0         0        5,425  38,643  64.3%        203a99a
    ``lpm_partition_10_band_rows.rst``     final         -39.7   -1,400   +11.7  0         0        5,421  38,127  64.2%        d459a95
    ``lpm_partition_10_band_rows.rst``     final         -47.8   -872     +11.9  0         0        5,465  39,277  64.3%        ef9d785
+   ``lpm_partition_09_via_spacing.rst``   final         -47.7   -875     +11.9  0         0        5,465  39,277  64.3%        8009fab
    ``carlow_lpm_01_port_paths.rst``       detail_place  -823.3  -71,693  +8.4   not run   not run  2,311  17,243  87.7%        89b1c1e
    ``carlow_lpm_02_strip_registers.rst``  detail_place  +21.9   0        +9.8   0         not run  2,139  13,498  87.7%        b318c26
    ``carlow_lpm_03_clock_tree.rst``       clock_tree    -31.8   -1,382   +10.1  not run   not run  2,403  16,244  87.8%        49014f3

@@ -2,9 +2,9 @@
 .. lpm_partition_09_via_spacing.rst  V1 corner spacing at the grid's arrays
 .. ============================================================================
 
-====================================================
+=====================================================
 Partition run 9: V1 corner spacing at the grid's vias
-====================================================
+=====================================================
 
 The partition's sign-off DRC failed on one rule of the kit's deck, V1.S.3,
 which asks for 30 nm corner to corner between two V1 cuts that both lack a
@@ -25,9 +25,10 @@ two signal vias. The stack's M2 ends 5 nm past the outer cuts, which is the
 V2 pad's enclosure (the V1 via rule's own M2 ends at 2 nm), and the deck
 takes a 5 nm end as none. The first M2 track lies 45 nm from the rail's
 centre, so the cuts stand 27 nm apart across the track and 3 to 14 nm along
-it, 27.2 to 28.8 nm corner to corner. The count rose from 50 to 140 between
-the whole sign-off runs of run 7 when the M5 straps went to 2.7 um, which
-doubled the stacks on every rail.
+it, 27.2 to 28.8 nm corner to corner. This also explains why the count
+rose from 50 to 140 between the second and third whole sign-off runs of
+run 7, when the M5 straps went from 5.4 um to 2.7 um apart and the stacks
+on every rail doubled.
 
 The first attempt gave the router the rule, in a copy of the technology
 LEF written into the build, as a cut spacing table on V1 with a run length
@@ -49,9 +50,12 @@ change. The detailed route stage now sets the enclosure on the placed
 database instead (commit 8009fab), and the kit's LEF is read unchanged.
 Placement, clock tree and global route are then those of the commit before
 it, and the detailed route took the same course and gave the same wire
-length and via count.
+length and via count. The deck's V1 rules then found no marker of any kind
+on the whole die.
 
-The figures of the builds are given below. Slacks are in ps at SS for setup
+The builds after the fix are of commit 8009fab, and the later merge of
+commit e1c8cac, which changes only the floorplan check, left every stage of
+that build as it was. The figures of the builds are given below. Slacks are in ps at SS for setup
 and at FF for hold, on extracted wires from the final stage. Route times
 are wall times of the detailed route stage at 4 threads, with other builds
 on the machine.
@@ -62,8 +66,8 @@ on the machine.
    Figure                          Before       Router rule  Before       After
    ==============================  ===========  ===========  ===========  ===========
    Commit                          d459a95      d459a95      e2f814b      8009fab
-   V1.S.3, sign-off windows        106          not run      not run      SIGNOFF_AFTER
-   V1.S.3, whole die               272          110          254          WHOLE_AFTER
+   V1.S.3, sign-off windows        106          not run      not run      0
+   V1.S.3, whole die               272          110          254          0
    Signal via pairs                161          0            158          0
    Scan flop pairs                 111          110          96           0
    Router violations               0            0            0            0
@@ -75,15 +79,26 @@ on the machine.
    Hold                            +11.7        +5.8         +11.9        +11.9
    SLVT, of cells                  25.5%        25.5%        19.1%        19.1%
    Hold cells, of cell area        5.11%        5.16%        7.36%        7.36%
+   Stock markers, sign-off         47,270       not run      not run      47,317
    ==============================  ===========  ===========  ===========  ===========
 
-The sign-off run after the fix also ran the routing and LVS checks::
+The DRC-only sign-off run after the fix, which took the routing and LVS
+checks along, found no V1.S.3 marker in its 92 windows and no rule beyond
+the stock ones. Its one failing item was the pending row of the rule,
+which is now removed::
 
-   SIGNOFF_LINES
+   PASS  lvs          7 of 7 items passed, 252 s
+   PASS  routing      6 of 6 items passed, 572 s
+   FAIL  drc          3 of 4 items passed, 1563 s
+         fail pending/rule/V1.S.3: nothing fails under the pending row lpm_partition:drc:rule/V1.S.3: remove the row
+         note: the deck ran on 92 of the die's 460 windows; --seed draws others
+         note: 47317 markers lie in 12 rules that stock blocks break too, and are not judged
 
 Not checked in this run: the whole sign-off of the partition, and the top,
 whose detailed route takes the same step but was not rebuilt. Sign-off's
 DRC draws a fifth of the windows, so the whole-die figures come from the
-deck's V1 rules alone, run outside sign-off. The M2 rules of the deck were
-run on the whole die of the first build only, with no M2 marker. The static
-drop was not read again, since the change adds 4 nm of M2 to each array.
+deck's V1 rules alone, run outside sign-off. The deck's M2, M3 and V2 rules
+were run on the whole die of the first build and of the build of commit
+f0da35d, whose arrays are the same, and found no M2 or M3 marker on either.
+The static drop was not read again, since the change adds 1 nm of M2 at
+each end of an array.

@@ -55,10 +55,11 @@ on the whole die.
 
 The builds after the fix are of commit 8009fab, and the later merge of
 commit e1c8cac, which changes only the floorplan check, left every stage of
-that build as it was. The figures of the builds are given below. Slacks are in ps at SS for setup
-and at FF for hold, on extracted wires from the final stage. Route times
-are wall times of the detailed route stage at 4 threads, with other builds
-on the machine.
+that build as it was. The figures of the builds are given below. Slacks are
+in ps at SS for setup and at FF for hold, on extracted wires from the final
+stage. Route times are wall times of the detailed route stage at 4 threads,
+with other builds on the machine, and wire length and vias are those of that
+stage.
 
 .. table:: V1 markers and flow figures before and after
 

@@ -99,7 +99,8 @@ Not checked in this run: the whole sign-off of the partition, and the top,
 whose detailed route takes the same step but was not rebuilt. Sign-off's
 DRC draws a fifth of the windows, so the whole-die figures come from the
 deck's V1 rules alone, run outside sign-off. The deck's M2, M3 and V2 rules
-were run on the whole die of the first build and of the build of commit
-f0da35d, whose arrays are the same, and found no M2 or M3 marker on either.
-The static drop was not read again, since the change adds 1 nm of M2 at
-each end of an array.
+were run on the whole die of the first build and of the build after the
+fix, and found no M2 or M3 marker on either, and one V2.M3.AUX.2 marker, a
+stock rule, on each. The deck's other layers were read only in the sign-off
+windows. The static drop was not read again, since the change adds 1 nm of
+M2 at each end of an array.

@@ -153,3 +153,5 @@ flat sessions drop it and time those paths from register to register. The
 port budgets count from the register nearest the mean arrival over all the
 block's registers, the partitions' among them, where sign-off of the top
 counts over the top's own registers. The two means differ by about 2 ps.
+The partition's M2 end caps at the detailed route (commit 7006935), merged
+after run 3, change its routing and were not timed flat.

@@ -50,5 +50,5 @@ final netlists and SPEFs of both levels.
    ``carlow_lpm_04_routed.rst``           final         -16.6   -56      +0.9   0         0        2,443  16,439  87.8%        6317543
    ``carlow_lpm_04_routed.rst``           final         -7.6    -31      +15.8  0         0        2,543  18,368  87.8%        203a99a
    ``lpm_partition_10_band_rows.rst``     final         -11.7   -17      +11.0  0         0        2,494  17,588  87.8%        ef9d785
-   ``carlow_lpm_07_flat_timing.rst``      flat          -33.7   -3,180   +11.0  -         -        -      -       -            9e8f8c4
+   ``carlow_lpm_07_flat_timing.rst``      flat          -32.4   -3,314   +1.9   -         -        -      -       -            f736b85
    =====================================  ============  ======  =======  =====  ========  =======  =====  ======  ===========  =======

@@ -39,7 +39,9 @@ into the queue copies' clock gates at -47.7 ps against the input budget of
 partition's paths through an SRAM read rest on the macro's typical-only
 view, derated by 10%, so their slacks are estimates.
 
-Three runs were made, as listed below. The first timed the build of commit
+Four runs were made, as listed below. The fourth, of the ``func`` mode
+alone, timed the build after the merge of the partition's M2 end caps at the
+detailed route (commit 7006935). The first timed the build of commit
 d459a95, before the band rows of the partition's floorplan. It read the
 partition's skew at SS as 68.6 ps in all eight instances, the 68.7 ps of the
 partition's own final stage, against the limit of 60 ps. The second and third
@@ -55,28 +57,28 @@ wires.
 
 .. table:: Flat runs, slacks in ps
 
-   =======================================  ==============  ==============  ==============
-   Figure                                   Run 1           Run 2           Run 3
-   =======================================  ==============  ==============  ==============
-   Build of commit                          d459a95         9e8f8c4         9e8f8c4
-   Scripts of commit                        00b0c6b         47102fa         3ed0073
-   SDC read                                 before SPEF     before SPEF     after SPEF
-   Setup, func, SS, in the partitions       -32.1           -33.7           -33.7
-   Setup, func, SS, in the top              -0.8            -22.1           -12.7
-   Setup, func, SS, violating endpoints     497             438             434
-   Setup TNS, func, SS                      -5,696.8        -3,214.1        -3,180.4
-   Setup, func, SS, across partition pins   not read        +16.8           +16.8
-   Hold, func, SS                           +28.4           +30.8           +30.8
-   Hold, func, FF                           +11.7           +11.0           +11.0
-   Hold, func, FF, across partition pins    not read        +58.8           +51.8
-   Setup, shift, SS                         +1,986.3        not run         +1,974.6
-   Hold, shift, SS and FF                   +30.8, +12.5    not run         +35.9, +11.0
-   Insertion, SS                            385.4 to 537.7  370.0 to 501.6  370.0 to 501.6
-   Insertion, FF                            273.8 to 382.5  262.6 to 348.5  262.6 to 348.5
-   Skew over the block, SS and FF           87.3, 63.7      69.4, 43.8      69.4, 43.8
-   Skew in each partition, SS and FF        68.6, 54.9      26.5, 21.4      26.5, 21.4
-   SRAM ahead of the flops' mean, SS        2.0             11.5            11.5
-   =======================================  ==============  ==============  ==============
+   =======================================  ==============  ==============  ==============  ==============
+   Figure                                   Run 1           Run 2           Run 3           Run 4
+   =======================================  ==============  ==============  ==============  ==============
+   Build of commit                          d459a95         9e8f8c4         9e8f8c4         f736b85
+   Scripts of commit                        00b0c6b         47102fa         3ed0073         f3c227c
+   SDC read                                 before SPEF     before SPEF     after SPEF      after SPEF
+   Setup, func, SS, in the partitions       -32.1           -33.7           -33.7           -32.4
+   Setup, func, SS, in the top              -0.8            -22.1           -12.7           -25.2
+   Setup, func, SS, violating endpoints     497             438             434             426
+   Setup TNS, func, SS                      -5,696.8        -3,214.1        -3,180.4        -3,314.4
+   Setup, func, SS, across partition pins   not read        +16.8           +16.8           +70.0
+   Hold, func, SS                           +28.4           +30.8           +30.8           +19.6
+   Hold, func, FF                           +11.7           +11.0           +11.0           +1.9
+   Hold, func, FF, across partition pins    not read        +58.8           +51.8           +51.1
+   Setup, shift, SS                         +1,986.3        not run         +1,974.6        not run
+   Hold, shift, SS and FF                   +30.8, +12.5    not run         +35.9, +11.0    not run
+   Insertion, SS                            385.4 to 537.7  370.0 to 501.6  370.0 to 501.6  370.2 to 500.0
+   Insertion, FF                            273.8 to 382.5  262.6 to 348.5  262.6 to 348.5  263.1 to 347.2
+   Skew over the block, SS and FF           87.3, 63.7      69.4, 43.8      69.4, 43.8      67.5, 42.0
+   Skew in each partition, SS and FF        68.6, 54.9      26.5, 21.4      26.5, 21.4      26.5, 21.4
+   SRAM ahead of the flops' mean, SS        2.0             11.5            11.5            11.5
+   =======================================  ==============  ==============  ==============  ==============
 
 The third run's verdicts, from ``checks/flat/flat_timing.log`` and
 ``checks/flat/clock_report.log`` of its build folder, read::
@@ -152,6 +154,11 @@ hierarchical flow, names module pins, which no flat path ends at, so the
 flat sessions drop it and time those paths from register to register. The
 port budgets count from the register nearest the mean arrival over all the
 block's registers, the partitions' among them, where sign-off of the top
-counts over the top's own registers. The two means differ by about 2 ps.
+counts over the top's own registers. In run 3 the mean over the block was
+451.9 ps at SS against 432.2 ps over the top's registers, so the flat
+figures of the request and response ports, and the top's misses among them,
+are taken against a later reference than sign-off's. In run 4 that
+register's late arrival was 482.8 ps, where the top's final stage took 452.7
+ps, and ``req[684]`` missed by 25.2 ps flat against +5.0 ps in the flow.
 The partition's M2 end caps at the detailed route (commit 7006935), merged
 after run 3, change its routing and were not timed flat.

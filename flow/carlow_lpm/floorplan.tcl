@@ -248,6 +248,24 @@ dict for {column span} $scan_spans {
     create_region south_strip_scan_$column $west $south_bottom $east $south_top
 }
 
+# The return register that captures a partition's cfg_done stands beside the
+# pin, in a short stretch of the free rows along the spine's edge that faces
+# the partition. Placed by its neighbours alone, it stood up to 100 um away,
+# halfway to the next column's hop, and the wire took the partition's budget.
+set return_span   6.0
+
+dict for {pipe name} $partitions {
+    lassign [[[$block findInst $name] findITerm cfg_done] getAvgXY] found x y
+    set x [ord::dbu_to_microns $x]
+    if {$pipe % 2} {
+        set bottom $spine_bottom
+    } else {
+        set bottom [expr {$spine_top - $spine_free_rows * $row_height}]
+    }
+    create_region return_$pipe [expr {$x - $return_span / 2}] $bottom \
+                  [expr {$x + $return_span / 2}] [expr {$bottom + $spine_free_rows * $row_height}]
+}
+
 join_placement_groups 0
 
 # ----------------------------------------------------------------------------
@@ -313,6 +331,50 @@ foreach crossing [strip_crossings] {
 }
 puts "Crossings: $launch_buffers launch buffers, $strong_gates gates made strongest, $buffer_pairs buffer pairs"
 
+# A response runs along the spine from the partition's pin to the gate that
+# drives its crossing. Left to repair, that wire was driven by a BUFx4 at the
+# pin, and the top's share of the response budget reached 273 ps against
+# 270 ps (the plan, section 7.3). A buffer of the crossing cell beside each
+# pin drives it now. Bits 73 to 64 are reserved and tied low in the
+# partition (the interface specification, section 4), so they have none.
+set reserved_bits  {64 73}
+set response_span  30.0
+
+set response_buffers 0
+dict for {pipe name} $partitions {
+    set inst [$block findInst $name]
+    set pins {}
+    for {set bit 0} {$bit < 96} {incr bit} {
+        if {$bit < [lindex $reserved_bits 0] || $bit > [lindex $reserved_bits 1]} {
+            lappend pins [$inst findITerm "rsp\[$bit\]"]
+        }
+    }
+
+    lassign [[lindex $pins 0] getAvgXY] found first_x y
+    lassign [[lindex $pins end] getAvgXY] found last_x y
+    set middle [expr {[ord::dbu_to_microns [expr {($first_x + $last_x) / 2}]]}]
+    if {$pipe % 2} {
+        set bottom $spine_bottom
+    } else {
+        set bottom [expr {$spine_top - $spine_free_rows * $row_height}]
+    }
+    create_region response_$pipe [expr {$middle - $response_span / 2}] $bottom \
+                  [expr {$middle + $response_span / 2}] [expr {$bottom + $spine_free_rows * $row_height}]
+
+    foreach pin $pins {
+        set bit    [regsub -all {\D} [[$pin getMTerm] getName] {}]
+        set label  response_${pipe}_$bit
+        set buffer [insert_buffer -buffer_cell $crossing_buffer -net [[$pin getNet] getName] \
+                                  -buffer_name $label -net_name $label]
+        set cell   [$block findInst [get_full_name $buffer]]
+        [$block findGroup response_$pipe] addInst $cell
+        $cell setPlacementStatus NONE
+        $cell setDoNotTouch 1
+        incr response_buffers
+    }
+}
+puts "Partition responses: $response_buffers buffers beside the pins"
+
 # A partition's scan port runs between the block's edge and the partition's
 # pin edge across one partition, with no register of the top on the way, and
 # with its func budget of half the period it has no time for a repeater that
@@ -333,11 +395,12 @@ proc scan_buffer {name port group} {
 set scan_crossings 0
 dict for {pipe name} $partitions {
     set column [expr {$pipe / 2}]
-    foreach port [concat [bus_ports scan_in [expr {16 * $pipe}] 16] [bus_ports scan_out [expr {16 * $pipe}] 16]] {
-        set index [regsub -all {\D} $port {}]
+    set first [expr {$partition_chains * $pipe}]
+    foreach port [concat [bus_ports scan_in $first $partition_chains] [bus_ports scan_out $first $partition_chains]] {
+        set label  [string map {[ _ ] {}} $port]
         set strip  [expr {[string match scan_in* $port] ? "north" : "south"}]
-        set near   [scan_buffer scan_near_$index $port spine]
-        set far    [scan_buffer scan_far_$index  $port ${strip}_strip_scan_$column]
+        set near   [scan_buffer ${label}_near $port spine]
+        set far    [scan_buffer ${label}_far  $port ${strip}_strip_scan_$column]
         set shared {}
         foreach {from to} [list $near $far $far $near] {
             if {[[$from findITerm Y] getNet] eq [[$to findITerm A] getNet]} {

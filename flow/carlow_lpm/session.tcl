@@ -28,6 +28,23 @@ set strip_registers {
     south_strip {^g_spine\[(\d+)\]\.u_spine_pipe\.response_q\[\d+\]} QN  fanout
 }
 
+# The first return register of partition p captures its cfg_done in column
+# p/2, as hop p/2 of the credit return. It joins the group return_p beside
+# the partition's pin, with the gate before it. Pipes 0 and 1 have one hop,
+# whose register has no index.
+set return_register {^u_credit_return\.g_partition\[(\d+)\]\.done_q(?:\[(\d+)\])?\$}
+
+proc return_pipe {name} {
+    global return_register
+    if {![regexp $return_register $name -> pipe hop]} {
+        return ""
+    }
+    if {$hop eq ""} {
+        set hop 0
+    }
+    return [expr {$hop == $pipe / 2 ? $pipe : ""}]
+}
+
 # Gates on the paths between a register pin and the block's ports, found
 # from the pin's net toward the ports (fanin or fanout) through at most
 # four gates. The search stops at registers and partitions.
@@ -70,6 +87,21 @@ proc port_cone {iterm direction {depth 4}} {
     return [list $reached [lsort -unique $cells]]
 }
 
+# The gate that drives a register pin, if it is a plain gate.
+proc input_gates {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal] && ![$master isBlock] && ![$master isSequential]} {
+            return [list [$iterm getInst]]
+        }
+    }
+    return {}
+}
+
 # Joins each standard cell that has no group yet to its own. Names are
 # matched without the escapes that the database keeps before brackets. With
 # registers_only set, only registers are joined, because the scan swap
@@ -85,11 +117,18 @@ proc join_placement_groups {registers_only} {
         }
         set name   spine
         set cone   {}
+        set gates  {}
+        set plain  [string map {\\ {}} [$inst getName]]
         foreach {strip pattern pin direction} $strip_registers {
-            if {[regexp $pattern [string map {\\ {}} [$inst getName]] -> pipe]} {
+            if {[regexp $pattern $plain -> pipe]} {
                 set name ${strip}_$pipe
                 set cone [list [$inst findITerm $pin] $direction]
             }
+        }
+        set pipe [return_pipe $plain]
+        if {$pipe ne ""} {
+            set name  return_$pipe
+            set gates [input_gates $inst D]
         }
         set group [$block findGroup $name]
         if {$group eq "NULL"} {
@@ -98,10 +137,13 @@ proc join_placement_groups {registers_only} {
         $group addInst $inst
         dict incr joined $name
 
-        if {$registers_only || ![llength $cone]} {
+        if {$registers_only} {
             continue
         }
-        foreach cell [lindex [port_cone {*}$cone] 1] {
+        if {[llength $cone]} {
+            lappend gates {*}[lindex [port_cone {*}$cone] 1]
+        }
+        foreach cell $gates {
             if {[$cell getGroup] eq "NULL"} {
                 $group addInst $cell
                 dict incr joined $name

@@ -77,9 +77,12 @@ set_output_delay {*}$outside -min $other_min [get_ports {scan_out[*]}]
 # value on scan_in reaches a register, and scan_out, which the RTL ties low,
 # carries no function. The equivalence check proves the netlist equal to the
 # RTL with scan_en at 0 and the scan outputs removed. The chains' setup is
-# timed in the shift mode at 5 ns, and their hold is kept here. A chain
-# crosses up to two partitions and the spine, which no functional budget of
-# half the period at the port can hold.
+# timed in the shift mode at 5 ns, and their hold is kept here. A partition's
+# chain crosses one partition between its port and its pin, about 180 ps on
+# kept buffers, where half the period at the port and the partition's scan
+# budget of 500 ps leave 110 ps. A chain of the top's own runs from its port
+# to whichever spine flop the stitch made its first. The sign-off
+# configuration lists scan_in among its crossings for that reason.
 set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to   [get_ports {scan_out[*]}]
 

@@ -275,10 +275,12 @@ join_placement_groups 0
 # kept from repair (session.tcl), so its driver is chosen here. A register
 # in a strip drives its crossing through a buffer beside it, because the
 # scan stitch hangs scan inputs on register outputs, which a kept net would
-# refuse. A gate that drives one register of a strip takes the strongest
-# cell of its kind, since repair can't size it once it is kept. A net that
-# reaches several cells of a strip, the column's reset, crosses between a
-# buffer in the spine and a buffer in the strip beside its loads.
+# refuse. A gate that drives one register of a strip, the reset gate of a
+# response register, drives its crossing through a buffer of the crossing
+# cell beside it. Driven by the strongest AND2, the crossings left edges of
+# up to 396 ps at the response registers in sign-off, against 320 ps. A net
+# that reaches several cells of a strip, the column's reset, crosses between
+# a buffer in the spine and a buffer in the strip beside its loads.
 set crossing_buffer  BUFx12f_ASAP7_75t_L
 
 proc crossing_buffer {name loads group} {
@@ -309,7 +311,7 @@ proc strongest_variant {master} {
 }
 
 set launch_buffers 0
-set strong_gates   0
+set drive_buffers  0
 set buffer_pairs   0
 foreach crossing [strip_crossings] {
     lassign $crossing strip net driver inside outside
@@ -319,8 +321,8 @@ foreach crossing [strip_crossings] {
         [crossing_buffer ${strip}_[$net getName] $outside $strip] setDoNotTouch 1
         incr launch_buffers
     } elseif {[llength $inside] == 1 && ![llength $outside]} {
-        $gate swapMaster [strongest_variant [$gate getMaster]]
-        incr strong_gates
+        [crossing_buffer ${strip}_[$net getName] $inside spine] setDoNotTouch 1
+        incr drive_buffers
     } else {
         set far  [crossing_buffer ${strip}_[$net getName]_far $inside $strip]
         set near [crossing_buffer ${strip}_[$net getName]_near [list [$far findITerm A]] spine]
@@ -329,18 +331,20 @@ foreach crossing [strip_crossings] {
         incr buffer_pairs
     }
 }
-puts "Crossings: $launch_buffers launch buffers, $strong_gates gates made strongest, $buffer_pairs buffer pairs"
+puts "Crossings: $launch_buffers launch buffers, $drive_buffers drive buffers, $buffer_pairs buffer pairs"
 
-# A response runs along the spine from the partition's pin to the gate that
-# drives its crossing. Left to repair, that wire was driven by a BUFx4 at the
-# pin, and the top's share of the response budget reached 273 ps against
-# 270 ps (the plan, section 7.3). A buffer of the crossing cell beside each
-# pin drives it now. Bits 73 to 64 are reserved and tied low in the
-# partition (the interface specification, section 4), so they have none.
+# A response runs along the spine from the partition's pin to the buffer at
+# the foot of its crossing. Left to repair, that wire was driven by a BUFx4
+# that repair put at the pin, and the top's share of the response budget
+# reached 273 ps against 270 ps (the plan, section 7.3). The reset gate of
+# each response register now stands beside the pin, as the strongest cell
+# of its kind, and drives the wire. Bits 73 to 64 are reserved and tied low
+# in the partition (the interface specification, section 4), so their gates
+# stay in the spine.
 set reserved_bits  {64 73}
 set response_span  30.0
 
-set response_buffers 0
+set response_gates 0
 dict for {pipe name} $partitions {
     set inst [$block findInst $name]
     set pins {}
@@ -360,20 +364,25 @@ dict for {pipe name} $partitions {
     }
     create_region response_$pipe [expr {$middle - $response_span / 2}] $bottom \
                   [expr {$middle + $response_span / 2}] [expr {$bottom + $spine_free_rows * $row_height}]
+    set group [$block findGroup response_$pipe]
 
     foreach pin $pins {
-        set bit    [regsub -all {\D} [[$pin getMTerm] getName] {}]
-        set label  response_${pipe}_$bit
-        set buffer [insert_buffer -buffer_cell $crossing_buffer -net [[$pin getNet] getName] \
-                                  -buffer_name $label -net_name $label]
-        set cell   [$block findInst [get_full_name $buffer]]
-        [$block findGroup response_$pipe] addInst $cell
-        $cell setPlacementStatus NONE
-        $cell setDoNotTouch 1
-        incr response_buffers
+        foreach load [[$pin getNet] getITerms] {
+            set gate [$load getInst]
+            if {![$load isInputSignal] || [[$gate getMaster] isBlock] || [[$gate getMaster] isSequential]} {
+                continue
+            }
+            if {[$gate getGroup] ne "NULL"} {
+                [$gate getGroup] removeInst $gate
+            }
+            $group addInst $gate
+            $gate swapMaster [strongest_variant [$gate getMaster]]
+            $gate setDoNotTouch 1
+            incr response_gates
+        }
     }
 }
-puts "Partition responses: $response_buffers buffers beside the pins"
+puts "Partition responses: $response_gates reset gates beside the pins"
 
 # A partition's scan port runs between the block's edge and the partition's
 # pin edge across one partition, with no register of the top on the way, and

@@ -50,5 +50,6 @@ partition's views, and every other row of the top rests on its placed views.
    ``carlow_lpm_06_signoff_items.rst``    final         -0.9    -2       +14.4  0         0        2,503  17,579  87.8%        d459a95
    ``carlow_lpm_06_signoff_items.rst``    final         -3.9    -5       +13.1  0         0        2,662  17,665  87.8%        ad8c9b0
    ``carlow_lpm_06_signoff_items.rst``    final         +0.3    0        +13.0  0         0        2,669  17,551  87.8%        2b853d3
+   ``carlow_lpm_06_signoff_items.rst``    final         -5.1    -7       +7.7   0         0        2,650  17,196  87.8%        f17efde
    ``lpm_partition_10_band_rows.rst``     final         -11.7   -17      +11.0  0         0        2,494  17,588  87.8%        ef9d785
    =====================================  ============  ======  =======  =====  ========  =======  =====  ======  ===========  =======

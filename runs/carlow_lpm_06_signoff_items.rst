@@ -111,9 +111,27 @@ limit on the last build. The seven pins there are gate inputs in the spine at
 the far end of request crossings, each driven by a BUFx12f launch buffer in
 the north strip, which sign-off reads at 322 to 337 ps and the flow at 228
 to 312 ps. They were under the limit on the two builds before, and what moved
-them was not traced. The setup miss, on the
-registered reset of column 2 into the north strip's request registers, is
-the one that the pending list holds for the flow, now read by sign-off.
+them was not traced. The setup miss, on the registered reset of column 2
+into the north strip's request registers, is the one that the pending list
+held for the flow, now read by sign-off.
+
+Main's route change for the partition's V1 arrays came in before the last
+build, of commit f17efde, which rebuilt the partition from its detailed route
+and the top in full (``/var/cache/carlow-lpm/top_sig_f17efde``)::
+
+   PASS  crossings    5 of 5 items passed, 112 s
+   fail slew/func/SS: 3 pins over; worst _12034_/A 0.3475 ns (at most 0.32), _12746_/A 0.3357 ns (at most 0.32)
+   fail setup/func/SS: -0.02359 ns (at least 0), u_reset.u_sync.second_stage$_DFF_P_/QN to u_reset.spine_reset_n_q[0]$_DFF_P_/D; 14 of 7926 endpoints miss
+   fail min_period/func/SS: -0.032411 ns (at least 0), g_pipe[0].u_partition/clk; 8 of 8 endpoints miss
+   PASS  constrained  19 of 19 items passed, 814 s
+   PASS  exceptions   3 of 3 items passed, 814 s
+   PASS  sdc          22 of 22 items passed, 816 s
+   SIGNOFF PARTIAL carlow_lpm (not signed off): 4 passed; open: slack, electrical
+
+The three pins over the slew limit there are of the same kind, spine gates at
+the far end of request crossings. Setup now misses on the reset pipeline's
+first register after the synchronizer, which the route moved, by 23.6 ps
+on 14 endpoints. Sign-off hold is +8.7 ps.
 
 The figures of each build are given below. Shares are on the placed top with
 ideal clocks, flow figures at the final stage on extracted wires, and
@@ -121,21 +139,21 @@ sign-off figures at SS.
 
 .. table:: Before and after
 
-   ====================================  =============  =============  ==============
-   Item                                  d459a95        ad8c9b0        2b853d3
-   ====================================  =============  =============  ==============
-   Crossings without an entry            256            0              0
-   Slew over 320 ps, func at SS          7 pins, 513.8  6 pins, 359.9  7 pins, 337.0
-   Top's ``rsp`` share, limit 270        273.3          230.4          227.1
-   Top's ``cfg_done`` share, limit 330   379.5          72.1           72.2
-   Sign-off setup at SS                  -12.2          -1.6           -18.2
-   Minimum period at the partition pins  -32.1          -33.6          -33.6
-   Flow WNS, TNS                         -0.9, -2.0     -3.9, -5.0     +0.3, 0
-   Flow hold at FF                       +14.4          +13.1          +13.0
-   Hold cells, of cell area              1,816, 4.99%   2,300, 5.86%   1,869, 4.91%
-   Cells, area in um2                    17,579, 2,503  17,665, 2,662  17,551, 2,669
-   Router violations                     0              0              0
-   ====================================  =============  =============  ==============
+   ====================================  =============  =============  =============  =============
+   Item                                  d459a95        ad8c9b0        2b853d3        f17efde
+   ====================================  =============  =============  =============  =============
+   Crossings without an entry            256            0              0              0
+   Slew over 320 ps, func at SS          7 pins, 513.8  6 pins, 359.9  7 pins, 337.0  3 pins, 347.5
+   Top's ``rsp`` share, limit 270        273.3          230.4          227.1          225.1
+   Top's ``cfg_done`` share, limit 330   379.5          72.1           72.2           71.8
+   Sign-off setup at SS                  -12.2          -1.6           -18.2          -23.6
+   Minimum period at the partition pins  -32.1          -33.6          -33.6          -32.4
+   Flow WNS, TNS                         -0.9, -2.0     -3.9, -5.0     +0.3, 0        -5.1, -7.4
+   Flow hold at FF                       +14.4          +13.1          +13.0          +7.7
+   Hold cells, of cell area              1,816, 4.99%   2,300, 5.86%   1,869, 4.91%   1,835, 4.92%
+   Cells, area in um2                    17,579, 2,503  17,665, 2,662  17,551, 2,669  17,196, 2,650
+   Router violations                     0              0              0              0
+   ====================================  =============  =============  =============  =============
 
 The exceptions check of the first sign-off failed with five exceptions that
 matched no path, because the func constraints' comment was lengthened while

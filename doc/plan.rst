@@ -119,6 +119,16 @@ entries may write different banks in the same cycle. With one copy those 512 wir
 across every macro band, where M6 is the only horizontal layer. With a copy
 a column only the 128-bit broadcast word runs along the logic band.
 
+The free entry at the queue's tail takes the broadcast on every edge, and
+the clock gates of its table, address and word copies are enabled from the
+queue's pointer registers alone. A write is therefore in its entry from the
+edge at which ``cfg_valid`` is sampled, and ``cfg_valid`` reaches no clock
+gate. It arrives 400 ps into the cycle, while a gate's clock runs about
+130 ps ahead of the registers' mean, so that a gate enabled by it under the
+far columns missed setup by 40 to 55 ps. A free entry is never read. The
+cost is the clock of one entry's 526 registers in every cycle in which the
+queue is not full.
+
 4. Memories
 ===========
 

@@ -109,20 +109,25 @@ module lpm_config_queue
     // Entries
     // ------------------------------------------------------------------------
 
+    // The free entry at the tail takes the broadcast on every edge, so a
+    // write is in it from the edge at which cfg_valid is sampled. Its clock
+    // gates are thus enabled from the pointer registers alone, because
+    // cfg_valid arrives late in the cycle and a gate's clock is early. A
+    // free entry is never read, so what it takes before its write is unused.
     logic [1:0]  entry_table   [ENTRIES];
     logic [11:0] entry_address [ENTRIES];
 
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-        logic         load;
+        logic         capture;
         logic         gated_clk;
         logic [1:0]   table_code;
         logic [11:0]  address;
 
-        assign load = cfg_valid & (tail[1:0] == 2'(e));
+        assign capture = ~full & (tail[1:0] == 2'(e));
 
         lpm_clock_gate u_clock_gate (
             .clk         (clk),
-            .enable      (load | ~reset_n),
+            .enable      (capture | ~reset_n),
             .test_enable (test_enable),
             .gated_clk   (gated_clk)
         );
@@ -150,7 +155,7 @@ module lpm_config_queue
 
             lpm_clock_gate u_clock_gate (
                 .clk         (clk),
-                .enable      (load | ~reset_n),
+                .enable      (capture | ~reset_n),
                 .test_enable (test_enable),
                 .gated_clk   (copy_clk)
             );

@@ -269,14 +269,38 @@ set followers [lmap inst [dict values $second_stage] {$inst getName}]
 puts "Synchronizer pairs kept together: [dict size $second_stage]"
 
 # ----------------------------------------------------------------------------
+# Clock groups
+# ----------------------------------------------------------------------------
+# Flops behind different clock gates see clocks that differ by up to the
+# tree's skew, and a shift from one to the next needed a hold cell in about
+# half such links. Each flop is therefore grouped by the gate or port that
+# drives its clock, and a chain visits a group's flops in a row.
+proc clock_source {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set source [driver $net]
+        if {$source eq "NULL" || ![is_buffer $source]} {
+            return [expr {$source eq "NULL" ? [$net getName] : [$source getName]}]
+        }
+        set net [input_net $source]
+    }
+    return ""
+}
+
+# ----------------------------------------------------------------------------
 # Order by location
 # ----------------------------------------------------------------------------
 # Port paths count against the scan ports' budgets in the functional mode
 # too, so every chain starts and ends beside its ports. The flops are cut
 # into sectors of equal count by their angle round the middle of the chain
 # ports. A chain runs out through one half of its sector and back through
-# the other, crossing rings 5 um apart alternately one way and the other. A
-# synchronizer pair counts as one place.
+# the other. In each half it takes the clock groups in order of their mean
+# distance from the ports, and crosses a group's rings 5 um apart
+# alternately one way and the other. A synchronizer pair counts as one
+# place.
 set port_x 0.0
 set port_y 0.0
 dict for {index ports} $chain_ports {
@@ -297,8 +321,9 @@ foreach flop $flops {
     if {[dict exists $second_stage [$flop getName]]} {
         lappend unit [dict get $second_stage [$flop getName]]
     }
-    lappend places [list [expr {atan2($y - $port_y, $x - $port_x)}] [expr {hypot($x - $port_x, $y - $port_y)}] $unit]
+    lappend places [list [expr {atan2($y - $port_y, $x - $port_x)}] [expr {hypot($x - $port_x, $y - $port_y)}] $unit [clock_source $flop]]
 }
+puts "Clock groups of the flops: [llength [lsort -unique [lmap place $places {lindex $place 3}]]]"
 set places [lsort -real -index 0 $places]
 
 set flop_count  [llength $flops]
@@ -321,17 +346,30 @@ foreach place $places {
 lappend sectors $sector
 
 proc ring_order {places ring_width outward} {
-    set keyed {}
+    set groups {}
     foreach place $places {
-        lassign $place angle radius unit
-        set ring [expr {int($radius / $ring_width)}]
-        lappend keyed [list $ring [expr {$ring % 2 ? -$angle : $angle}] $unit]
+        dict lappend groups [lindex $place 3] $place
     }
-    set keyed [lsort -real -index 1 $keyed]
-    set keyed [lsort -integer -index 0 [expr {$outward ? "-increasing" : "-decreasing"}] $keyed]
+    set ranked {}
+    dict for {group members} $groups {
+        set radius [tcl::mathop::+ {*}[lmap place $members {lindex $place 1}]]
+        lappend ranked [list [expr {$radius / [llength $members]}] $members]
+    }
+    set ranked [lsort -real -index 0 [expr {$outward ? "-increasing" : "-decreasing"}] $ranked]
+
     set members {}
-    foreach place $keyed {
-        lappend members {*}[lindex $place 2]
+    foreach group $ranked {
+        set keyed {}
+        foreach place [lindex $group 1] {
+            lassign $place angle radius unit
+            set ring [expr {int($radius / $ring_width)}]
+            lappend keyed [list $ring [expr {$ring % 2 ? -$angle : $angle}] $unit]
+        }
+        set keyed [lsort -real -index 1 $keyed]
+        set keyed [lsort -integer -index 0 [expr {$outward ? "-increasing" : "-decreasing"}] $keyed]
+        foreach place $keyed {
+            lappend members {*}[lindex $place 2]
+        }
     }
     return $members
 }

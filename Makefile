@@ -75,6 +75,9 @@ SETUP_MARGIN       = 0
 HOLD_MARGIN        = 10
 HOLD_CELLS         =
 
+# ECO: slew repair on extracted wires, in percent of the limit.
+ECO_SLEW_MARGIN    = 5
+
 # Global route: overflow stops the flow, unless ALLOW_CONGESTION=1 hands it
 # to the detailed router. A level may add its own layer adjustments.
 ALLOW_CONGESTION   = 0
@@ -88,7 +91,7 @@ export LEVEL NUM_THREADS DESIGN_TOP RTL_FILES PLATFORM_DIR TECH_LEF CELL_LEFS MA
        SCRIPTS_DIR REPORT_DIR KIT_MACROS RESET_INPUTS PLACE_DENSITY \
        SCAN_CHAIN_LENGTH SCAN_CHAINS_FILE CLOCK_MAX_SKEW CLOCK_SKEW_LIMIT SRAM_LEAD_LIMIT \
        SETUP_MARGIN HOLD_MARGIN ALLOW_CONGESTION LEVEL_DIR \
-       CLOCK_INSERTION_LIMIT CLOCK_WINDOW CLOCK_REQUEST_LEAD HOLD_CELLS
+       CLOCK_INSERTION_LIMIT CLOCK_WINDOW CLOCK_REQUEST_LEAD HOLD_CELLS ECO_SLEW_MARGIN
 
 # ----------------------------------------------------------------------------
 # Level
@@ -166,7 +169,7 @@ $(STAMP_DIR)/detail_route.md5: $(SCRIPTS_DIR)/detail_route.tcl $(SESSION_SCRIPTS
 	$(call stamp)
 
 $(STAMP_DIR)/eco.md5: $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/common.tcl $(SESSION_SCRIPTS) $(SDC_FILE) FORCE
-	$(call stamp,SETUP_MARGIN HOLD_MARGIN HOLD_CELLS)
+	$(call stamp,SETUP_MARGIN HOLD_MARGIN HOLD_CELLS ECO_SLEW_MARGIN)
 
 $(STAMP_DIR)/final.md5: $(SCRIPTS_DIR)/final.tcl $(SCRIPTS_DIR)/common.tcl $(SESSION_SCRIPTS) $(SDC_FILE) FORCE
 	$(call stamp,CLOCK_SKEW_LIMIT SRAM_LEAD_LIMIT)

@@ -45,6 +45,13 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # under the cap of 28%.
 repair_timing -recover_power 100 -setup_margin $::env(SETUP_MARGIN)
 
+# Cells sized down by the recovery and nets longer once routed broke the
+# 320 ps slew limit at a few pins, which no repair behind the router saw.
+# The margin covers the nets that this session routes again.
+with_test_controls_free {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+}
+
 detailed_placement
 check_placement
 global_route -end_incremental

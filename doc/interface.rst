@@ -325,8 +325,10 @@ writes the new children before the parent that points to them.
 ========
 
 ``rst_n`` is asynchronous and active low. It passes a two-flop synchronizer and
-a registered distribution of equal depth, so every register of the block sees
-it four edges after it is first sampled. The timing is given below, where
+a registered distribution of equal depth, so every register of the block that
+has a reset sees it four edges after it is first sampled. The word copies of
+the partitions' write queues have none, since they are never read while
+their entry is free. The timing is given below, where
 ``E0`` is the first rising edge of ``clk`` at which the synchronizer samples
 the new level of ``rst_n``.
 

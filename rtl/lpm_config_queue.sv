@@ -149,23 +149,23 @@ module lpm_config_queue
         // macros that it writes, so that only the broadcast word runs along
         // the logic band. A single copy sent all four entries, 512 wires,
         // across every macro band. Each copy has its own clock gate.
+        //
+        // The copies have no reset. Its gate would stand on every broadcast
+        // bit's way to 16 registers, on a path that the 400 ps input budget
+        // leaves short, and a free entry is never read.
         for (genvar c = 0; c < COLUMNS; c++) begin : g_copy
             logic         copy_clk;
             logic [127:0] data;
 
             lpm_clock_gate u_clock_gate (
                 .clk         (clk),
-                .enable      (capture | ~reset_n),
+                .enable      (capture),
                 .test_enable (test_enable),
                 .gated_clk   (copy_clk)
             );
 
             always_ff @(posedge copy_clk) begin
-                if (!reset_n) begin
-                    data <= '0;
-                end else begin
-                    data <= cfg_data;
-                end
+                data <= cfg_data;
             end
 
             assign entry_data[c][128*e +: 128] = data;

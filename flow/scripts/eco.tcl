@@ -45,13 +45,6 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # under the cap of 28%.
 repair_timing -recover_power 100 -setup_margin $::env(SETUP_MARGIN)
 
-# Cells sized down by the recovery and nets longer once routed broke the
-# 320 ps slew limit at a few pins, which no repair behind the router saw.
-# The margin covers the nets that this session routes again.
-with_test_controls_free {
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-}
-
 detailed_placement
 check_placement
 global_route -end_incremental
@@ -61,27 +54,72 @@ global_route -end_incremental
 # ----------------------------------------------------------------------------
 set violations [file join $::env(REPORT_DIR) 9_1_eco.drc.rpt]
 
-detailed_route -output_drc $violations \
-               -verbose    1
+proc route_changes {violations} {
+    detailed_route -output_drc $violations \
+                   -verbose    1
 
-set count 0
-if {[file exists $violations]} {
-    set text [open $violations]
-    foreach line [split [read $text] \n] {
-        if {[string match "violation type:*" [string trim $line]]} {
+    set count 0
+    if {[file exists $violations]} {
+        set text [open $violations]
+        foreach line [split [read $text] \n] {
+            if {[string match "violation type:*" [string trim $line]]} {
+                incr count
+            }
+        }
+        close $text
+    }
+    puts "Router violations $count"
+}
+
+proc slew_misses {} {
+    set count 0
+    with_test_controls_free {
+        with_output_to_variable text {report_check_types -max_slew -violators}
+    }
+    foreach line [split $text \n] {
+        if {[string match "*VIOLATED*" $line]} {
             incr count
         }
     }
-    close $text
+    return $count
 }
-puts "Router violations $count"
+
+route_changes $violations
+
+# ----------------------------------------------------------------------------
+# Slew on the routed wires
+# ----------------------------------------------------------------------------
+# A few nets that the repair left came out over the 320 ps slew limit once
+# routed, at five to seven pins in some runs and none in others. They are
+# repaired on the extracted wires, with a margin for the nets that are
+# routed again, and the changed nets are routed once more.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules \
+                   -allow_connection_faults
+write_spef $extracted
+read_spef  $extracted
+
+set misses [slew_misses]
+puts "Slew misses on the routed wires $misses"
+if {$misses > 0} {
+    global_route -start_incremental
+    with_test_controls_free {
+        repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+    }
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+    route_changes $violations
+}
 
 # ----------------------------------------------------------------------------
 # Timing after the repair
 # ----------------------------------------------------------------------------
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules \
                    -allow_connection_faults
+write_spef $extracted
+read_spef  $extracted
 report_corner_slacks
+puts "Slew misses on the routed wires [slew_misses]"
 report_cell_usage
 
 write_db $::env(OUTPUT)

@@ -417,10 +417,15 @@ pins.
 The design has full scan with chains of at most 300 flops, stitched by
 location, at both levels. Each partition has 22 chains and the top 12, 188 in
 all, each with its own ``scan_in`` port on the north edge and ``scan_out`` port
-on the south edge. The ASAP7 scan flop has only an inverted output and no scan
-flop has an asynchronous reset, so every reset is synchronous. ``rst_n`` passes
+on the south edge. Inside a chain's region the flops of one clock gate are
+stitched in a row, because a shift from a flop behind one gate to a flop
+behind another needed a hold cell in about half such links. The ASAP7 scan
+flop has only an inverted output and no scan flop has an asynchronous
+reset, so every reset is synchronous. ``rst_n`` passes
 ``lpm_sync`` and is distributed as a registered reset of equal depth to every
-register, so the whole block leaves reset on one edge.
+register, so the whole block leaves reset on one edge. The queue's word
+copies alone have no reset, because its gate would stand on every broadcast
+bit's way to them and a free entry is never read (section 3.3).
 
 10. Size
 ========

@@ -92,11 +92,15 @@ route_changes $violations
 # A few nets that the repair left came out over the 320 ps slew limit once
 # routed, at five to seven pins in some runs and none in others. They are
 # repaired on the extracted wires, with a margin for the nets that are
-# routed again, and the changed nets are routed once more.
+# routed again, and the changed nets are routed once more. As before the
+# repair, the timer sees each new extraction only once it is written and
+# read back.
+set repaired [file join $::env(REPORT_DIR) 9_1_eco_repaired.spef]
+
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules \
                    -allow_connection_faults
-write_spef $extracted
-read_spef  $extracted
+write_spef $repaired
+read_spef  $repaired
 
 set misses [slew_misses]
 puts "Slew misses on the routed wires $misses"
@@ -109,15 +113,16 @@ if {$misses > 0} {
     check_placement
     global_route -end_incremental
     route_changes $violations
+
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules \
+                       -allow_connection_faults
+    write_spef $repaired
+    read_spef  $repaired
 }
 
 # ----------------------------------------------------------------------------
 # Timing after the repair
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules \
-                   -allow_connection_faults
-write_spef $extracted
-read_spef  $extracted
 report_corner_slacks
 puts "Slew misses on the routed wires [slew_misses]"
 report_cell_usage

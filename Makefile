@@ -82,7 +82,11 @@ SETUP_MARGIN       = 0
 HOLD_MARGIN        = 10
 HOLD_CELLS         =
 
-# ECO: slew repair on extracted wires, in percent of the limit.
+# ECO: setup repair and power recovery on extracted wires keep a margin in
+# ps for the nets that the ECO routes again, which left the broadcast into
+# the queue's copies 0.6 ps short with none. Slew repair keeps one in
+# percent of the limit.
+ECO_SETUP_MARGIN   = 5
 ECO_SLEW_MARGIN    = 5
 
 # Global route: overflow stops the flow, unless ALLOW_CONGESTION=1 hands it
@@ -98,7 +102,7 @@ export LEVEL NUM_THREADS DESIGN_TOP RTL_FILES PLATFORM_DIR TECH_LEF CELL_LEFS MA
        SCRIPTS_DIR REPORT_DIR KIT_MACROS RESET_INPUTS PLACE_DENSITY \
        SCAN_CHAIN_LENGTH SCAN_CHAINS_FILE CLOCK_MAX_SKEW CLOCK_SKEW_LIMIT SRAM_LEAD_LIMIT \
        SETUP_MARGIN HOLD_MARGIN ALLOW_CONGESTION LEVEL_DIR \
-       CLOCK_INSERTION_LIMIT CLOCK_WINDOW CLOCK_REQUEST_LEAD HOLD_CELLS ECO_SLEW_MARGIN
+       CLOCK_INSERTION_LIMIT CLOCK_WINDOW CLOCK_REQUEST_LEAD HOLD_CELLS ECO_SETUP_MARGIN ECO_SLEW_MARGIN
 
 # ----------------------------------------------------------------------------
 # Level
@@ -176,7 +180,7 @@ $(STAMP_DIR)/detail_route.md5: $(SCRIPTS_DIR)/detail_route.tcl $(SESSION_SCRIPTS
 	$(call stamp)
 
 $(STAMP_DIR)/eco.md5: $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/common.tcl $(SESSION_SCRIPTS) $(SDC_FILE) FORCE
-	$(call stamp,SETUP_MARGIN HOLD_MARGIN HOLD_CELLS ECO_SLEW_MARGIN)
+	$(call stamp,ECO_SETUP_MARGIN HOLD_MARGIN HOLD_CELLS ECO_SLEW_MARGIN)
 
 $(STAMP_DIR)/final.md5: $(SCRIPTS_DIR)/final.tcl $(SCRIPTS_DIR)/common.tcl $(SESSION_SCRIPTS) $(SDC_FILE) FORCE
 	$(call stamp,CLOCK_SKEW_LIMIT SRAM_LEAD_LIMIT)

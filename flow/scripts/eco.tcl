@@ -32,18 +32,18 @@ global_route -start_incremental
 # so the ECO resizes within LVT and RVT.
 set_dont_use {*_ASAP7_75t_SL}
 
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 
 with_test_controls_free {
     hold_repair -hold_margin $::env(HOLD_MARGIN)
 }
 
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 
 # The repairs behind the clock tree swap about a third of the cells to SLVT.
 # Cells off the critical paths go back to LVT and RVT, to bring the share
 # under the cap of 28%.
-repair_timing -recover_power 100 -setup_margin $::env(SETUP_MARGIN)
+repair_timing -recover_power 100 -setup_margin $::env(ECO_SETUP_MARGIN)
 
 detailed_placement
 check_placement

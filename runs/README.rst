@@ -23,28 +23,30 @@ partition's views, and every other row of the top rests on its placed views.
 
 .. table:: Runs
 
-   =====================================  ============  ======  =======  =====  ========  =======  =====  ======  ===========  =======
-   Record                                 Stage         WNS     TNS      Hold   Overflow  DRC      Area   Cells   Utilization  Commit
-   =====================================  ============  ======  =======  =====  ========  =======  =====  ======  ===========  =======
-   ``lpm_partition_01_channels.rst``      detail_place  +23.0   0        +15.3  not run   not run  4,301  30,601  61.9%        51b01fa
-   ``lpm_partition_02_routability.rst``   detail_place  +36.3   0        +4.0   47,484    not run  4,305  30,517  61.7%        0ae961b
-   ``lpm_partition_02_routability.rst``   detail_place  +18.2   0        +7.5   15,387    not run  4,297  30,740  61.7%        32bffeb
-   ``lpm_partition_04_backend.rst``       final         -576.9  -55,053  -39.4  47        16,405   4,590  33,662  62.4%        f7bfa91
-   ``lpm_partition_04_backend.rst``       final         -589.7  -44,805  +0.6   40        18,310   4,586  33,522  62.4%        7b8cf31
-   ``lpm_partition_05_signoff.rst``       final         -434.7  -33,844  -64.9  516       13,229   4,553  33,526  62.3%        b6f1478
-   ``lpm_partition_06_clean_route.rst``   final         -85.2   -2,452   +2.8   0         0        5,276  35,852  63.9%        fe7e043
-   ``lpm_partition_07_signoff.rst``       final         -30.3   -415     +8.6   0         0        5,411  38,016  64.2%        80c0f94
-   ``lpm_partition_07_signoff.rst``       final         -42.6   -1,222   +13.5  0         0        5,425  38,643  64.3%        203a99a
-   ``lpm_partition_10_band_rows.rst``     final         -39.7   -1,400   +11.7  0         0        5,421  38,127  64.2%        d459a95
-   ``lpm_partition_10_band_rows.rst``     final         -47.8   -872     +11.9  0         0        5,465  39,277  64.3%        ef9d785
-   ``carlow_lpm_01_port_paths.rst``       detail_place  -823.3  -71,693  +8.4   not run   not run  2,311  17,243  87.7%        89b1c1e
-   ``carlow_lpm_02_strip_registers.rst``  detail_place  +21.9   0        +9.8   0         not run  2,139  13,498  87.7%        b318c26
-   ``carlow_lpm_03_clock_tree.rst``       clock_tree    -31.8   -1,382   +10.1  not run   not run  2,403  16,244  87.8%        49014f3
-   ``carlow_lpm_03_clock_tree.rst``       clock_tree    -29.4   -734     +0.9   not run   not run  2,325  15,265  87.7%        b3f9322
-   ``carlow_lpm_03_clock_tree.rst``       final         -171.6  -7,308   +4.9   0         0        2,515  17,242  87.8%        6d5ac18
-   ``carlow_lpm_04_routed.rst``           final         -151.4  -6,519   -0.2   0         0        2,488  17,313  87.8%        b3f9322
-   ``carlow_lpm_04_routed.rst``           final         -22.9   -263     +0.5   0         0        2,436  16,315  87.8%        0e6de51
-   ``carlow_lpm_04_routed.rst``           final         -16.6   -56      +0.9   0         0        2,443  16,439  87.8%        6317543
-   ``carlow_lpm_04_routed.rst``           final         -7.6    -31      +15.8  0         0        2,543  18,368  87.8%        203a99a
-   ``lpm_partition_10_band_rows.rst``     final         -11.7   -17      +11.0  0         0        2,494  17,588  87.8%        ef9d785
-   =====================================  ============  ======  =======  =====  ========  =======  =====  ======  ===========  =======
+   =========================================  ============  ======  =======  =====  ========  =======  =====  ======  ===========  =======
+   Record                                     Stage         WNS     TNS      Hold   Overflow  DRC      Area   Cells   Utilization  Commit
+   =========================================  ============  ======  =======  =====  ========  =======  =====  ======  ===========  =======
+   ``lpm_partition_01_channels.rst``          detail_place  +23.0   0        +15.3  not run   not run  4,301  30,601  61.9%        51b01fa
+   ``lpm_partition_02_routability.rst``       detail_place  +36.3   0        +4.0   47,484    not run  4,305  30,517  61.7%        0ae961b
+   ``lpm_partition_02_routability.rst``       detail_place  +18.2   0        +7.5   15,387    not run  4,297  30,740  61.7%        32bffeb
+   ``lpm_partition_04_backend.rst``           final         -576.9  -55,053  -39.4  47        16,405   4,590  33,662  62.4%        f7bfa91
+   ``lpm_partition_04_backend.rst``           final         -589.7  -44,805  +0.6   40        18,310   4,586  33,522  62.4%        7b8cf31
+   ``lpm_partition_05_signoff.rst``           final         -434.7  -33,844  -64.9  516       13,229   4,553  33,526  62.3%        b6f1478
+   ``lpm_partition_06_clean_route.rst``       final         -85.2   -2,452   +2.8   0         0        5,276  35,852  63.9%        fe7e043
+   ``lpm_partition_07_signoff.rst``           final         -30.3   -415     +8.6   0         0        5,411  38,016  64.2%        80c0f94
+   ``lpm_partition_07_signoff.rst``           final         -42.6   -1,222   +13.5  0         0        5,425  38,643  64.3%        203a99a
+   ``lpm_partition_10_band_rows.rst``         final         -39.7   -1,400   +11.7  0         0        5,421  38,127  64.2%        d459a95
+   ``lpm_partition_10_band_rows.rst``         final         -47.8   -872     +11.9  0         0        5,465  39,277  64.3%        ef9d785
+   ``lpm_partition_08_config_broadcast.rst``  final         -14.7   -114     +12.3  0         0        5,495  38,517  64.4%        d6a685c
+   ``lpm_partition_08_config_broadcast.rst``  final         -0.6    -1       +11.7  0         0        5,329  36,496  63.9%        22b5764
+   ``carlow_lpm_01_port_paths.rst``           detail_place  -823.3  -71,693  +8.4   not run   not run  2,311  17,243  87.7%        89b1c1e
+   ``carlow_lpm_02_strip_registers.rst``      detail_place  +21.9   0        +9.8   0         not run  2,139  13,498  87.7%        b318c26
+   ``carlow_lpm_03_clock_tree.rst``           clock_tree    -31.8   -1,382   +10.1  not run   not run  2,403  16,244  87.8%        49014f3
+   ``carlow_lpm_03_clock_tree.rst``           clock_tree    -29.4   -734     +0.9   not run   not run  2,325  15,265  87.7%        b3f9322
+   ``carlow_lpm_03_clock_tree.rst``           final         -171.6  -7,308   +4.9   0         0        2,515  17,242  87.8%        6d5ac18
+   ``carlow_lpm_04_routed.rst``               final         -151.4  -6,519   -0.2   0         0        2,488  17,313  87.8%        b3f9322
+   ``carlow_lpm_04_routed.rst``               final         -22.9   -263     +0.5   0         0        2,436  16,315  87.8%        0e6de51
+   ``carlow_lpm_04_routed.rst``               final         -16.6   -56      +0.9   0         0        2,443  16,439  87.8%        6317543
+   ``carlow_lpm_04_routed.rst``               final         -7.6    -31      +15.8  0         0        2,543  18,368  87.8%        203a99a
+   ``lpm_partition_10_band_rows.rst``         final         -11.7   -17      +11.0  0         0        2,494  17,588  87.8%        ef9d785
+   =========================================  ============  ======  =======  =====  ========  =======  =====  ======  ===========  =======

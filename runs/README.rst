@@ -37,6 +37,7 @@ partition's views, and every other row of the top rests on its placed views.
    ``lpm_partition_07_signoff.rst``           final         -42.6   -1,222   +13.5  0         0        5,425  38,643  64.3%        203a99a
    ``lpm_partition_10_band_rows.rst``         final         -39.7   -1,400   +11.7  0         0        5,421  38,127  64.2%        d459a95
    ``lpm_partition_10_band_rows.rst``         final         -47.8   -872     +11.9  0         0        5,465  39,277  64.3%        ef9d785
+   ``lpm_partition_09_via_spacing.rst``       final         -47.7   -875     +11.9  0         0        5,465  39,277  64.3%        8009fab
    ``lpm_partition_08_config_broadcast.rst``  final         -14.7   -114     +12.3  0         0        5,495  38,517  64.4%        d6a685c
    ``lpm_partition_08_config_broadcast.rst``  final         -0.6    -1       +11.7  0         0        5,329  36,496  63.9%        22b5764
    ``carlow_lpm_01_port_paths.rst``           detail_place  -823.3  -71,693  +8.4   not run   not run  2,311  17,243  87.7%        89b1c1e

@@ -40,6 +40,7 @@ partition's views, and every other row of the top rests on its placed views.
    ``lpm_partition_09_via_spacing.rst``       final         -47.7   -875     +11.9  0         0        5,465  39,277  64.3%        8009fab
    ``lpm_partition_08_config_broadcast.rst``  final         -14.7   -114     +12.3  0         0        5,495  38,517  64.4%        d6a685c
    ``lpm_partition_08_config_broadcast.rst``  final         -0.6    -1       +11.7  0         0        5,329  36,496  63.9%        22b5764
+   ``lpm_partition_08_config_broadcast.rst``  final         +3.3    0        +12.3  0         0        5,271  36,496  63.8%        060af88
    ``carlow_lpm_01_port_paths.rst``           detail_place  -823.3  -71,693  +8.4   not run   not run  2,311  17,243  87.7%        89b1c1e
    ``carlow_lpm_02_strip_registers.rst``      detail_place  +21.9   0        +9.8   0         not run  2,139  13,498  87.7%        b318c26
    ``carlow_lpm_03_clock_tree.rst``           clock_tree    -31.8   -1,382   +10.1  not run   not run  2,403  16,244  87.8%        49014f3

@@ -96,30 +96,33 @@ The figures before and after are given below. Sign-off figures are from
 ``signoff run signoff/lpm_partition.toml --only slack,clocks,electrical``
 on each build's final DEF and GDS, flow figures from the final stage's
 report, and shares from ``make check_shares``. The second column is the
-enable change alone, the third the merged floorplan.
+enable change alone, the third the merged floorplan, and the last the
+merge of the grid's via change (commit 8009fab), which is the final
+measurement. Every item of the three groups passes there.
 
 .. table:: Figures before and after
 
-   ============================  ===============  ===============  ===============  ===============
-   Figure                        d459a95          d6a685c          22b5764          1a2a5e8
-   ============================  ===============  ===============  ===============  ===============
-   Setup at SS, sign-off, ps     -50.2            -13.7            -1.1             +1.6
-   Endpoints missing setup       86               17               4                0
-   Hold, worst corner, ps        +5.2             +11.8            +11.7            +12.2
-   Port skew at SS, ps           40.2             25.0             12.7             12.7
-   Clock skew, sign-off, ps      56.7             38.5             23.5             23.5
-   Pins over the slew limit      5                0                0                0
-   Setup at SS, flow, ps         -39.7            -14.7            -0.6             +3.0
-   Hold cells, of cell area      6.79%            7.51%            4.98%            5.03%
-   SLVT, of cells                25.5%            29.2%            27.6%            19.2%
-   Cells                         38,127           38,517           36,496           36,496
-   ============================  ===============  ===============  ===============  ===============
+   ============================  ========  ========  ========  ========  ========
+   Figure                        d459a95   d6a685c   22b5764   1a2a5e8   060af88
+   ============================  ========  ========  ========  ========  ========
+   Setup at SS, sign-off, ps     -50.2     -13.7     -1.1      +1.6      +3.0
+   Endpoints missing setup       86        17        4         0         0
+   Hold, worst corner, ps        +5.2      +11.8     +11.7     +12.2     +12.2
+   Port skew, ps                 40.2      25.0      12.7      12.7      12.7
+   Clock skew, sign-off, ps      56.7      38.5      23.5      23.5      23.5
+   Pins over the slew limit      5         0         0         0         0
+   Setup at SS, flow, ps         -39.7     -14.7     -0.6      +3.0      +3.3
+   Hold cells, of cell area      6.79%     7.51%     4.98%     5.03%     5.03%
+   SLVT, of cells                25.5%     29.2%     27.6%     19.2%     19.2%
+   Cells                         38,127    38,517    36,496    36,496    36,496
+   ============================  ========  ========  ========  ========  ========
 
 The bench and coverage passed on the RTL of commit 19b13f3, with no
 refused write at line rate, 1,190.3 Mpps on the lowest pipe and full
-coverage. On the final netlist of commit 1a2a5e8 eqcheck proved equality
-with the RTL, and the scan shift check and the reset check passed. The
-setup slack of +1.6 ps leaves little for the next change of the layout.
+coverage. On the final netlists of commits 1a2a5e8 and 060af88 eqcheck
+proved equality with the RTL, and the scan shift check and the reset check
+passed. The setup slack of +3.0 ps leaves little for the next change of
+the layout.
 
 The outer node banks lead the flops' mean by 12.9 ps at SS in the flow,
 against the plan's 10 ps, which stays in the pending list with that figure.

@@ -109,20 +109,25 @@ module lpm_config_queue
     // Entries
     // ------------------------------------------------------------------------
 
+    // The free entry at the tail takes the broadcast on every edge, so a
+    // write is in it from the edge at which cfg_valid is sampled. Its clock
+    // gates are thus enabled from the pointer registers alone, because
+    // cfg_valid arrives late in the cycle and a gate's clock is early. A
+    // free entry is never read, so what it takes before its write is unused.
     logic [1:0]  entry_table   [ENTRIES];
     logic [11:0] entry_address [ENTRIES];
 
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-        logic         load;
+        logic         capture;
         logic         gated_clk;
         logic [1:0]   table_code;
         logic [11:0]  address;
 
-        assign load = cfg_valid & (tail[1:0] == 2'(e));
+        assign capture = ~full & (tail[1:0] == 2'(e));
 
         lpm_clock_gate u_clock_gate (
             .clk         (clk),
-            .enable      (load | ~reset_n),
+            .enable      (capture | ~reset_n),
             .test_enable (test_enable),
             .gated_clk   (gated_clk)
         );
@@ -144,23 +149,23 @@ module lpm_config_queue
         // macros that it writes, so that only the broadcast word runs along
         // the logic band. A single copy sent all four entries, 512 wires,
         // across every macro band. Each copy has its own clock gate.
+        //
+        // The copies have no reset. Its gate would stand on every broadcast
+        // bit's way to 16 registers, on a path that the 400 ps input budget
+        // leaves short, and a free entry is never read.
         for (genvar c = 0; c < COLUMNS; c++) begin : g_copy
             logic         copy_clk;
             logic [127:0] data;
 
             lpm_clock_gate u_clock_gate (
                 .clk         (clk),
-                .enable      (load | ~reset_n),
+                .enable      (capture),
                 .test_enable (test_enable),
                 .gated_clk   (copy_clk)
             );
 
             always_ff @(posedge copy_clk) begin
-                if (!reset_n) begin
-                    data <= '0;
-                end else begin
-                    data <= cfg_data;
-                end
+                data <= cfg_data;
             end
 
             assign entry_data[c][128*e +: 128] = data;

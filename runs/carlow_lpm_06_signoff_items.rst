@@ -167,4 +167,6 @@ The whole sign-off was not run, so DRC, LVS, antennas, IR drop, the clock
 checks and equivalence of these layouts are unchecked. Flat timing across
 both levels was not run. The ``scan_in`` crossings are listed on their
 reason, which sign-off prints as not verified, and the functional setup of
-the scan ports is not timed, as before.
+the scan ports is not timed, as before. The merge of main after commit
+f17efde, which changes the partition's queue, scan stitch and ECO, was not
+built here.

@@ -377,7 +377,11 @@ The minimum budgets are rounded down, which asks the partition for a little
 more hold margin. The scan ports have no register of the top. Their budget
 is the block port's, half the period in ``func`` and 40% in ``shift``, plus
 the repeated wire of up to 236 um between the block's edge and the
-partition's pin edge, about 130 ps with the port buffer.
+partition's pin edge, about 130 ps with the port buffer. Sign-off reads
+about 180 ps for that crossing on the placed buffers, where 110 ps remain,
+so the functional mode keeps only the hold of the scan paths. Their setup
+is timed in the ``shift`` mode, and the equivalence check with
+``scan_en`` at 0 shows that no scan value reaches a register in ``func``.
 
 The partition's constraints give the budgets below. Inputs see the drive of
 a BUFx2, as at the block's own ports. The spine outputs see a load of 25 fF,

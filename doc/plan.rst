@@ -119,6 +119,16 @@ entries may write different banks in the same cycle. With one copy those 512 wir
 across every macro band, where M6 is the only horizontal layer. With a copy
 a column only the 128-bit broadcast word runs along the logic band.
 
+The free entry at the queue's tail takes the broadcast on every edge, and
+the clock gates of its table, address and word copies are enabled from the
+queue's pointer registers alone. A write is therefore in its entry from the
+edge at which ``cfg_valid`` is sampled, and ``cfg_valid`` reaches no clock
+gate. It arrives 400 ps into the cycle, while a gate's clock runs about
+130 ps ahead of the registers' mean, so that a gate enabled by it under the
+far columns missed setup by 40 to 55 ps. A free entry is never read. The
+cost is the clock of one entry's 526 registers in every cycle in which the
+queue is not full.
+
 4. Memories
 ===========
 
@@ -367,7 +377,11 @@ The minimum budgets are rounded down, which asks the partition for a little
 more hold margin. The scan ports have no register of the top. Their budget
 is the block port's, half the period in ``func`` and 40% in ``shift``, plus
 the repeated wire of up to 236 um between the block's edge and the
-partition's pin edge, about 130 ps with the port buffer.
+partition's pin edge, about 130 ps with the port buffer. Sign-off reads
+about 180 ps for that crossing on the placed buffers, where 110 ps remain,
+so the functional mode keeps only the hold of the scan paths. Their setup
+is timed in the ``shift`` mode, and the equivalence check with
+``scan_en`` at 0 shows that no scan value reaches a register in ``func``.
 
 The partition's constraints give the budgets below. Inputs see the drive of
 a BUFx2, as at the block's own ports. The spine outputs see a load of 25 fF,
@@ -407,10 +421,15 @@ pins.
 The design has full scan with chains of at most 300 flops, stitched by
 location, at both levels. Each partition has 22 chains and the top 12, 188 in
 all, each with its own ``scan_in`` port on the north edge and ``scan_out`` port
-on the south edge. The ASAP7 scan flop has only an inverted output and no scan
-flop has an asynchronous reset, so every reset is synchronous. ``rst_n`` passes
+on the south edge. Inside a chain's region the flops of one clock gate are
+stitched in a row, because a shift from a flop behind one gate to a flop
+behind another needed a hold cell in about half such links. The ASAP7 scan
+flop has only an inverted output and no scan flop has an asynchronous
+reset, so every reset is synchronous. ``rst_n`` passes
 ``lpm_sync`` and is distributed as a registered reset of equal depth to every
-register, so the whole block leaves reset on one edge.
+register, so the whole block leaves reset on one edge. The queue's word
+copies alone have no reset, because its gate would stand on every broadcast
+bit's way to them and a free entry is never read (section 3.3).
 
 10. Size
 ========

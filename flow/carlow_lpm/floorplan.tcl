@@ -248,6 +248,24 @@ dict for {column span} $scan_spans {
     create_region south_strip_scan_$column $west $south_bottom $east $south_top
 }
 
+# The return register that captures a partition's cfg_done stands beside the
+# pin, in a short stretch of the free rows along the spine's edge that faces
+# the partition. Placed by its neighbours alone, it stood up to 100 um away,
+# halfway to the next column's hop, and the wire took the partition's budget.
+set return_span   6.0
+
+dict for {pipe name} $partitions {
+    lassign [[[$block findInst $name] findITerm cfg_done] getAvgXY] found x y
+    set x [ord::dbu_to_microns $x]
+    if {$pipe % 2} {
+        set bottom $spine_bottom
+    } else {
+        set bottom [expr {$spine_top - $spine_free_rows * $row_height}]
+    }
+    create_region return_$pipe [expr {$x - $return_span / 2}] $bottom \
+                  [expr {$x + $return_span / 2}] [expr {$bottom + $spine_free_rows * $row_height}]
+}
+
 join_placement_groups 0
 
 # ----------------------------------------------------------------------------
@@ -257,10 +275,12 @@ join_placement_groups 0
 # kept from repair (session.tcl), so its driver is chosen here. A register
 # in a strip drives its crossing through a buffer beside it, because the
 # scan stitch hangs scan inputs on register outputs, which a kept net would
-# refuse. A gate that drives one register of a strip takes the strongest
-# cell of its kind, since repair can't size it once it is kept. A net that
-# reaches several cells of a strip, the column's reset, crosses between a
-# buffer in the spine and a buffer in the strip beside its loads.
+# refuse. A gate that drives one register of a strip, the reset gate of a
+# response register, drives its crossing through a buffer of the crossing
+# cell beside it. Driven by the strongest AND2, the crossings left edges of
+# up to 396 ps at the response registers in sign-off, against 320 ps. A net
+# that reaches several cells of a strip, the column's reset, crosses between
+# a buffer in the spine and a buffer in the strip beside its loads.
 set crossing_buffer  BUFx12f_ASAP7_75t_L
 
 proc crossing_buffer {name loads group} {
@@ -291,7 +311,7 @@ proc strongest_variant {master} {
 }
 
 set launch_buffers 0
-set strong_gates   0
+set drive_buffers  0
 set buffer_pairs   0
 foreach crossing [strip_crossings] {
     lassign $crossing strip net driver inside outside
@@ -301,8 +321,8 @@ foreach crossing [strip_crossings] {
         [crossing_buffer ${strip}_[$net getName] $outside $strip] setDoNotTouch 1
         incr launch_buffers
     } elseif {[llength $inside] == 1 && ![llength $outside]} {
-        $gate swapMaster [strongest_variant [$gate getMaster]]
-        incr strong_gates
+        [crossing_buffer ${strip}_[$net getName] $inside spine] setDoNotTouch 1
+        incr drive_buffers
     } else {
         set far  [crossing_buffer ${strip}_[$net getName]_far $inside $strip]
         set near [crossing_buffer ${strip}_[$net getName]_near [list [$far findITerm A]] spine]
@@ -311,7 +331,58 @@ foreach crossing [strip_crossings] {
         incr buffer_pairs
     }
 }
-puts "Crossings: $launch_buffers launch buffers, $strong_gates gates made strongest, $buffer_pairs buffer pairs"
+puts "Crossings: $launch_buffers launch buffers, $drive_buffers drive buffers, $buffer_pairs buffer pairs"
+
+# A response runs along the spine from the partition's pin to the buffer at
+# the foot of its crossing. Left to repair, that wire was driven by a BUFx4
+# that repair put at the pin, and the top's share of the response budget
+# reached 273 ps against 270 ps (the plan, section 7.3). The reset gate of
+# each response register now stands beside the pin, as the strongest cell
+# of its kind, and drives the wire. Bits 73 to 64 are reserved and tied low
+# in the partition (the interface specification, section 4), so their gates
+# stay in the spine.
+set reserved_bits  {64 73}
+set response_span  30.0
+
+set response_gates 0
+dict for {pipe name} $partitions {
+    set inst [$block findInst $name]
+    set pins {}
+    for {set bit 0} {$bit < 96} {incr bit} {
+        if {$bit < [lindex $reserved_bits 0] || $bit > [lindex $reserved_bits 1]} {
+            lappend pins [$inst findITerm "rsp\[$bit\]"]
+        }
+    }
+
+    lassign [[lindex $pins 0] getAvgXY] found first_x y
+    lassign [[lindex $pins end] getAvgXY] found last_x y
+    set middle [expr {[ord::dbu_to_microns [expr {($first_x + $last_x) / 2}]]}]
+    if {$pipe % 2} {
+        set bottom $spine_bottom
+    } else {
+        set bottom [expr {$spine_top - $spine_free_rows * $row_height}]
+    }
+    create_region response_$pipe [expr {$middle - $response_span / 2}] $bottom \
+                  [expr {$middle + $response_span / 2}] [expr {$bottom + $spine_free_rows * $row_height}]
+    set group [$block findGroup response_$pipe]
+
+    foreach pin $pins {
+        foreach load [[$pin getNet] getITerms] {
+            set gate [$load getInst]
+            if {![$load isInputSignal] || [[$gate getMaster] isBlock] || [[$gate getMaster] isSequential]} {
+                continue
+            }
+            if {[$gate getGroup] ne "NULL"} {
+                [$gate getGroup] removeInst $gate
+            }
+            $group addInst $gate
+            $gate swapMaster [strongest_variant [$gate getMaster]]
+            $gate setDoNotTouch 1
+            incr response_gates
+        }
+    }
+}
+puts "Partition responses: $response_gates reset gates beside the pins"
 
 # A partition's scan port runs between the block's edge and the partition's
 # pin edge across one partition, with no register of the top on the way, and
@@ -333,11 +404,12 @@ proc scan_buffer {name port group} {
 set scan_crossings 0
 dict for {pipe name} $partitions {
     set column [expr {$pipe / 2}]
-    foreach port [concat [bus_ports scan_in [expr {16 * $pipe}] 16] [bus_ports scan_out [expr {16 * $pipe}] 16]] {
-        set index [regsub -all {\D} $port {}]
+    set first [expr {$partition_chains * $pipe}]
+    foreach port [concat [bus_ports scan_in $first $partition_chains] [bus_ports scan_out $first $partition_chains]] {
+        set label  [string map {[ _ ] {}} $port]
         set strip  [expr {[string match scan_in* $port] ? "north" : "south"}]
-        set near   [scan_buffer scan_near_$index $port spine]
-        set far    [scan_buffer scan_far_$index  $port ${strip}_strip_scan_$column]
+        set near   [scan_buffer ${label}_near $port spine]
+        set far    [scan_buffer ${label}_far  $port ${strip}_strip_scan_$column]
         set shared {}
         foreach {from to} [list $near $far $far $near] {
             if {[[$from findITerm Y] getNet] eq [[$to findITerm A] getNet]} {

@@ -160,5 +160,7 @@ figures of the request and response ports, and the top's misses among them,
 are taken against a later reference than sign-off's. In run 4 that
 register's late arrival was 482.8 ps, where the top's final stage took 452.7
 ps, and ``req[684]`` missed by 25.2 ps flat against +5.0 ps in the flow.
+The changes of the top's constraints, the configuration queue and the scan
+stitching merged at commit 842e496 came after run 4 and were not timed flat.
 The partition's M2 end caps at the detailed route (commit 7006935), merged
 after run 3, change its routing and were not timed flat.

@@ -210,8 +210,13 @@ $(RESULT_DIR)/1_synth.v: $(STAMP_DIR)/synth.md5 $(filter $(BUILD_DIR)/%,$(MACRO_
 	SYNTH_NETLIST=$@ SYNTH_STAGES=$(EQUIVALENCE_DIR)/inputs/stages \
 	  $(SYNTHESIZE) 2>&1 | tee $(LOG_DIR)/1_synth.log
 
-$(RESULT_DIR)/2_floorplan.odb: $(RESULT_DIR)/1_synth.v $(STAMP_DIR)/floorplan.md5 $(filter $(BUILD_DIR)/%,$(MACRO_LEFS))
-	$(call layout_stage,$(LEVEL_DIR)/floorplan.tcl,$<,2_floorplan)
+# The layout follows the netlist's content, so an RTL change that synthesis
+# drops, such as a simulation check, leaves the layout as it is.
+$(STAMP_DIR)/netlist.md5: $(RESULT_DIR)/1_synth.v FORCE
+	$(call stamp)
+
+$(RESULT_DIR)/2_floorplan.odb: $(STAMP_DIR)/netlist.md5 $(STAMP_DIR)/floorplan.md5 $(filter $(BUILD_DIR)/%,$(MACRO_LEFS))
+	$(call layout_stage,$(LEVEL_DIR)/floorplan.tcl,$(RESULT_DIR)/1_synth.v,2_floorplan)
 
 $(RESULT_DIR)/3_pdn.odb: $(RESULT_DIR)/2_floorplan.odb $(STAMP_DIR)/pdn.md5
 	$(call layout_stage,$(LEVEL_DIR)/pdn.tcl,$<,3_pdn)

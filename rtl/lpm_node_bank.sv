@@ -94,9 +94,9 @@ module lpm_node_bank
 
     // Inputs and state hold no defined value until a reset has reached
     // them, so the checks wait until a reset has been seen. The flag is
-    // two-state, so it starts at zero in every simulator, and synthesis
-    // drops it with the assertions that read it.
-    bit reset_seen;
+    // set to zero by its initializer, also where a simulator starts every
+    // variable at random, and synthesis drops it with the checks.
+    bit reset_seen = 1'b0;
 
     always @(posedge clk) begin
         if (!reset_n) begin

@@ -362,9 +362,9 @@ module lpm_partition
 
     // The selects and read flags hold no defined value until a reset has
     // reached them, so the check waits until a reset has been seen. The flag
-    // is two-state, so it starts at zero in every simulator, and synthesis
-    // drops it with the assertion that reads it.
-    bit reset_seen;
+    // is set to zero by its initializer, also where a simulator starts every
+    // variable at random, and synthesis drops it with the check.
+    bit reset_seen = 1'b0;
 
     always @(posedge clk) begin
         if (!reset_n[RESET_BANKS]) begin

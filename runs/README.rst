@@ -37,12 +37,13 @@ final netlists and SPEFs of both levels.
    ``lpm_partition_06_clean_route.rst``       final         -85.2   -2,452   +2.8   0         0        5,276  35,852  63.9%        fe7e043
    ``lpm_partition_07_signoff.rst``           final         -30.3   -415     +8.6   0         0        5,411  38,016  64.2%        80c0f94
    ``lpm_partition_07_signoff.rst``           final         -42.6   -1,222   +13.5  0         0        5,425  38,643  64.3%        203a99a
-   ``lpm_partition_10_band_rows.rst``         final         -39.7   -1,400   +11.7  0         0        5,421  38,127  64.2%        d459a95
-   ``lpm_partition_10_band_rows.rst``         final         -47.8   -872     +11.9  0         0        5,465  39,277  64.3%        ef9d785
-   ``lpm_partition_09_via_spacing.rst``       final         -47.7   -875     +11.9  0         0        5,465  39,277  64.3%        8009fab
    ``lpm_partition_08_config_broadcast.rst``  final         -14.7   -114     +12.3  0         0        5,495  38,517  64.4%        d6a685c
    ``lpm_partition_08_config_broadcast.rst``  final         -0.6    -1       +11.7  0         0        5,329  36,496  63.9%        22b5764
    ``lpm_partition_08_config_broadcast.rst``  final         +3.3    0        +12.3  0         0        5,271  36,496  63.8%        060af88
+   ``lpm_partition_09_via_spacing.rst``       final         -47.7   -875     +11.9  0         0        5,465  39,277  64.3%        8009fab
+   ``lpm_partition_10_band_rows.rst``         final         -39.7   -1,400   +11.7  0         0        5,421  38,127  64.2%        d459a95
+   ``lpm_partition_10_band_rows.rst``         final         -47.8   -872     +11.9  0         0        5,465  39,277  64.3%        ef9d785
+   ``lpm_partition_11_signoff.rst``           sign-off      +3.0    0        +12.2  0         0        5,271  36,496  63.8%        66acb25
    ``carlow_lpm_01_port_paths.rst``           detail_place  -823.3  -71,693  +8.4   not run   not run  2,311  17,243  87.7%        89b1c1e
    ``carlow_lpm_02_strip_registers.rst``      detail_place  +21.9   0        +9.8   0         not run  2,139  13,498  87.7%        b318c26
    ``carlow_lpm_03_clock_tree.rst``           clock_tree    -31.8   -1,382   +10.1  not run   not run  2,403  16,244  87.8%        49014f3
@@ -52,10 +53,10 @@ final netlists and SPEFs of both levels.
    ``carlow_lpm_04_routed.rst``               final         -22.9   -263     +0.5   0         0        2,436  16,315  87.8%        0e6de51
    ``carlow_lpm_04_routed.rst``               final         -16.6   -56      +0.9   0         0        2,443  16,439  87.8%        6317543
    ``carlow_lpm_04_routed.rst``               final         -7.6    -31      +15.8  0         0        2,543  18,368  87.8%        203a99a
+   ``lpm_partition_10_band_rows.rst``         final         -11.7   -17      +11.0  0         0        2,494  17,588  87.8%        ef9d785
    ``carlow_lpm_06_signoff_items.rst``        final         -0.9    -2       +14.4  0         0        2,503  17,579  87.8%        d459a95
    ``carlow_lpm_06_signoff_items.rst``        final         -3.9    -5       +13.1  0         0        2,662  17,665  87.8%        ad8c9b0
    ``carlow_lpm_06_signoff_items.rst``        final         +0.3    0        +13.0  0         0        2,669  17,551  87.8%        2b853d3
    ``carlow_lpm_06_signoff_items.rst``        final         -5.1    -7       +7.7   0         0        2,650  17,196  87.8%        f17efde
-   ``lpm_partition_10_band_rows.rst``         final         -11.7   -17      +11.0  0         0        2,494  17,588  87.8%        ef9d785
    ``carlow_lpm_07_flat_timing.rst``          flat          -32.4   -3,314   +1.9   -         -        -      -       -            f736b85
    =========================================  ============  ======  =======  =====  ========  =======  =====  ======  ===========  =======

@@ -74,7 +74,21 @@ if {$block eq "NULL" || [llength [$block getInsts]] == 0} {
 # Standard cells are the core cells without taps, fill and decap. Hold
 # repair's cells are named hold_N by the flow after each hold repair, and
 # holdN where the router's setup repair inserts them on its own.
-set core_area  [expr {double([[$block getCoreArea] dx]) * [[$block getCoreArea] dy]}]
+# A DEF gives the core only as the extent of its rows, and the partition has
+# no rows under the top's outer band, so the core spans the rows and the
+# macros together, as the floorplan draws it.
+set core [$block getCoreArea]
+lassign [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] core_x0 core_y0 core_x1 core_y1
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set core_x0 [expr {min($core_x0, [$box xMin])}]
+        set core_y0 [expr {min($core_y0, [$box yMin])}]
+        set core_x1 [expr {max($core_x1, [$box xMax])}]
+        set core_y1 [expr {max($core_y1, [$box yMax])}]
+    }
+}
+set core_area  [expr {double($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set used_area  0.0
 set cell_area  0.0
 set hold_area  0.0

@@ -203,12 +203,18 @@ module lpm_config_queue
 
     // Inputs and state hold no defined value until a reset has reached
     // them, so the checks wait until a reset has been seen. The flag is
-    // set to zero by its initializer, also where a simulator starts every
-    // variable at random, and synthesis drops it with the checks.
-    bit reset_seen = 1'b0;
+    // set by a reset that has passed the whole distribution,
+    // four edges deep, so that a gate-level run from a random state does
+    // not take a distribution register's own first value for a reset.
+    // Synthesis drops the flag and its counter with the checks.
+    bit          reset_seen  = 1'b0;
+    int unsigned reset_edges = 0;
 
     always @(posedge clk) begin
-        if (!reset_n) begin
+        if (reset_edges < 4) begin
+            reset_edges <= reset_edges + 1;
+        end
+        if (!reset_n && reset_edges == 4) begin
             reset_seen <= 1'b1;
         end
     end

@@ -164,3 +164,28 @@ The changes of the top's constraints, the configuration queue and the scan
 stitching merged at commit 842e496 came after run 4 and were not timed flat.
 The partition's M2 end caps at the detailed route (commit 7006935), merged
 after run 3, change its routing and were not timed flat.
+
+Run 5 timed the functional mode at SS and FF on the build of commit 697d413,
+whose partition meets setup alone (+3.0 ps in sign-off) and whose top is
+that of top run 8. Setup now meets inside every partition instance, and the
+remaining misses are the top's::
+
+   FAIL  setup/func/SS  worst -13.2 ps on 21 violating endpoints; inside the partitions 4.0 ps, top -13.2 ps, across partition pins 93.8 ps
+   PASS  hold/func/FF  worst 12.3 ps on 0 violating endpoints; inside the partitions 12.3 ps, top 13.4 ps, across partition pins 51.3 ps
+   PASS  clock/func/SS/block/all  insertion 370.9 to 503.4 ps (limit 646), skew 71.2 ps (limit 120) over 51305 sinks
+
+.. table:: Flat figures of run 5
+
+   ==================================  =================
+   Figure                              Commit 697d413
+   ==================================  =================
+   Setup SS, inside the partitions     +4.0 ps
+   Setup SS, top                       -13.2 ps
+   Hold SS and FF                      +28.6 / +12.3 ps
+   Insertion SS                        370.9 to 503.4 ps
+   Skew over the block SS              71.2 ps
+   Skew in a partition SS              24.7 ps
+   Earliest SRAM ahead, SS             13.0 ps
+   ==================================  =================
+
+The shift mode was not timed flat in run 5.

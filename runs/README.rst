@@ -58,5 +58,7 @@ final netlists and SPEFs of both levels.
    ``carlow_lpm_06_signoff_items.rst``        final         -3.9    -5       +13.1  0         0        2,662  17,665  87.8%        ad8c9b0
    ``carlow_lpm_06_signoff_items.rst``        final         +0.3    0        +13.0  0         0        2,669  17,551  87.8%        2b853d3
    ``carlow_lpm_06_signoff_items.rst``        final         -5.1    -7       +7.7   0         0        2,650  17,196  87.8%        f17efde
+   ``carlow_lpm_08_signoff.rst``              sign-off      -12.7   -38.8    +13.3  0         0        2,670  17,435  87.8%        6061e64
    ``carlow_lpm_07_flat_timing.rst``          flat          -32.4   -3,314   +1.9   -         -        -      -       -            f736b85
+   ``carlow_lpm_07_flat_timing.rst``          flat          -13.2   -176.9   +12.3  -         -        -      -       -            697d413
    =========================================  ============  ======  =======  =====  ========  =======  =====  ======  ===========  =======

@@ -167,8 +167,10 @@ after run 3, change its routing and were not timed flat.
 
 Run 5 timed the functional mode at SS and FF on the build of commit 697d413,
 whose partition meets setup alone (+3.0 ps in sign-off) and whose top is
-that of top run 8. Setup now meets inside every partition instance, and the
-remaining misses are the top's::
+that of top run 8. Setup now meets inside every partition instance. The 21
+misses, -176.9 ps in all, are the spine's request registers, whose port
+budget the flat session counts from the block's mean arrival, as described
+above::
 
    FAIL  setup/func/SS  worst -13.2 ps on 21 violating endpoints; inside the partitions 4.0 ps, top -13.2 ps, across partition pins 93.8 ps
    PASS  hold/func/FF  worst 12.3 ps on 0 violating endpoints; inside the partitions 12.3 ps, top 13.4 ps, across partition pins 51.3 ps

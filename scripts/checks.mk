@@ -306,3 +306,30 @@ check_budgets_bad:
 	   && grep -q '^BUDGET CHECK PASSED' $(CHECK_DIR)/budgets_bad.log; then \
 	  echo "the budget check passed a budget that no placement holds"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels
+# ----------------------------------------------------------------------------
+# Builds both levels to GDS with the partition's views, runs the sign-off
+# command whole on each level and then every project check. A failing level
+# or check does not stop the rest, and the target fails if any failed. The
+# IR split reads the two reports that the whole runs leave.
+SIGNOFF_LEVELS := lpm_partition carlow_lpm
+LEVEL_CHECKS   := check_scan check_reset check_shares check_floorplan
+TOP_CHECKS     := check_budgets check_flat_timing check_clock_report
+
+.PHONY: signoff
+
+signoff:
+	$(MAKE) LEVEL=carlow_lpm gds
+	for level in $(SIGNOFF_LEVELS); do $(MAKE) LEVEL=$$level def; done
+	status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --out $(BUILD_DIR)/signoff/$$level -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) -k LEVEL=$$level $(LEVEL_CHECKS) || status=1; \
+	done; \
+	$(MAKE) -k LEVEL=carlow_lpm $(TOP_CHECKS) || status=1; \
+	$(MAKE) check_ir || status=1; \
+	exit $$status

@@ -119,7 +119,7 @@ measurement. Every item of the three groups passes there.
 
 The bench and coverage passed on the RTL of commit 19b13f3, with no
 refused write at line rate, 1,190.3 Mpps on the lowest pipe and full
-coverage. On the final netlists of commits 1a2a5e8 and 060af88 eqcheck
+coverage. On the final netlists of commits 1a2a5e8 and 060af88 the equivalence check
 proved equality with the RTL, and the scan shift check and the reset check
 passed. The setup slack of +3.0 ps leaves little for the next change of
 the layout.

@@ -89,6 +89,13 @@ HOLD_CELLS         =
 ECO_SETUP_MARGIN   = 5
 ECO_SLEW_MARGIN    = 5
 
+# ECO and final stage: the routed wires are extracted by the place and route
+# tool's own extractor (native) or by OpenROAD's, as sign-off extracts them
+# (openrcx). A level may have the ECO take out surplus hold cells.
+EXTRACTION         = native
+RC_EXTRACTOR       = openroad -no_init -exit -threads $(NUM_THREADS)
+TRIM_HOLD_CELLS    = 0
+
 # Global route: overflow stops the flow, unless ALLOW_CONGESTION=1 hands it
 # to the detailed router. A level may add its own layer adjustments.
 ALLOW_CONGESTION   = 0
@@ -102,7 +109,8 @@ export LEVEL NUM_THREADS DESIGN_TOP RTL_FILES PLATFORM_DIR TECH_LEF CELL_LEFS MA
        SCRIPTS_DIR REPORT_DIR KIT_MACROS RESET_INPUTS PLACE_DENSITY \
        SCAN_CHAIN_LENGTH SCAN_CHAINS_FILE CLOCK_MAX_SKEW CLOCK_SKEW_LIMIT SRAM_LEAD_LIMIT \
        SETUP_MARGIN HOLD_MARGIN ALLOW_CONGESTION LEVEL_DIR \
-       CLOCK_INSERTION_LIMIT CLOCK_WINDOW CLOCK_REQUEST_LEAD HOLD_CELLS ECO_SETUP_MARGIN ECO_SLEW_MARGIN
+       CLOCK_INSERTION_LIMIT CLOCK_WINDOW CLOCK_REQUEST_LEAD HOLD_CELLS ECO_SETUP_MARGIN ECO_SLEW_MARGIN \
+       EXTRACTION RC_EXTRACTOR TRIM_HOLD_CELLS
 
 # ----------------------------------------------------------------------------
 # Level
@@ -179,11 +187,11 @@ $(STAMP_DIR)/global_route.md5: $(SCRIPTS_DIR)/global_route.tcl $(SCRIPTS_DIR)/co
 $(STAMP_DIR)/detail_route.md5: $(SCRIPTS_DIR)/detail_route.tcl $(SESSION_SCRIPTS) $(SDC_FILE) FORCE
 	$(call stamp)
 
-$(STAMP_DIR)/eco.md5: $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/common.tcl $(SESSION_SCRIPTS) $(SDC_FILE) FORCE
-	$(call stamp,ECO_SETUP_MARGIN HOLD_MARGIN HOLD_CELLS ECO_SLEW_MARGIN)
+$(STAMP_DIR)/eco.md5: $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/common.tcl $(SCRIPTS_DIR)/extraction.tcl $(SCRIPTS_DIR)/extract_def.tcl $(SESSION_SCRIPTS) $(SDC_FILE) FORCE
+	$(call stamp,ECO_SETUP_MARGIN HOLD_MARGIN HOLD_CELLS ECO_SLEW_MARGIN EXTRACTION TRIM_HOLD_CELLS)
 
-$(STAMP_DIR)/final.md5: $(SCRIPTS_DIR)/final.tcl $(SCRIPTS_DIR)/common.tcl $(SESSION_SCRIPTS) $(SDC_FILE) FORCE
-	$(call stamp,CLOCK_SKEW_LIMIT SRAM_LEAD_LIMIT)
+$(STAMP_DIR)/final.md5: $(SCRIPTS_DIR)/final.tcl $(SCRIPTS_DIR)/common.tcl $(SCRIPTS_DIR)/extraction.tcl $(SCRIPTS_DIR)/extract_def.tcl $(SESSION_SCRIPTS) $(SDC_FILE) FORCE
+	$(call stamp,CLOCK_SKEW_LIMIT SRAM_LEAD_LIMIT EXTRACTION)
 
 $(STAMP_DIR)/gds.md5: $(SCRIPTS_DIR)/stream_gds.py FORCE
 	$(call stamp,TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS KIT_MACROS)

@@ -32,11 +32,13 @@ PLACE_DENSITY = 0.60
 # Skew and insertion are the block's limits. The registers that meet a
 # partition are held within the window of its registers (the plan, section
 # 7.3). The request registers are clocked ahead of the rest by the lead, in
-# ps at the balance, to spare hold cells on the request inputs.
+# ps at the balance, to spare hold cells on the request inputs. The routed
+# tree puts single request registers up to 13 ps further ahead than their
+# group's mean, which a lead of 25 ps took past the 36 ps port skew.
 CLOCK_SKEW_LIMIT      = 120
 CLOCK_INSERTION_LIMIT = 646
 CLOCK_WINDOW          = 30
-CLOCK_REQUEST_LEAD    = 25
+CLOCK_REQUEST_LEAD    = 15
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -44,3 +46,13 @@ CLOCK_REQUEST_LEAD    = 25
 # The kit's hold cells, which the cell list bars with the other weak cells,
 # are offered to hold repair alone.
 HOLD_CELLS            = HB*xp67_ASAP7_75t_*
+
+# ----------------------------------------------------------------------------
+# ECO and final stage
+# ----------------------------------------------------------------------------
+# The routed wires are extracted as sign-off extracts them, since the own
+# extractor read the spine's long M6 wires light and the flow passed paths
+# that sign-off failed. The ECO takes out the hold cells that the routed
+# layout no longer needs, most of them on the request inputs.
+EXTRACTION            = openrcx
+TRIM_HOLD_CELLS       = 1

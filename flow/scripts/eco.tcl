@@ -4,6 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/common.tcl
+source $::env(SCRIPTS_DIR)/extraction.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -16,9 +17,7 @@ read_sdc $::env(SDC_FILE)
 # The timer takes the extracted wires only once they are read back.
 set extracted [file join $::env(REPORT_DIR) 9_1_eco.spef]
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $extracted
-read_spef  $extracted
+extract_wires $extracted
 report_corner_slacks
 
 # ----------------------------------------------------------------------------
@@ -31,6 +30,56 @@ global_route -start_incremental
 # The routed partition holds about 25% SLVT cells against the cap of 28%,
 # so the ECO resizes within LVT and RVT.
 set_dont_use {*_ASAP7_75t_SL}
+
+# Hold repair behind the clock tree works on estimated wires in several
+# passes, and at the top it left request inputs with 70 ps of hold at FF,
+# four hold cells deep, where the margin asks for 10. Where TRIM_HOLD_CELLS
+# is set, a hold cell is taken out if the hold through it, less its own
+# delay, still exceeds the margin by 10 ps, the allowance for the wires
+# that change. Each cell is judged on the timing that the earlier removals left.
+# The shift mode's paths count too.
+if {$::env(TRIM_HOLD_CELLS)} {
+    set block     [ord::get_db_block]
+    set trimmed   0
+    set hold_need [expr {$::env(HOLD_MARGIN) + 10.0}]
+
+    set names {}
+    foreach inst [$block getInsts] {
+        if {[string match hold_* [$inst getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+
+    with_test_controls_free {
+        foreach name [lsort -dictionary $names] {
+            set inst   [$block findInst $name]
+            set input  [[$inst findITerm A] getNet]
+            set output [[$inst findITerm Y] getNet]
+            if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]] > 0} {
+                continue
+            }
+
+            set in_pin  [get_pins $name/A]
+            set out_pin [get_pins $name/Y]
+            set slack   [expr {min([get_property $out_pin slack_min_rise], [get_property $out_pin slack_min_fall])}]
+            set delay   [expr {max([get_property $out_pin arrival_min_rise] - [get_property $in_pin arrival_min_rise],
+                                   [get_property $out_pin arrival_min_fall] - [get_property $in_pin arrival_min_fall])}]
+            if {$slack - $delay < $hold_need} {
+                continue
+            }
+
+            set sinks [lsearch -all -inline -not -exact [$output getITerms] [$inst findITerm Y]]
+            odb::dbInst_destroy $inst
+            foreach iterm $sinks {
+                $iterm disconnect
+                $iterm connect $input
+            }
+            odb::dbNet_destroy $output
+            incr trimmed
+        }
+    }
+    puts "Surplus hold cells removed $trimmed"
+}
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 
@@ -97,10 +146,7 @@ route_changes $violations
 # read back.
 set repaired [file join $::env(REPORT_DIR) 9_1_eco_repaired.spef]
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules \
-                   -allow_connection_faults
-write_spef $repaired
-read_spef  $repaired
+extract_wires $repaired -allow_connection_faults
 
 set misses [slew_misses]
 puts "Slew misses on the routed wires $misses"
@@ -114,10 +160,7 @@ if {$misses > 0} {
     global_route -end_incremental
     route_changes $violations
 
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules \
-                       -allow_connection_faults
-    write_spef $repaired
-    read_spef  $repaired
+    extract_wires $repaired -allow_connection_faults
 }
 
 # ----------------------------------------------------------------------------

@@ -4,6 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/common.tcl
+source $::env(SCRIPTS_DIR)/extraction.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -37,11 +38,8 @@ write_def $final.def
 # ----------------------------------------------------------------------------
 # Shorts that the router left would stop the extraction. They are the router's
 # violations, counted in its report, so the timing is read on all the same.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules \
-                   -allow_connection_faults
-write_spef $final.spef
-read_spef  $final.spef
-write_sdc  $final.sdc
+extract_wires $final.spef -allow_connection_faults
+write_sdc $final.sdc
 
 set report [file join $::env(REPORT_DIR) final]
 

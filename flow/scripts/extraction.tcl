@@ -11,7 +11,7 @@
 # extractor alone.
 proc extract_wires {spef args} {
     if {$::env(EXTRACTION) eq "openrcx"} {
-        set def [file rootname $spef].def
+        set def [file rootname $spef]_wires.def
         write_def $def
         file delete $spef
         set ::env(EXTRACT_DEF)  $def

@@ -23,3 +23,40 @@ foreach net [$block getNets] {
     }
 }
 puts "Crossings on the spaced M7 rule: $crossings"
+
+# ----------------------------------------------------------------------------
+# Channels between partitions
+# ----------------------------------------------------------------------------
+# A crossing at a partition's side edge was routed down the channel beside it
+# on M3 or M5 rather than over the partition on M7, in 336 of 1,921 nets. On
+# M3 such a wire has three times M7's resistance, and it runs 0.1 um from the
+# partition's obstruction over its whole length, which sign-off's extraction
+# counts as metal beside it. Five request crossings there reached 351 ps edges
+# against the 320 ps limit. The channels hold a few dozen buffers and no bus,
+# so their vertical layers keep a tenth of their capacity.
+set channel_layers     {M3 M5}
+set channel_adjustment 0.9
+
+# Partitions of each row, west to east
+set rows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "lpm_partition"} {
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] $box]
+    }
+}
+
+set channels 0
+dict for {row boxes} $rows {
+    set boxes [lsort -integer -index 0 $boxes]
+    foreach west [lrange $boxes 0 end-1] east [lrange $boxes 1 end] {
+        set west [lindex $west 1]
+        set east [lindex $east 1]
+        set region [lmap value [list [$west xMax] [$west yMin] [$east xMin] [$west yMax]] {ord::dbu_to_microns $value}]
+        foreach layer $channel_layers {
+            set_global_routing_region_adjustment $region -layer $layer -adjustment $channel_adjustment
+        }
+        incr channels
+    }
+}
+puts "Channels with cut vertical capacity: $channels"

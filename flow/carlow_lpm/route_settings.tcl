@@ -27,13 +27,13 @@ puts "Crossings on the spaced M7 rule: $crossings"
 # ----------------------------------------------------------------------------
 # Channels between partitions
 # ----------------------------------------------------------------------------
-# A crossing at a partition's side edge was routed down the channel beside it
-# on M3 or M5 rather than over the partition on M7, in 336 of 1,921 nets. On
-# M3 such a wire has three times M7's resistance, and it runs 0.1 um from the
-# partition's obstruction over its whole length, which sign-off's extraction
-# counts as metal beside it. Five request crossings there reached 351 ps edges
-# against the 320 ps limit. The channels hold a few dozen buffers and no bus,
-# so their vertical layers keep a tenth of their capacity.
+# A crossing near a partition's side edge was routed down the channel beside
+# it on M3 or M5 rather than over the partition on M7, in 336 of 1,921 nets.
+# On M3 such a wire has three times M7's resistance and runs beside the other
+# crossings at the layer's own spacing, which sign-off's extraction reads as
+# up to 19 fF of coupling. The request crossings over the 320 ps slew limit,
+# up to 351 ps, were all of them there. The channels hold a few dozen buffers
+# and no bus, so their vertical layers keep a tenth of their capacity.
 set channel_layers     {M3 M5}
 set channel_adjustment 0.9
 

@@ -31,13 +31,23 @@ global_route -start_incremental
 # so the ECO resizes within LVT and RVT.
 set_dont_use {*_ASAP7_75t_SL}
 
-# Hold repair behind the clock tree works on estimated wires in several
-# passes, and at the top it left request inputs with 70 ps of hold at FF,
-# four hold cells deep, where the margin asks for 10. Where TRIM_HOLD_CELLS
-# is set, a hold cell is taken out if the hold through it, less its own
-# delay, still exceeds the margin by 10 ps, the allowance for the wires
-# that change. Each cell is judged on the timing that the earlier removals left.
-# The shift mode's paths count too.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+
+with_test_controls_free {
+    hold_repair -hold_margin $::env(HOLD_MARGIN)
+}
+
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+
+# Hold repair pads endpoints that meet the margin narrowly, against a
+# crosstalk that no limit asks for, and the passes behind the clock tree
+# worked on estimated wires. At the top they left request inputs with 70 ps
+# of hold at FF, four hold cells deep, where the margin asks for 10, and the
+# request setup that flat timing reads short. Where TRIM_HOLD_CELLS is set,
+# a hold cell is taken out if the hold through it, less its own delay, still
+# exceeds the margin by 10 ps, the allowance for the wires that change. Each
+# cell is judged on the timing that the earlier removals left, and the shift
+# mode's paths count too.
 if {$::env(TRIM_HOLD_CELLS)} {
     set block     [ord::get_db_block]
     set trimmed   0
@@ -80,14 +90,6 @@ if {$::env(TRIM_HOLD_CELLS)} {
     }
     puts "Surplus hold cells removed $trimmed"
 }
-
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-
-with_test_controls_free {
-    hold_repair -hold_margin $::env(HOLD_MARGIN)
-}
-
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 
 # The repairs behind the clock tree swap about a third of the cells to SLVT.
 # Cells off the critical paths go back to LVT and RVT, to bring the share

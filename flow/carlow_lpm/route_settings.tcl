@@ -32,10 +32,11 @@ puts "Crossings on the spaced M7 rule: $crossings"
 # On M3 such a wire has three times M7's resistance and runs beside the other
 # crossings at the layer's own spacing, which sign-off's extraction reads as
 # up to 19 fF of coupling. The request crossings over the 320 ps slew limit,
-# up to 351 ps, were all of them there. With a tenth of the channels'
-# capacity left, 305 crossings still filled it. The channels hold a few
-# dozen buffers and no bus, so their vertical layers keep 3% of their tracks
-# for the buffers' own wires.
+# up to 351 ps, were all of them there. The channels hold a few dozen
+# buffers and no bus, so their vertical layers keep 3% of their tracks for
+# the buffers' own wires. The first routes overflow widely and the crossings
+# still take the channels where they clear it, 313 of them with this cut,
+# but the request crossings among them no longer break the slew limit.
 set channel_layers     {M3 M5}
 set channel_adjustment 0.97
 

@@ -245,12 +245,13 @@ leaf tree of its column and a driver for each strip, whose wire crosses the
 partition on M7 to a feed at the middle of the strip. The leaf trees are built
 below the feeds, and delay cells between each tap and its feeds bring every
 group of registers to the latest. The request registers in the north strip
-are clocked 25 ps ahead of the rest. Their budget is timed from the early
+are clocked 15 ps ahead of the rest. Their budget is timed from the early
 arrival at the register nearest the mean to their own late arrival, and the
 lead takes back part of the derates on both, which hold cells would otherwise
 make up on every request bit. They meet no partition, so they are held to the
 port skew of 36 ps that sign-off allows rather than to the window of section
-7.3.
+7.3. The routed tree sets single request registers up to 13 ps further
+ahead than their group, which a lead of 25 ps took past that limit.
 
 Clock gates, one for each stage register group and enabled by slot activity,
 are in every partition. In the ``shift`` mode ``scan_en`` and ``test_mode``

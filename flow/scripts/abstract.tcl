@@ -76,5 +76,66 @@ if {[info exists ::env(LEF_OUTPUT)]} {
         }
     }
 
+    # ------------------------------------------------------------------------
+    # Supply pins
+    # ------------------------------------------------------------------------
+    # The drop analysis at the top draws a hardened block's current at the
+    # middle of each of its supply pin shapes. Each M6 supply strap is
+    # therefore written as one shape for each M5 strap of its net that feeds
+    # it, cut halfway between the feeds, so that the current is drawn where
+    # the partition's cells draw it. The shapes abut, and their union is the
+    # strap.
+    set feed_layer [$tech findLayer M5]
+    set pin_layer  [$tech findLayer M6]
+
+    foreach net_name {VDD VSS} {
+        set feeds {}
+        foreach wire [[$block findNet $net_name] getSWires] {
+            foreach box [$wire getWires] {
+                if {![$box isVia] && [$box getTechLayer] eq $feed_layer} {
+                    lappend feeds [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+                }
+            }
+        }
+
+        set port   [$block findBTerm $net_name]
+        set shapes {}
+        foreach pin [$port getBPins] {
+            foreach box [$pin getBoxes] {
+                lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+            odb::dbBPin_destroy $pin
+        }
+
+        set pin      [odb::dbBPin_create $port]
+        set segments 0
+        foreach shape $shapes {
+            lassign $shape layer x_min y_min x_max y_max
+            set y_middle [expr {($y_min + $y_max) / 2}]
+            set cuts {}
+            if {$layer eq $pin_layer} {
+                set centres {}
+                foreach feed $feeds {
+                    lassign $feed x feed_bottom feed_top
+                    if {$x > $x_min && $x < $x_max && $feed_bottom <= $y_middle && $feed_top >= $y_middle} {
+                        lappend centres $x
+                    }
+                }
+                set centres [lsort -integer -unique $centres]
+                foreach left [lrange $centres 0 end-1] right [lrange $centres 1 end] {
+                    lappend cuts [expr {($left + $right) / 2}]
+                }
+            }
+            set x $x_min
+            foreach cut [concat $cuts $x_max] {
+                odb::dbBox_create $pin $layer $x $y_min $cut $y_max
+                set x $cut
+                incr segments
+            }
+        }
+        $pin setPlacementStatus FIRM
+        puts "Supply pin shapes on $net_name: $segments"
+    }
+
     write_abstract_lef $::env(LEF_OUTPUT)
 }

@@ -363,7 +363,7 @@ sim: $(DESIGN_JSON)
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: FORCE synth floorplan pdn scan global_place scan_stitch detail_place place clock_tree global_route detail_route eco final gds abstract def check_floorplan equivalence sim clean
+.PHONY: FORCE synth floorplan pdn scan global_place scan_stitch detail_place place clock_tree global_route detail_route eco final gds abstract def check_floorplan bumps check_bumps equivalence sim clean
 
 synth:        $(RESULT_DIR)/1_synth.v
 floorplan:    $(RESULT_DIR)/2_floorplan.odb
@@ -387,6 +387,20 @@ abstract: $(foreach c,slow typical fast,$(ABSTRACT_DIR)/$(DESIGN_TOP)_$(c).lib) 
 # final stage.
 STAGE ?= 6_detail_place
 def: $(RESULT_DIR)/$(STAGE).def
+
+# The top's sign-off configuration takes its drop analysis's sources from
+# the bumps that the grid stage writes. make bumps copies them into signoff/,
+# and check_bumps fails when the committed copy is not the build's.
+BUMPS_BUILT  := $(RESULT_DIR)/3_pdn.bumps.toml
+BUMPS_COPY   ?= signoff/$(DESIGN_TOP).bumps.toml
+
+bumps: $(RESULT_DIR)/3_pdn.odb
+	cp $(BUMPS_BUILT) $(BUMPS_COPY)
+
+check_bumps:
+	@test -r $(BUMPS_BUILT) || { echo "FAIL  bumps  $(BUMPS_BUILT) is missing"; exit 1; }
+	@cmp $(BUMPS_BUILT) $(BUMPS_COPY) || { echo "FAIL  bumps  $(BUMPS_COPY) is not the grid's"; exit 1; }
+	@echo "PASS  bumps  $(BUMPS_COPY) is the grid's"
 
 clean:
 	rm -rf $(RESULT_DIR)

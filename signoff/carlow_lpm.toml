@@ -1,7 +1,7 @@
 # ============================================================================
 # carlow_lpm.toml  Sign-off configuration of the block top
 # ============================================================================
-include = "signoff/carlow_lpm.limits.toml"
+include = ["signoff/carlow_lpm.limits.toml", "signoff/carlow_lpm.bumps.toml"]
 design  = "designs/carlow_lpm.json"
 patience = 3
 

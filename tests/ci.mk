@@ -12,9 +12,9 @@ LEVELS       := lpm_partition carlow_lpm
 ci-tools:
 	@$(check_tools)
 
-.PHONY: ci ci-tools ci-lock ci-model ci-function ci-flow ci-route ci-route-bad ci-equivalence ci-early ci-floorplan ci-floorplan-bad ci-checks-bad
+.PHONY: ci ci-tools ci-lock ci-model ci-function ci-flow ci-route ci-route-bad ci-equivalence ci-early ci-floorplan ci-floorplan-bad ci-bumps ci-bumps-bad ci-checks-bad
 
-ci: ci-tools ci-lock ci-model ci-function ci-flow ci-route ci-route-bad ci-equivalence ci-early ci-floorplan ci-floorplan-bad ci-checks-bad
+ci: ci-tools ci-lock ci-model ci-function ci-flow ci-route ci-route-bad ci-equivalence ci-early ci-floorplan ci-floorplan-bad ci-bumps ci-bumps-bad ci-checks-bad
 	@echo "CI PASSED"
 
 # ----------------------------------------------------------------------------
@@ -27,11 +27,11 @@ ci-model:
 	python3 -m model check
 
 # ----------------------------------------------------------------------------
-# Function at each level: design rules, bench, mutants
+# Function at each level: design rules, bench, mutants, coverage
 # ----------------------------------------------------------------------------
 ci-function:
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants,coverage \
 	    --out $(CI_DIR)/ci_$${level}_function -j $(SIGNOFF_JOBS); \
 	done
 
@@ -39,19 +39,21 @@ ci-function:
 # Flow at full size, both levels
 # ----------------------------------------------------------------------------
 # The top's make builds the partition through routing, its ECO, the final
-# stage and its views first. The top then runs as far as its flow goes,
-# which is the global route.
+# stage and its views first. The top then runs through its own routing, ECO
+# and final stage.
 ci-flow:
-	$(MAKE) LEVEL=carlow_lpm global_route
+	$(MAKE) LEVEL=carlow_lpm final
 	$(MAKE) LEVEL=carlow_lpm def
 	$(MAKE) LEVEL=lpm_partition def
 
-# Router violations and negative slack of the routed partition fail here
+# Router violations and negative slack of each routed level fail here
 # unless signoff/pending lists them. The bad case must fail.
 ROUTE_BAD_CASE := tests/cases/check_flow_result
 
 ci-route: ci-flow
-	python3 scripts/check_flow_result.py lpm_partition $(BUILD_DIR)/lpm_partition/logs signoff/pending
+	for level in $(LEVELS); do \
+	  python3 scripts/check_flow_result.py $$level $(BUILD_DIR)/$$level/logs signoff/pending || exit 1; \
+	done
 
 ci-route-bad:
 	if python3 scripts/check_flow_result.py lpm_partition $(ROUTE_BAD_CASE) $(ROUTE_BAD_CASE)/pending; then \
@@ -61,7 +63,7 @@ ci-route-bad:
 # The last netlist of each level's flow against the RTL.
 ci-equivalence: ci-flow
 	$(MAKE) LEVEL=lpm_partition equivalence
-	$(MAKE) LEVEL=carlow_lpm equivalence EQUIVALENCE_NETLIST=$(BUILD_DIR)/carlow_lpm/6_detail_place.v
+	$(MAKE) LEVEL=carlow_lpm equivalence
 
 # ----------------------------------------------------------------------------
 # Constraints and taps on each level's placed DEF
@@ -95,6 +97,21 @@ ci-floorplan-bad:
 	grep -q '^FAIL  orientation' $(CI_DIR)/ci_floorplan_bad.log
 	grep -q '^FAIL  m6_reservation' $(CI_DIR)/ci_floorplan_bad.log
 	@echo "the floorplan check failed the bad floorplan, as it must"
+
+# ----------------------------------------------------------------------------
+# Drop analysis sources
+# ----------------------------------------------------------------------------
+# The top's sign-off configuration holds a copy of the bumps that its grid
+# stage writes. The copy must equal the build's, and a moved bump must fail.
+BUMPS_BAD_CASE := tests/cases/check_bumps/moved.bumps.toml
+
+ci-bumps: ci-flow
+	$(MAKE) LEVEL=carlow_lpm check_bumps
+
+ci-bumps-bad: ci-flow
+	if $(MAKE) LEVEL=carlow_lpm check_bumps BUMPS_COPY=$(BUMPS_BAD_CASE); then \
+	  echo "the bumps check passed a moved bump"; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Project checks on faulty inputs

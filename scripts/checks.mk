@@ -185,11 +185,12 @@ check_clock_report: flat_sessions
 # ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
-# The README's picture of the placed top, with each partition drawn from
-# its own placed DEF.
-PICTURE        ?= doc/images/carlow_lpm_placed.png
-PICTURE_TOP    := $(BUILD_DIR)/carlow_lpm/6_detail_place.def
+# The README's picture of the routed top with its signal wires, each
+# partition drawn from its own placed DEF.
+PICTURE        ?= doc/images/carlow_lpm_routed.png
+PICTURE_TOP    := $(BUILD_DIR)/carlow_lpm/final.def
 PICTURE_BLOCK  := $(BUILD_DIR)/lpm_partition/6_detail_place.def
+PICTURE_WIRES  := M2 M3 M4 M5 M6 M7
 PICTURE_LEFS    = $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                   $(BUILD_DIR)/lpm_partition/abstract/lpm_partition.lef
 
@@ -197,7 +198,7 @@ picture:
 	@$(call need_files,$(PICTURE_TOP) $(PICTURE_BLOCK) $(PICTURE_LEFS))
 	@mkdir -p $(dir $(PICTURE))
 	timeout $(CHECK_TIMEOUT) klayout -zz -rd top=$(PICTURE_TOP) -rd blocks="lpm_partition=$(PICTURE_BLOCK)" \
-	  -rd lefs="$(PICTURE_LEFS)" -rd output=$(PICTURE) -rd width=800 \
+	  -rd lefs="$(PICTURE_LEFS)" -rd wires="$(PICTURE_WIRES)" -rd output=$(PICTURE) -rd width=800 \
 	  -r scripts/layout_picture.py
 
 # ----------------------------------------------------------------------------

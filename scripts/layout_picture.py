@@ -1,11 +1,12 @@
 # ============================================================================
-# layout_picture.py  Small PNG of a placed level for the README
+# layout_picture.py  Small PNG of a level for the README
 # ============================================================================
 # Run by KLayout (klayout -zz -r), with these values given by -rd: top (the
 # level's DEF), blocks (NAME=DEF of each hardened block, drawn in place of
-# its abstract), lefs, output and width in pixels. Cells are drawn as their
-# outlines, in one colour for standard cells, one for SRAM macros and one
-# for the blocks.
+# its abstract), lefs, output, width in pixels and, for a routed level,
+# wires (the routing layers whose signal wires are drawn). Cells are drawn as
+# their outlines, in one colour for standard cells, one for SRAM macros and
+# one for the blocks, and each routing layer in a colour of its own.
 
 import struct
 import sys
@@ -27,9 +28,10 @@ def fail(text):
 # ----------------------------------------------------------------------------
 # Reader
 # ----------------------------------------------------------------------------
-# Only outlines are drawn: the die areas, and each placed cell as its LEF
-# SIZE, which the reader does not draw for a cell. Pins, wires and
-# obstructions would hide the cells at this scale.
+# Outlines are drawn for the die areas, and each placed cell as its LEF
+# SIZE, which the reader does not draw for a cell. Of the routing, only
+# signal wires are read. Pins, supply straps and obstructions would hide the
+# cells at this scale.
 OUTLINE = db.LayerInfo("OUTLINE")
 
 
@@ -60,7 +62,7 @@ def read_def(path):
     config.cell_outline_layer      = "OUTLINE"
     config.produce_pins            = False
     config.produce_lef_pins        = False
-    config.produce_routing         = False
+    config.produce_routing         = bool(words("wires"))
     config.produce_special_routing = False
     config.produce_via_geometry    = False
     config.produce_obstructions    = False
@@ -127,7 +129,8 @@ for entry in words("blocks"):
 # ----------------------------------------------------------------------------
 # Classes
 # ----------------------------------------------------------------------------
-# Each outline moves to the layer of its cell's class.
+# Each outline moves to the layer of its cell's class. Filler and decap
+# cells, which a routed level has in every gap, are left out.
 CLASSES = (
     ("die",   db.LayerInfo(100, 0), 0x606060, 0xffffff, False),
     ("block", db.LayerInfo(101, 0), 0x2b6ca3, 0xdbe8f5, True),
@@ -150,8 +153,19 @@ for cell in layout.each_cell():
     else:
         kind = "macro"
     shapes = cell.shapes(outline)
-    cell.shapes(layers[kind]).insert(shapes)
+    if not cell.name.startswith(("FILLER", "DECAP")):
+        cell.shapes(layers[kind]).insert(shapes)
     shapes.clear()
+
+# Each routing layer that is drawn gets a colour of its own.
+WIRE_COLOURS = (0x7b1fa2, 0xc2185b, 0xf57c00, 0x0097a7, 0x303f9f, 0x5d4037, 0x455a64)
+wire_classes = []
+for number, name in enumerate(words("wires")):
+    found = [info for info in layout.layer_infos() if info.name == name]
+    if not found:
+        fail(f"{top_path} has no wires on {name}")
+    colour = WIRE_COLOURS[number % len(WIRE_COLOURS)]
+    wire_classes.append((name, found[0], colour, colour, True))
 
 # ----------------------------------------------------------------------------
 # Picture
@@ -164,7 +178,7 @@ view.set_config("full-hierarchy-new-cell", "true")
 index = view.show_layout(layout, False)
 view.max_hier()
 view.clear_layers()
-for name, info, frame, fill, filled in CLASSES:
+for name, info, frame, fill, filled in CLASSES + tuple(wire_classes):
     node = lay.LayerPropertiesNode()
     node.source      = f"{info.layer}/{info.datatype}@{index + 1}"
     node.frame_color = frame

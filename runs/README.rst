@@ -59,6 +59,8 @@ final netlists and SPEFs of both levels.
    ``carlow_lpm_06_signoff_items.rst``        final         +0.3    0        +13.0  0         0        2,669  17,551  87.8%        2b853d3
    ``carlow_lpm_06_signoff_items.rst``        final         -5.1    -7       +7.7   0         0        2,650  17,196  87.8%        f17efde
    ``carlow_lpm_08_signoff.rst``              sign-off      -12.7   -38.8    +13.3  0         0        2,670  17,435  87.8%        6061e64
+   ``carlow_lpm_09_timing_closure.rst``       sign-off      +4.9    0        +10.7  0         0        -      -       -            4270c89
+   ``carlow_lpm_10_static_drop.rst``          final         +5.9    -        +13.4  0         0        -      -       -            3e6611b
    ``carlow_lpm_07_flat_timing.rst``          flat          -32.4   -3,314   +1.9   -         -        -      -       -            f736b85
    ``carlow_lpm_07_flat_timing.rst``          flat          -13.2   -176.9   +12.3  -         -        -      -       -            697d413
    =========================================  ============  ======  =======  =====  ========  =======  =====  ======  ===========  =======

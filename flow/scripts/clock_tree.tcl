@@ -99,18 +99,26 @@ foreach master $::env(KIT_MACROS) {
         lassign [[$block findInst [get_full_name [lindex $branch 0]]] getLocation] leaf_x leaf_y
         set leaf_wire [ord::dbu_to_microns [expr {abs([$pin_box xMin] - $leaf_x) + abs([$pin_box yMin] - $leaf_y)}]]
 
-        set steps 0
-        set lead  $before
+        set steps   0
+        set stepped {}
+        set lead    $before
         foreach flavour {L R} {
             foreach buffer $branch {
                 if {$lead <= $lead_target && ($steps > 0 || $leaf_wire <= $long_leaf)} {
                     break
                 }
                 replace_cell $buffer [regsub {_[A-Z]+$} [get_property $buffer ref_name] _$flavour]
-                set_dont_touch $buffer
+                lappend stepped $buffer
                 set lead [expr {$flop_mean - [clock_arrival $pin slow]}]
                 incr steps
             }
+        }
+
+        # A branch of one buffer takes both steps on it, and the database
+        # refuses to change a cell that is kept from sizing, so the stepped
+        # buffers are kept only once the branch is done.
+        foreach buffer [lsort -unique $stepped] {
+            set_dont_touch $buffer
         }
 
         puts [format "SRAM %-36s leaf wire %5.1f um, ahead of the flops' mean by %5.1f ps on the trial route, %5.1f ps after %d flavour steps" \

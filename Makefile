@@ -96,6 +96,13 @@ EXTRACTION         = native
 RC_EXTRACTOR       = openroad -no_init -exit -threads $(NUM_THREADS)
 TRIM_HOLD_CELLS    = 0
 
+# ECO and final stage: a level may have the constraints read again on the
+# extracted wires, so that the port budgets count from the mean arrival on
+# them, and may take SLVT cells to LVT on the routed wires where the setup
+# slack through them stays above a floor in ps. Both are off here.
+BUDGETS_ON_WIRES    = 0
+SLVT_RECOVERY_SLACK =
+
 # Global route: overflow stops the flow, unless ALLOW_CONGESTION=1 hands it
 # to the detailed router. A level may add its own layer adjustments.
 ALLOW_CONGESTION   = 0
@@ -110,7 +117,7 @@ export LEVEL NUM_THREADS DESIGN_TOP RTL_FILES PLATFORM_DIR TECH_LEF CELL_LEFS MA
        SCAN_CHAIN_LENGTH SCAN_CHAINS_FILE CLOCK_MAX_SKEW CLOCK_SKEW_LIMIT SRAM_LEAD_LIMIT \
        SETUP_MARGIN HOLD_MARGIN ALLOW_CONGESTION LEVEL_DIR \
        CLOCK_INSERTION_LIMIT CLOCK_WINDOW CLOCK_REQUEST_LEAD HOLD_CELLS ECO_SETUP_MARGIN ECO_SLEW_MARGIN \
-       EXTRACTION RC_EXTRACTOR TRIM_HOLD_CELLS
+       EXTRACTION RC_EXTRACTOR TRIM_HOLD_CELLS BUDGETS_ON_WIRES SLVT_RECOVERY_SLACK
 
 # ----------------------------------------------------------------------------
 # Level
@@ -188,10 +195,10 @@ $(STAMP_DIR)/detail_route.md5: $(SCRIPTS_DIR)/detail_route.tcl $(SESSION_SCRIPTS
 	$(call stamp)
 
 $(STAMP_DIR)/eco.md5: $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/common.tcl $(SCRIPTS_DIR)/extraction.tcl $(SCRIPTS_DIR)/extract_def.tcl $(SESSION_SCRIPTS) $(SDC_FILE) FORCE
-	$(call stamp,ECO_SETUP_MARGIN HOLD_MARGIN HOLD_CELLS ECO_SLEW_MARGIN EXTRACTION TRIM_HOLD_CELLS)
+	$(call stamp,ECO_SETUP_MARGIN HOLD_MARGIN HOLD_CELLS ECO_SLEW_MARGIN EXTRACTION TRIM_HOLD_CELLS BUDGETS_ON_WIRES SLVT_RECOVERY_SLACK)
 
 $(STAMP_DIR)/final.md5: $(SCRIPTS_DIR)/final.tcl $(SCRIPTS_DIR)/common.tcl $(SCRIPTS_DIR)/extraction.tcl $(SCRIPTS_DIR)/extract_def.tcl $(SESSION_SCRIPTS) $(SDC_FILE) FORCE
-	$(call stamp,CLOCK_SKEW_LIMIT SRAM_LEAD_LIMIT EXTRACTION)
+	$(call stamp,CLOCK_SKEW_LIMIT SRAM_LEAD_LIMIT EXTRACTION BUDGETS_ON_WIRES)
 
 $(STAMP_DIR)/gds.md5: $(SCRIPTS_DIR)/stream_gds.py FORCE
 	$(call stamp,TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS KIT_MACROS)

@@ -26,3 +26,14 @@ RTL_FILES     = rtl/lpm_pkg.sv \
 # A lower target spreads the logic band's cells round the central column,
 # where the wiring of the stages, the banks and the ports meets.
 PLACE_DENSITY = 0.50
+
+# ----------------------------------------------------------------------------
+# ECO and final stage
+# ----------------------------------------------------------------------------
+# The constraints are read again once the wires are extracted, so that the
+# port budgets count from the registers' mean arrival on those wires, as in
+# sign-off. The ECO takes SLVT cells to LVT on the routed wires wherever the
+# setup slack through them stays above 20 ps, four times its own margin,
+# which leaves room for the few ps that sign-off and flat timing read worse.
+BUDGETS_ON_WIRES    = 1
+SLVT_RECOVERY_SLACK = 20

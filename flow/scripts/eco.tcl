@@ -166,6 +166,75 @@ if {$misses > 0} {
 }
 
 # ----------------------------------------------------------------------------
+# SLVT recovery on the routed wires
+# ----------------------------------------------------------------------------
+# The power recovery above is taken back whole when its WNS ends below the
+# WNS it began with. After the hold repair the WNS sits at the ECO margin, so
+# any swap near the worst path costs a fraction of a ps, and the recovery
+# was lost in three builds running, which left the SLVT share of the repairs
+# behind the clock tree (31.5% against the cap of 28%).
+#
+# Where SLVT_RECOVERY_SLACK is set, each SLVT cell off the clock tree is
+# taken to LVT instead, most slack first, and kept in LVT only if the setup
+# slack through it stays above that floor and its hold slack stays above the
+# hold margin or does not fall. LVT and SLVT share footprint and pin shapes,
+# so the routed wires and their extraction stay valid.
+proc cell_slacks {cell} {
+    set setup 1e9
+    set hold  1e9
+    foreach pin [get_pins -of_objects $cell] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack]} {
+            set setup [expr {min($setup, $slack)}]
+        }
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack]} {
+            set hold [expr {min($hold, $slack)}]
+        }
+    }
+    return [list $setup $hold]
+}
+
+if {$::env(SLVT_RECOVERY_SLACK) ne ""} {
+    set block      [ord::get_db_block]
+    set floor      $::env(SLVT_RECOVERY_SLACK)
+    set candidates {}
+
+    foreach inst [$block getInsts] {
+        if {![string match *_ASAP7_75t_SL [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+            continue
+        }
+        set cell  [get_cells [$inst getName]]
+        set clock 0
+        foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+            if {[sta::is_clock $pin]} {
+                set clock 1
+            }
+        }
+        lassign [cell_slacks $cell] setup hold
+        if {!$clock && $setup > $floor} {
+            lappend candidates [list $setup $hold [$inst getName]]
+        }
+    }
+
+    set kept 0
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+        lassign $candidate setup_before hold_before name
+        set cell   [get_cells $name]
+        set master [get_property $cell ref_name]
+
+        replace_cell $cell [regsub {_SL$} $master _L]
+        lassign [cell_slacks $cell] setup hold
+        if {$setup < $floor || ($hold < $hold_before && $hold < $::env(HOLD_MARGIN))} {
+            replace_cell $cell $master
+        } else {
+            incr kept
+        }
+    }
+    puts "SLVT cells taken to LVT $kept of [llength $candidates] above the floor of $floor ps"
+}
+
+# ----------------------------------------------------------------------------
 # Timing after the repair
 # ----------------------------------------------------------------------------
 report_corner_slacks

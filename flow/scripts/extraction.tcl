@@ -26,4 +26,14 @@ proc extract_wires {spef args} {
         write_spef $spef
     }
     read_spef $spef
+
+    # The port budgets count from the register whose clock arrival lies
+    # nearest the mean, and the constraints choose it when they are read.
+    # Read before the wires, they took a partition register that arrives
+    # 16 ps before the mean at FF once extracted, which moved every port
+    # budget by as much. Where BUDGETS_ON_WIRES is set, the constraints are
+    # read again on the extracted wires, as sign-off reads them.
+    if {$::env(BUDGETS_ON_WIRES)} {
+        read_sdc $::env(SDC_FILE)
+    }
 }

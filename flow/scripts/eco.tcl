@@ -169,10 +169,10 @@ if {$misses > 0} {
 # SLVT recovery on the routed wires
 # ----------------------------------------------------------------------------
 # The power recovery above is taken back whole when its WNS ends below the
-# WNS it began with. After the hold repair the WNS sits at the ECO margin, so
-# any swap near the worst path costs a fraction of a ps, and the recovery
-# was lost in three builds running, which left the SLVT share of the repairs
-# behind the clock tree (31.5% against the cap of 28%).
+# WNS it began with. After the hold repair the WNS sits at the ECO margin,
+# where nearly any swap costs a fraction of a ps, so the recovery is lost
+# and the SLVT share stays as the repairs behind the tree left it, up to
+# 31.5% against the cap of 28%.
 #
 # Where SLVT_RECOVERY_SLACK is set, each SLVT cell off the clock tree is
 # taken to LVT instead, most slack first, and kept in LVT only if the setup
@@ -219,7 +219,7 @@ if {$::env(SLVT_RECOVERY_SLACK) ne ""} {
 
     set kept 0
     foreach candidate [lsort -real -decreasing -index 0 $candidates] {
-        lassign $candidate setup_before hold_before name
+        lassign [lrange $candidate 1 2] hold_before name
         set cell   [get_cells $name]
         set master [get_property $cell ref_name]
 

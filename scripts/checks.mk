@@ -186,18 +186,22 @@ check_clock_report: flat_sessions
 # Layout picture
 # ----------------------------------------------------------------------------
 # The README's picture of the routed top with its signal wires, each
-# partition drawn from its own placed DEF.
+# partition drawn from its own placed DEF. Only M6 and M7 are drawn, the
+# layers of the buses over the partitions. At 800 pixels the spine's M2 to
+# M5 wires merge into one patch that hides its cells. KLayout does not stop
+# on the time-out's terminate signal while its script runs, so it is killed
+# 10 s later.
 PICTURE        ?= doc/images/carlow_lpm_routed.png
 PICTURE_TOP    := $(BUILD_DIR)/carlow_lpm/final.def
 PICTURE_BLOCK  := $(BUILD_DIR)/lpm_partition/6_detail_place.def
-PICTURE_WIRES  := M2 M3 M4 M5 M6 M7
+PICTURE_WIRES  := M6 M7
 PICTURE_LEFS    = $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                   $(BUILD_DIR)/lpm_partition/abstract/lpm_partition.lef
 
 picture:
 	@$(call need_files,$(PICTURE_TOP) $(PICTURE_BLOCK) $(PICTURE_LEFS))
 	@mkdir -p $(dir $(PICTURE))
-	timeout $(CHECK_TIMEOUT) klayout -zz -rd top=$(PICTURE_TOP) -rd blocks="lpm_partition=$(PICTURE_BLOCK)" \
+	timeout --kill-after=10 $(CHECK_TIMEOUT) klayout -zz -rd top=$(PICTURE_TOP) -rd blocks="lpm_partition=$(PICTURE_BLOCK)" \
 	  -rd lefs="$(PICTURE_LEFS)" -rd wires="$(PICTURE_WIRES)" -rd output=$(PICTURE) -rd width=800 \
 	  -r scripts/layout_picture.py
 

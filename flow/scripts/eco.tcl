@@ -166,6 +166,77 @@ if {$misses > 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Slew on kept nets
+# ----------------------------------------------------------------------------
+# A level may keep nets from repair, as the top keeps its partition
+# crossings. Where such a net breaks the slew limit on the routed wires, it
+# is released for one slew repair and then kept again, with the buffers that
+# the repair gave it. The timing repairs above never see it.
+set block     [ord::get_db_block]
+set kept_nets {}
+with_test_controls_free {
+    with_output_to_variable text {report_check_types -max_slew -violators}
+}
+foreach line [split $text \n] {
+    if {![regexp {^(\S+)/(\S+)\s.*VIOLATED} $line -> inst_name pin_name]} {
+        continue
+    }
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL"} {
+        continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$net isDoNotTouch] || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
+        continue
+    }
+    if {[lsearch -exact $kept_nets $net] < 0} {
+        lappend kept_nets $net
+    }
+}
+puts "Kept nets over the slew limit [llength $kept_nets]"
+
+if {[llength $kept_nets]} {
+    set drivers {}
+    foreach net $kept_nets {
+        lappend drivers [$net getFirstOutput]
+        $net setDoNotTouch 0
+    }
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+    }
+
+    global_route -start_incremental
+    with_test_controls_free {
+        repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+    }
+
+    # Keep nets and new buffers
+    set kept_buffers 0
+    set pending [lmap driver $drivers {$driver getNet}]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        $net setDoNotTouch 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && ![dict exists $before [$inst getName]]} {
+                $inst setDoNotTouch 1
+                incr kept_buffers
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    puts "Kept nets repaired [llength $kept_nets], with $kept_buffers buffers"
+
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+    route_changes $violations
+
+    extract_wires $repaired -allow_connection_faults
+}
+
+# ----------------------------------------------------------------------------
 # Timing after the repair
 # ----------------------------------------------------------------------------
 report_corner_slacks

@@ -75,9 +75,9 @@ fd89b94) reads::
    Slew misses on the routed wires 0
 
 Sign-off of this build (``/var/cache/carlow-lpm/topslew_sig_1``, commit
-fd89b94) passed slack, clocks, parasitics, corners, constraints and
+fd89b94) passed slack, clocks, corners, parasitics, sdc, constrained and
 exceptions. Electrical failed only on the pending row, which had nothing
-left under it::
+left under it. The log and the report read::
 
    fail pending/slew/*: nothing fails under the pending row carlow_lpm:electrical:slew/*: remove the row
    pass slew/func/SS: 0 pins over; worst scan_in_26_near1663/A 0.2965 ns (at most 0.32)

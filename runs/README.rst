@@ -44,6 +44,9 @@ final netlists and SPEFs of both levels.
    ``lpm_partition_10_band_rows.rst``         final         -39.7   -1,400   +11.7  0         0        5,421  38,127  64.2%        d459a95
    ``lpm_partition_10_band_rows.rst``         final         -47.8   -872     +11.9  0         0        5,465  39,277  64.3%        ef9d785
    ``lpm_partition_11_signoff.rst``           sign-off      +3.0    0        +12.2  0         0        5,271  36,496  63.8%        66acb25
+   ``lpm_partition_12_static_drop.rst``       final         +9.0    0        -1.9   0         0        -      35,918  -            bcb1e27
+   ``lpm_partition_13_sram_lead.rst``         final         +3.2    0        +11.8  0         -        -      37,247  -            857dc01
+   ``lpm_partition_14_combined.rst``          final         +4.4    0        +12.9  0         0        5,184  35,419  63.6%        2e789d8
    ``carlow_lpm_01_port_paths.rst``           detail_place  -823.3  -71,693  +8.4   not run   not run  2,311  17,243  87.7%        89b1c1e
    ``carlow_lpm_02_strip_registers.rst``      detail_place  +21.9   0        +9.8   0         not run  2,139  13,498  87.7%        b318c26
    ``carlow_lpm_03_clock_tree.rst``           clock_tree    -31.8   -1,382   +10.1  not run   not run  2,403  16,244  87.8%        49014f3

@@ -316,11 +316,11 @@ check_budgets_bad:
 # Sign-off of both levels
 # ----------------------------------------------------------------------------
 # Builds both levels to GDS with the partition's views, runs the sign-off
-# command whole on each level and then every project check. The two levels'
-# sign-off runs go side by side, each with its own log. A failing level or
-# check does not stop the rest, and the target fails if any failed.
-# SIGNOFF_FLAGS=--record writes the runs' figures into runs/. The IR
-# split reads the two reports that the whole runs leave.
+# command whole on each level and then every project check. The partition
+# runs first, since the top's power and levels checks read its whole run.
+# A failing level or check does not stop the rest, and the target fails if
+# any failed. SIGNOFF_FLAGS=--record writes the runs' figures into runs/.
+# The IR split reads the two reports that the whole runs leave.
 SIGNOFF_LEVELS := lpm_partition carlow_lpm
 LEVEL_CHECKS   := check_scan check_reset check_shares check_floorplan
 TOP_CHECKS     := check_budgets check_flat_timing check_clock_report
@@ -335,10 +335,8 @@ signoff:
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --out $(BUILD_DIR)/signoff/$$level -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	    > $(BUILD_DIR)/signoff/$$level.log 2>&1 & \
+	    2>&1 | tee $(BUILD_DIR)/signoff/$$level.log || status=1; \
 	done; \
-	for job in $(SIGNOFF_LEVELS); do wait -n || status=1; done; \
-	for level in $(SIGNOFF_LEVELS); do echo "$$level: $$(tail -n 1 $(BUILD_DIR)/signoff/$$level.log)"; done; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(MAKE) -k LEVEL=$$level $(LEVEL_CHECKS) || status=1; \
 	done; \

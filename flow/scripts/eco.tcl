@@ -171,31 +171,37 @@ if {$misses > 0} {
 # A level may keep nets from repair, as the top keeps its partition
 # crossings. Where such a net breaks the slew limit on the routed wires, it
 # is released for one slew repair and then kept again, with the buffers that
-# the repair gave it. The timing repairs above never see it.
-set block     [ord::get_db_block]
-set kept_nets {}
-with_test_controls_free {
-    with_output_to_variable text {report_check_types -max_slew -violators}
-}
-foreach line [split $text \n] {
-    if {![regexp {^(\S+)/(\S+)\s.*VIOLATED} $line -> inst_name pin_name]} {
-        continue
-    }
-    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-    if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL"} {
-        continue
-    }
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$net isDoNotTouch] || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
-        continue
-    }
-    if {[lsearch -exact $kept_nets $net] < 0} {
-        lappend kept_nets $net
-    }
-}
-puts "Kept nets over the slew limit [llength $kept_nets]"
+# the repair gave it. The timing repairs above never see it. Legalising the
+# new buffers can move a kept net's cells and reroute a crossing beside it
+# over the limit, so the step repeats, up to three rounds.
+set block [ord::get_db_block]
 
-if {[llength $kept_nets]} {
+for {set round 1} {$round <= 3} {incr round} {
+    set kept_nets {}
+    with_test_controls_free {
+        with_output_to_variable text {report_check_types -max_slew -violators}
+    }
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)/(\S+)\s.*VIOLATED} $line -> inst_name pin_name]} {
+            continue
+        }
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$net isDoNotTouch] || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
+            continue
+        }
+        if {[lsearch -exact $kept_nets $net] < 0} {
+            lappend kept_nets $net
+        }
+    }
+    puts "Kept nets over the slew limit in round $round [llength $kept_nets]"
+    if {![llength $kept_nets]} {
+        break
+    }
+
     set drivers {}
     foreach net $kept_nets {
         lappend drivers [$net getFirstOutput]

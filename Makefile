@@ -164,10 +164,13 @@ FORCE:
 # Every layout session loads the shared script and the level's own, if any.
 SESSION_SCRIPTS := $(SCRIPTS_DIR)/load.tcl $(wildcard $(LEVEL_DIR)/session.tcl)
 
-$(STAMP_DIR)/synth.md5: $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk FORCE
+# A partition's views enter the stamps by their content, since the top's
+# make writes them anew, with new dates, each time it runs.
+$(STAMP_DIR)/synth.md5: $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk $(filter $(BUILD_DIR)/%,$(MACRO_LIBS)) FORCE
 	$(call stamp,DESIGN_TOP RTL_FILES RESET_INPUTS SYNTH_LIBS MACRO_LIBS DONT_USE)
 
-$(STAMP_DIR)/floorplan.md5: $(LEVEL_DIR)/floorplan.tcl $(SESSION_SCRIPTS) $(SDC_FILE) FORCE
+$(STAMP_DIR)/floorplan.md5: $(LEVEL_DIR)/floorplan.tcl $(SESSION_SCRIPTS) $(SDC_FILE) \
+                            $(filter $(BUILD_DIR)/%,$(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS)) FORCE
 	$(call stamp,SLOW_LIBS FAST_LIBS MACRO_LEFS)
 
 $(STAMP_DIR)/pdn.md5: $(LEVEL_DIR)/pdn.tcl $(SESSION_SCRIPTS) FORCE
@@ -220,7 +223,7 @@ define layout_stage
 	INPUT=$(2) OUTPUT=$(or $(4),$@) $(PLACE_ROUTE) $(1) 2>&1 | tee $(LOG_DIR)/$(3).log
 endef
 
-$(RESULT_DIR)/1_synth.v: $(STAMP_DIR)/synth.md5 $(filter $(BUILD_DIR)/%,$(MACRO_LIBS))
+$(RESULT_DIR)/1_synth.v: $(STAMP_DIR)/synth.md5
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	SYNTH_NETLIST=$@ SYNTH_STAGES=$(EQUIVALENCE_DIR)/inputs/stages \
 	  $(SYNTHESIZE) 2>&1 | tee $(LOG_DIR)/1_synth.log
@@ -230,7 +233,7 @@ $(RESULT_DIR)/1_synth.v: $(STAMP_DIR)/synth.md5 $(filter $(BUILD_DIR)/%,$(MACRO_
 $(STAMP_DIR)/netlist.md5: $(RESULT_DIR)/1_synth.v FORCE
 	$(call stamp)
 
-$(RESULT_DIR)/2_floorplan.odb: $(STAMP_DIR)/netlist.md5 $(STAMP_DIR)/floorplan.md5 $(filter $(BUILD_DIR)/%,$(MACRO_LEFS))
+$(RESULT_DIR)/2_floorplan.odb: $(STAMP_DIR)/netlist.md5 $(STAMP_DIR)/floorplan.md5
 	$(call layout_stage,$(LEVEL_DIR)/floorplan.tcl,$(RESULT_DIR)/1_synth.v,2_floorplan)
 
 $(RESULT_DIR)/3_pdn.odb: $(RESULT_DIR)/2_floorplan.odb $(STAMP_DIR)/pdn.md5

@@ -100,6 +100,16 @@ name  = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]
 
 # ----------------------------------------------------------------------------
+# Partition bench
+# ----------------------------------------------------------------------------
+# Drives the partition's own pins at the latest arrival of its port budget,
+# which the top's bench cannot do from the spine registers.
+[[extra_bench]]
+top      = "lpm_partition_tb"
+files    = ["tb/fakeram_256x128.sv", "tb/lpm_partition_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

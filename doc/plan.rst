@@ -453,3 +453,69 @@ value, comes nearest the planned size. Nothing was added to reach it.
 
 After scan insertion, placement and repair the partition holds about 30,700
 standard cells and 6,900 tap cells at 61.7% utilization.
+
+11. Verification
+================
+
+11.1 Benches
+------------
+
+Two self-checking benches run on the RTL. The top's bench drives the block's
+pins and checks every response against the reference model. The partition's
+bench drives the partition's own pins, which the top reaches only through
+its spine registers. The benches and their runs are listed below.
+
+.. table:: Benches
+
+   ====================  ===========  ===========================================  ==========================================================================
+   Bench                 Design       Runs                                         What the runs cover
+   ====================  ===========  ===========================================  ==========================================================================
+   ``carlow_lpm_tb``     Block        ``basic``                                    Main table under light and full traffic, model reads
+   \                     \            ``review``, seeds 1 and 2                    Directed sequences of the review findings, model cases
+   \                     \            ``mapchange``, seeds 1 and 2                 Banks moving between stages under traffic
+   \                     \            ``reset``, seeds 1 and 2                     Resets in traffic, shortest and longer
+   \                     \            ``fullload``                                 Every pipe at full load, then single pipes with writes
+   \                     \            ``workload``                                 Line rate on every pipe with streaming rewrites
+   \                     \            ``banks``                                    Every stage on every bank, parity errors and restored words
+   ``lpm_partition_tb``  Partition    seeds 1 and 2                                Table writes and reads with inputs at the latest budget arrival
+   ====================  ===========  ===========================================  ==========================================================================
+
+The partition's bench changes every input at the latest arrival of the
+partition's input budget (section 7.3), which at the functional period falls
+after the falling edge of ``clk``. It writes every node bank, every result
+macro and the root pointer in four rounds of 17 writes, so each target is
+written once from each of the four queue entries, and reads both halves of
+each word back with ``CFG_READ``. The inputs carry random values in the
+cycles without a write. It also checks the response latency of the
+partition pins and the all-zero response of an idle slot.
+
+11.2 Mutants
+------------
+
+The sign-off draws mutants of the partition's RTL and runs both benches on
+each of them. The whole sign-off of the partition left the three survivors
+below, which are drawn again with the default seed.
+
+.. table:: Surviving mutants
+
+   ======  ================================================================  ================================
+   Mutant  Change                                                            Outcome
+   ======  ================================================================  ================================
+   5       Clock pin of the word copy of queue entry 3 in column 1 inverted  Caught by ``lpm_partition_tb``
+   94      Token term of the clock gate enable of stage 7 stuck at 1         Survives
+   103     Valid term of the clock gate enable of stage 9 stuck at 1         Survives
+   ======  ================================================================  ================================
+
+Mutant 5 loads the word copy on the falling edge of ``clk``. With inputs at
+the latest budget arrival the copy then holds the previous cycle's
+``cfg_data``, so a write taken by entry 3 puts a wrong word into a bank or
+register of column 1, and its read-back fails. The top's bench cannot see
+this, because its broadcast registers change ``cfg_data`` on the rising edge.
+
+Mutants 94 and 103 hold the gate of one stage open, so the stage's
+registers also take edges while all four of its slots are idle. They then
+reload the idle slot that they already hold, and the output register gives
+an idle slot an all-zero response, so no pin changes. The only effect is
+clock power. A bench sees only the pins, so no bench test can catch these
+two, and the sign-off's proof of equivalence does not finish on the
+partition within its time limit.

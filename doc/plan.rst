@@ -512,6 +512,21 @@ the latest budget arrival the copy then holds the previous cycle's
 register of column 1, and its read-back fails. The top's bench cannot see
 this, because its broadcast registers change ``cfg_data`` on the rising edge.
 
+The sign-off's bench, mutant and coverage checks were run on the partition
+with both benches. Their figures before and after the partition's bench are
+given below. At a release only the top's bench counts, so mutant 5 then
+survives again and the first figure stays at 96.7%.
+
+.. table:: Mutant figures of the partition
+
+   =========================  =====================  =====================
+   Figure                     Top's bench only       Both benches
+   =========================  =====================  =====================
+   Mutants over all modules   29 of 30 caught        30 of 30 caught
+   Mutants in control logic   18 of 20 caught        18 of 20 caught
+   Lines and branches         100%                   100%
+   =========================  =====================  =====================
+
 Mutants 94 and 103 hold the gate of one stage open, so the stage's
 registers also take edges while all four of its slots are idle. They then
 reload the idle slot that they already hold, and the output register gives

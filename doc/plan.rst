@@ -534,3 +534,26 @@ an idle slot an all-zero response, so no pin changes. The only effect is
 clock power. A bench sees only the pins, so no bench test can catch these
 two, and the sign-off's proof of equivalence does not finish on the
 partition within its time limit.
+
+The top's whole sign-off draws its own mutants over the block's RTL, eight
+partition copies included, and runs the top's bench on them. It left three
+survivors among the 30 mutants over all modules and three among the 20 in
+control logic, and took two more as equivalent. The six survivors below
+change no pin of the block.
+
+.. table:: Surviving mutants of the top
+
+   ======  ====================================================================  ==========================================================
+   Mutant  Change                                                                Why no pin changes
+   ======  ====================================================================  ==========================================================
+   3       Test enable of the stage 4 clock gate of pipe 2 stuck at 1            The gate stays open, so only clock power changes
+   25      Flag term of ``word_pending`` in stage 2 of pipe 1 inverted           Only configuration reads use it, and only pipe 0 runs them
+   27      Bit 10 of the best-match pointer of stage 1 of pipe 3 inverted        The bit is used only when its found bit is 1
+   94      Result macro enable of pipe 2 stuck at 1                              The extra idle reads never reach ``rsp``
+   103     Configuration read decode of pipe 3 stuck at 0                        Only pipe 0 runs configuration reads
+   109     Reset term of the stage 6 gate enable of pipe 7 inverted              The gate stays open, so only clock power changes
+   ======  ====================================================================  ==========================================================
+
+The reasons were worked out from the RTL and were not shown by simulation.
+Mutants 25 and 103 change logic that the partition's own bench reaches at
+the partition's pins, where the same kind of change is drawn and caught.

@@ -47,6 +47,7 @@ final netlists and SPEFs of both levels.
    ``lpm_partition_12_static_drop.rst``       final         +9.0    0        -1.9   0         0        -      35,918  -            bcb1e27
    ``lpm_partition_13_sram_lead.rst``         final         +3.2    0        +11.8  0         -        -      37,247  -            857dc01
    ``lpm_partition_14_combined.rst``          final         +4.4    0        +12.9  0         0        5,184  35,419  63.6%        2e789d8
+   ``lpm_partition_15_signoff.rst``           sign-off      +2.5    0        +8.4   0         0        5,184  35,419  63.6%        3ac1013
    ``carlow_lpm_01_port_paths.rst``           detail_place  -823.3  -71,693  +8.4   not run   not run  2,311  17,243  87.7%        89b1c1e
    ``carlow_lpm_02_strip_registers.rst``      detail_place  +21.9   0        +9.8   0         not run  2,139  13,498  87.7%        b318c26
    ``carlow_lpm_03_clock_tree.rst``           clock_tree    -31.8   -1,382   +10.1  not run   not run  2,403  16,244  87.8%        49014f3
@@ -64,6 +65,9 @@ final netlists and SPEFs of both levels.
    ``carlow_lpm_08_signoff.rst``              sign-off      -12.7   -38.8    +13.3  0         0        2,670  17,435  87.8%        6061e64
    ``carlow_lpm_09_timing_closure.rst``       sign-off      +4.9    0        +10.7  0         0        -      -       -            4270c89
    ``carlow_lpm_10_static_drop.rst``          final         +5.9    -        +13.4  0         0        -      -       -            3e6611b
+   ``carlow_lpm_12_signoff.rst``              final         +2.7    0        +6.7   5         0        2,658  17,225  87.8%        72e8a3c
+   ``carlow_lpm_12_signoff.rst``              sign-off      +2.8    0        +6.7   5         0        2,658  17,225  87.8%        f14c33d
    ``carlow_lpm_07_flat_timing.rst``          flat          -32.4   -3,314   +1.9   -         -        -      -       -            f736b85
    ``carlow_lpm_07_flat_timing.rst``          flat          -13.2   -176.9   +12.3  -         -        -      -       -            697d413
+   ``carlow_lpm_12_signoff.rst``              flat          +2.9    0        +6.7   -         -        -      -       -            72e8a3c
    =========================================  ============  ======  =======  =====  ========  =======  =====  ======  ===========  =======

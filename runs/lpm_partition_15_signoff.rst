@@ -10,9 +10,10 @@ Partition run 15: whole sign-off from a clean build
 grid, clock tree and ECO changes of run 14. The partition was built from
 synthesis to GDS and its views in that checkout, with eight threads, and
 the sign-off command then ran whole on it with ``--record``. The final
-DEF, GDS, abstract and Liberty views of this build are the same, byte for
-byte, as those of commit 72e8a3c, whose ECO script differs only in a step
-that the partition does not use.
+DEF, netlist, abstract and Liberty views of this build are the same, byte
+for byte, as those of commit 72e8a3c, whose ECO script differs only in a
+step that the partition does not use. The GDS streamed there differs only
+in its time stamps, and the top of run 12 was streamed with this run's GDS.
 
 The flow's final stage read the same figures as run 14::
 

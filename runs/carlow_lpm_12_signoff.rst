@@ -90,7 +90,8 @@ says whether its check passed.
    Checks run                      partial          stopped in DRC   stopped in DRC   whole
    Setup at SS, func, ps           +4.9             passed           passed           +2.8
    Setup at SS, shift, ps          +23.9            passed           passed           +78.4
-   Hold at FF, ps                  +10.7            passed           passed           +6.7
+   Hold at SS, both modes, ps      +32.7            passed           passed           +35.0
+   Hold at FF, both modes, ps      +10.7            passed           passed           +6.7
    Port skew, ps                   24.5             passed           passed           35.1
    Clock skew, ps                  39.2             passed           passed           54.0
    Slew over 320 ps, pins          1                2                1                0
@@ -101,7 +102,8 @@ says whether its check passed.
    ==============================  ===============  ===============  ===============  ===============
 
 The port skew of 35.1 ps leaves 0.9 ps to its limit of 36 ps, and setup at
-SS leaves 2.8 ps. The project's check of the IR split reads::
+SS leaves 2.8 ps. No endpoint misses setup in either mode, so TNS is 0.
+The project's check of the IR split reads::
 
    PASS  lpm_partition  0.54% static drop on the worst rail (target at most 1.0%)
    PASS  carlow_lpm     1.77% static drop on the worst rail (target at most 2.0%)

@@ -59,3 +59,7 @@ min = 1190.0
 
 [[goal]]
 figure = "bench_lookup_mpps"
+
+[[goal]]
+figure = "die_area_um2"
+max = 406000.0

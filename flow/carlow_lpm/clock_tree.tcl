@@ -329,6 +329,48 @@ dict for {group iterms} $sinks {
               [join [lmap error $errors {format "%.1f" $error}] " / "]]
 }
 
+# The strips' paths run through long M7 crossings, whose delay scales less
+# over the corners than the cells of the partitions' trees, so a strip that
+# is balanced by SLVT cells stays early at the slow corner and late at the
+# fast one. A delay cell of a higher threshold adds more at the slow corner
+# than at the fast one. The request registers' delay cells are taken to LVT
+# or RVT, one step at a time, while the step brings the worse corner nearer,
+# since their lead takes the port skew near its limit. The response
+# registers' outputs have no setup to spare at the slow corner, and every
+# other group's registers are timed against the partitions on both corners,
+# so their cells stay SLVT.
+set delay_flavours {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+
+dict for {group count} $added {
+    if {[lindex $group 1] ne "north"} {
+        continue
+    }
+    set errors [group_errors $group]
+    set cells  [lsearch -all -inline -glob [lmap inst $clock_cells {$inst getName}] [format "clock_delay_%d_%s_*" {*}$group]]
+    set swaps  0
+    foreach name $cells {
+        set inst     [$block findInst $name]
+        set original [[$inst getMaster] getName]
+        set best     {}
+        foreach flavour $delay_flavours {
+            $inst swapMaster [[ord::get_db] findMaster $flavour]
+            set next [group_errors $group]
+            if {[worst_error $next] < [worst_error [expr {$best eq {} ? $errors : [lindex $best 1]}]]} {
+                set best [list $flavour $next]
+            }
+        }
+        if {$best eq {}} {
+            $inst swapMaster [[ord::get_db] findMaster $original]
+            break
+        }
+        $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+        set errors [lindex $best 1]
+        incr swaps
+    }
+    puts [format "Clock group column %d %-10s %3d delay cells slower, off the latest by %s ps" {*}$group $swaps \
+              [join [lmap error $errors {format "%.1f" $error}] " / "]]
+}
+
 foreach inst $clock_cells {
     $inst setDoNotTouch 1
 }

@@ -56,3 +56,10 @@ HOLD_CELLS            = HB*xp67_ASAP7_75t_*
 # layout no longer needs, most of them on the request inputs.
 EXTRACTION            = openrcx
 TRIM_HOLD_CELLS       = 1
+
+# The constraints are read again on the extracted wires, so that the ECO
+# repairs against the same reference register as the final stage and
+# sign-off. Read on the routed database before extraction, the ECO took
+# another register than the final stage, and the response outputs, whose
+# setup decides the top's slack, lost 10 ps between the two.
+BUDGETS_ON_WIRES      = 1

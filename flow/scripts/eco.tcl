@@ -176,31 +176,10 @@ if {$misses > 0} {
 # over the limit, so the step repeats, up to three rounds.
 set block [ord::get_db_block]
 
-for {set round 1} {$round <= 3} {incr round} {
-    set kept_nets {}
-    with_test_controls_free {
-        with_output_to_variable text {report_check_types -max_slew -violators}
-    }
-    foreach line [split $text \n] {
-        if {![regexp {^(\S+)/(\S+)\s.*VIOLATED} $line -> inst_name pin_name]} {
-            continue
-        }
-        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-        if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL"} {
-            continue
-        }
-        set net [$iterm getNet]
-        if {$net eq "NULL" || ![$net isDoNotTouch] || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
-            continue
-        }
-        if {[lsearch -exact $kept_nets $net] < 0} {
-            lappend kept_nets $net
-        }
-    }
-    puts "Kept nets over the slew limit in round $round [llength $kept_nets]"
-    if {![llength $kept_nets]} {
-        break
-    }
+# Releases the kept nets for one repair, keeps them again with the buffers
+# that it gave them, and routes and extracts the changes.
+proc repair_kept_nets {kept_nets repair} {
+    global block violations repaired
 
     set drivers {}
     foreach net $kept_nets {
@@ -213,11 +192,8 @@ for {set round 1} {$round <= 3} {incr round} {
     }
 
     global_route -start_incremental
-    with_test_controls_free {
-        repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-    }
+    with_test_controls_free $repair
 
-    # Keep nets and new buffers
     set kept_buffers 0
     set pending [lmap driver $drivers {$driver getNet}]
     while {[llength $pending]} {
@@ -240,6 +216,93 @@ for {set round 1} {$round <= 3} {incr round} {
     route_changes $violations
 
     extract_wires $repaired -allow_connection_faults
+}
+
+proc is_kept_signal {net} {
+    return [expr {$net ne "NULL" && [$net isDoNotTouch] && [$net getSigType] eq "SIGNAL" && [$net getFirstOutput] ne "NULL"}]
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+    set kept_nets {}
+    with_test_controls_free {
+        with_output_to_variable text {report_check_types -max_slew -violators}
+    }
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)/(\S+)\s.*VIOLATED} $line -> inst_name pin_name]} {
+            continue
+        }
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {[is_kept_signal $net] && [lsearch -exact $kept_nets $net] < 0} {
+            lappend kept_nets $net
+        }
+    }
+    puts "Kept nets over the slew limit in round $round [llength $kept_nets]"
+    if {![llength $kept_nets]} {
+        break
+    }
+    repair_kept_nets $kept_nets {
+        repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Hold on kept nets
+# ----------------------------------------------------------------------------
+# Hold repair passes over kept nets (RSZ-0064). At the top the scan
+# crossings between the strips of two columns run straight from one
+# register to the next, and their hold follows the skew between the
+# columns' leaf trees alone. Each load pin of a kept net that holds less
+# than the margin gets hold cells in front of it, one at a time, up to
+# three. A hold repair of the whole block would pad every endpoint near the
+# margin again, the request inputs most, at the cost of their setup.
+set ::hold_cell HB1xp67_ASAP7_75t_R
+set ::hold_pins {}
+set kept_nets   {}
+
+proc hold_slack {pin_name} {
+    set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+    return [expr {min([get_property $pin slack_min_rise], [get_property $pin slack_min_fall])}]
+}
+
+with_test_controls_free {
+    foreach net [$block getNets] {
+        if {![is_kept_signal $net]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getInst] isBlock]} {
+                continue
+            }
+            set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            if {[hold_slack $pin_name] < $::env(HOLD_MARGIN)} {
+                lappend ::hold_pins $pin_name
+                if {[lsearch -exact $kept_nets $net] < 0} {
+                    lappend kept_nets $net
+                }
+            }
+        }
+    }
+}
+puts "Kept nets under the hold margin [llength $kept_nets], at [llength $::hold_pins] pins"
+
+if {[llength $kept_nets]} {
+    repair_kept_nets $kept_nets {
+        unset_dont_use $::env(HOLD_CELLS)
+        foreach pin_name $::hold_pins {
+            for {set step 0} {$step < 3 && [hold_slack $pin_name] < $::env(HOLD_MARGIN)} {incr step} {
+                insert_buffer -buffer_cell $::hold_cell \
+                              -load_pins   [get_pins [string map {[ \\[ ] \\]} $pin_name]] \
+                              -buffer_name hold_kept \
+                              -net_name    hold_kept
+            }
+            puts [format "Hold at %s %.1f ps after %d cells" $pin_name [hold_slack $pin_name] $step]
+        }
+        set_dont_use $::env(HOLD_CELLS)
+    }
 }
 
 # ----------------------------------------------------------------------------

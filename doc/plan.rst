@@ -146,10 +146,11 @@ own model of the macro (design review finding R1).
 5.1 Block
 ---------
 
-The block outline is about 920 x 450 um. Column ``c`` (0 to 3, west to east)
-holds the partition of pipe ``2c`` in the north row and of pipe ``2c+1`` in
-the south row. North-row copies are placed R0 and south-row copies MX, so every
-partition turns its pin edge toward the spine. Requests enter on the north
+The block is four columns of two partitions, with the spine between the two
+rows and a port strip along the north and south edges. Column ``c`` (0 to 3,
+west to east) holds the partition of pipe ``2c`` in the north row and of pipe
+``2c+1`` in the south row. North-row copies are placed R0 and south-row copies
+MX, so every partition turns its pin edge toward the spine. Requests enter on the north
 edge above their column and responses leave on the south edge below it, in
 pipe order.
 
@@ -158,12 +159,12 @@ pipe order.
    =======================  ==========================================================================================================
    Region                   Contents
    =======================  ==========================================================================================================
-   North strip, 6 um        Request and scan-in port buffers, first request register of each pipe, clock port at the middle
+   North strip              Request and scan-in port buffers, first request register of each pipe, clock port at the middle
    North row                Partitions of pipes 0, 2, 4 and 6, R0
-   Spine, 20 to 40 um       Second request registers, decoder, broadcast, credit return, reset synchronizer and pipeline, clock H-tree
+   Spine                    Second request registers, decoder, broadcast, credit return, reset synchronizer and pipeline, clock H-tree
    South row                Partitions of pipes 1, 3, 5 and 7, MX
-   South strip, 6 um        Response and scan-out port buffers, response register of each pipe
-   Channels, 12 um at most  Top routing and repeaters between columns
+   South strip              Response and scan-out port buffers, response register of each pipe
+   Channels                 Top routing and repeaters between columns
    =======================  ==========================================================================================================
 
 The first request register of each pipe stands in the north strip under the
@@ -183,12 +184,10 @@ configuration broadcast.
 5.2 Partition
 -------------
 
-The partition is about 220 x 200 um. Its macros stand in two bands of eight,
-one along the outer edge and one along the pin edge. Each band is four pairs
-whose pin edges face a shared channel of about 16 um, two pairs on each side of
-a central column of about 22 um. A pair is 2 x 16.72 + 16 = 49.4 um wide, so
-four pairs and the column take 4 x 49.4 + 22 = 220 um. Two bands of 84 um and
-a logic band of about 30 um take 198 um.
+The partition's macros stand in two bands of eight, one along the outer edge
+and one along the pin edge, with a logic band between them. Each band is four
+pairs whose pin edges face a shared channel, two pairs on each side of a
+central column that runs from the pin edge to the logic band.
 
 .. table:: Partition regions
 
@@ -196,10 +195,10 @@ a logic band of about 30 um take 198 um.
    Region                                                             Contents
    =================================================================  ======================================================================================
    Outer band                                                         Node banks 0 to 7
-   Logic band, 30 um                                                  Stage pipeline, configuration queue
+   Logic band                                                         Stage pipeline, configuration queue
    Pin-side band                                                      Node banks 8 to 11 and the four result macros, result macros nearest the response pins
-   Central column, 22 um                                              Input and output registers under their pins
-   Channels, 16 um                                                    Bank address muxes, half selects, write-data buffers
+   Central column                                                     Input and output registers under their pins
+   Channels                                                           Bank address muxes, half selects, write-data buffers
    =================================================================  ======================================================================================
 
 All pins are on the spine-facing edge. The request and response buses are in
@@ -209,10 +208,70 @@ under all four channel columns, and the scan pins that of the eastern
 channel, under the top's scan ports of the column. The partition routes on M1 to M6 and leaves one third of its M6
 tracks free for the top, which its abstract shows.
 
+5.3 Outline
+-----------
+
+The outlines of both levels follow from the macros, the least widths of the
+channels, the column and the bands, and the site, row and track steps. The
+floorplan scripts compute them from the sizes of the macro and of the
+partition as their views give them. The specification's limits hold the
+outline as a goal on the die area, at most 44,000 um2 for ``lpm_partition``
+and at most 406,000 um2 for ``carlow_lpm``.
+
 The partition is sized for 62% utilization at first placement, counting
-standard cells, taps and macros over the core. The macros take 16 x 16.72 x 84.0
-= 22,472 um2 of the 44,000 um2 core, which leaves about 4,800 um2 for standard
-cells at that figure.
+standard cells, taps and macros over the core. A macro pair is two macros of
+16.72 um and a channel of 16.2 um. Four pairs and a central column of at least
+22 um give the width, rounded up to whole sites of 0.054 um. Two macro bands of
+84.0 um and a logic band of at least 30 um give the core's height, rounded up
+to whole rows of 0.27 um. Two rows below the core keep the pins on the south
+edge clear of the power straps, which end at the core, and one row above it
+holds the straps' via enclosures. The figures are given below.
+
+.. table:: Partition outline
+
+   ===================  ==============================  ==========
+   Figure               Terms                           Value
+   ===================  ==============================  ==========
+   Width                4 x (2 x 16.72 + 16.2) + 22.03  220.59 um
+   Central column       220.59 - 4 x 49.64              22.03 um
+   Core height          734 rows of 0.27 um             198.18 um
+   Logic band           core less two bands, on tracks  30.14 um
+   Die height           198.18 + 3 x 0.27               198.99 um
+   Core area            220.59 x 198.18                 43,717 um2
+   Macro area           16 x 16.72 x 84.0               22,472 um2
+   Die area             220.59 x 198.99                 43,895 um2
+   ===================  ==============================  ==========
+
+The macros take 51.4% of the core. At 62% the standard cells and taps have
+4,632 um2, and the first placement of the signed-off partition reads 63.0%
+(27,538 of 43,717 um2). The goal leaves 105 um2, which is room for one more
+row but not two.
+
+The block's width is four columns. The column pitch is the partition's width
+and a channel of at least 10 um, rounded up to whole steps of 1.728 um, the
+common step of the sites and of the M5 and M7 tracks, so that every copy's
+pins land on the top's tracks. The height is two partitions, a spine of 112
+rows and a port strip of 24 rows at each edge. The figures are given below.
+
+.. table:: Block outline
+
+   ===================  ==============================  ===========
+   Figure               Terms                           Value
+   ===================  ==============================  ===========
+   Column pitch         134 x 1.728                     231.552 um
+   Channel              231.552 - 220.59                10.962 um
+   Width                3 x 231.552 + 220.59            915.246 um
+   Spine                112 rows of 0.27 um             30.24 um
+   Port strip           24 rows of 0.27 um              6.48 um
+   Height               2 x (6.48 + 198.99) + 30.24     441.18 um
+   Die area             915.246 x 441.18                403,788 um2
+   ===================  ==============================  ===========
+
+The outline is 2.07 times as wide as it is high, and the channels stay
+within the 12 um limit. The goal leaves 2,212 um2, less than one more step of
+the column pitch would take (3 x 1.728 x 441.18 = 2,287 um2). Sign-off reads
+both die areas as given here (records "Partition run 15: whole sign-off from
+a clean build" and "Top run 12: whole sign-off on partition run 14").
 
 6. Clocks
 =========

@@ -494,24 +494,35 @@ bit's way to them and a free entry is never read (section 3.3).
 10. Size
 ========
 
-The planned size is 34,000 cells per partition and 24,000 in the top, about
-296,000 with ``PIPES`` = 8, and 128 SRAM macros. The first synthesis gave the
-figures below. The block is smaller than planned, mostly because the top
-holds only registers and the decoder, so ``PIPES`` = 8, the largest accepted
-value, comes nearest the planned size. Nothing was added to reach it.
+The requirements estimated 34,000 cells per partition and 24,000 in the top,
+about 296,000 with ``PIPES`` = 8, and 128 SRAM macros. Cells are counted at
+synthesis, ``PIPES`` is set within 5 to 8 to come nearest the estimate, and
+the documents take the measured figures. The frozen RTL of commit 697d413
+gives the figures below with ``PIPES`` = 8, the top of its range, as the
+sign-off of each level counts them, beside the estimate. Nothing was added
+or cut to approach it.
 
-.. table:: Cells at the first synthesis
+.. table:: Cells at synthesis
 
-   ====================  =======  =========  ===================
-   Level                 Cells    Registers  Scan chains
-   ====================  =======  =========  ===================
-   ``lpm_partition``     24,668   4,449      16, up to 279 flops
-   ``carlow_lpm`` logic  8,572    3,009      12, up to 251 flops
-   Block, ``PIPES`` = 8  205,916  38,601     140
-   ====================  =======  =========  ===================
+   ====================  ========  ========  =========
+   Level                 Estimate  Measured  Registers
+   ====================  ========  ========  =========
+   ``lpm_partition``     34,000    27,277    6,021
+   ``carlow_lpm`` logic  24,000    8,434     3,009
+   Block, ``PIPES`` = 8  296,000   226,650   51,177
+   ====================  ========  ========  =========
 
-After scan insertion, placement and repair the partition holds about 30,700
-standard cells and 6,900 tap cells at 61.7% utilization.
+Of the 69,350 cells by which the block falls short of the estimate, 15,566
+lie in the top, which holds little but registers, 2,304 of its 3,009 being
+the pipes' strip and spine registers, and comes to a third of its estimate.
+The other 53,784 are spread over the eight partitions, each a fifth under
+its estimate, and the flat synthesis reports only the partition's registers
+by module, so that share is not located further.
+
+After scan insertion, the clock tree, hold repair and the ECO, the
+signed-off partition holds 35,419 standard cells and the top 17,225, taps
+not counted (records "Partition run 15: whole sign-off from a clean build"
+and "Top run 12: whole sign-off on partition run 14").
 
 11. Verification
 ================

@@ -1,0 +1,375 @@
+.. ============================================================================
+.. integration.rst  Integration notes for placing the block in the chip
+.. ============================================================================
+
+===============================
+CARLOW-LPM integration notes
+===============================
+
+1. Design
+=========
+
+CARLOW-LPM is the longest-prefix-match engine of the 6.4 Tb/s leaf switch. It
+is delivered as one hard block, ``carlow_lpm``, which holds eight copies of the
+hardened partition ``lpm_partition`` and serves eight ingress pipes at
+1,389 MHz (720 ps) in ASAP7. Each pipe sends one 96-bit request per cycle on
+the north edge and receives its 96-bit response 37 cycles later on the south
+edge. The behaviour at the pins is given in the CARLOW-LPM interface
+specification, and the implementation in the CARLOW-LPM implementation
+specification.
+
+These notes give what the chip needs to place, clock, power, reset and test
+the block, and the views that are handed over. Both levels are signed off.
+The partition passed its whole sign-off at commit 3ac1013 (record "Partition
+run 15: whole sign-off from a clean build"), and the top passed at commit
+f14c33d on the layout built by commit 72e8a3c (record "Top run 12: whole
+sign-off on partition run 14"). The two builds share the partition's final
+layout and views. Unless a figure names another source, it comes from those
+two runs, and positions come from the top's final DEF of the build of
+commit 72e8a3c.
+
+2. Outline and pins
+===================
+
+2.1 Outline
+-----------
+
+The block is a rectangle of 915.246 x 441.180 um (403,788 um2), delivered in
+orientation R0 with its origin at the south-west corner. Its derivation is
+given in section 5.3 of the implementation specification. The block's signal
+wires lie on M2 to M7 and its power mesh on M8 and M9. The block's
+regions, from south to north, are listed below. Each row holds four
+partitions, one per column at a pitch of 231.552 um.
+
+.. table:: Regions of the block
+
+   ===========  =================  ==========================================================
+   Region       y, um              Contents
+   ===========  =================  ==========================================================
+   South strip  0 to 6.48          Response registers and scan-out buffers of each pipe
+   South row    6.48 to 205.47     Partitions of pipes 1, 3, 5 and 7, orientation MX
+   Spine        205.47 to 235.71   Spine registers, configuration decoder, reset, clock tree
+   North row    235.71 to 434.70   Partitions of pipes 0, 2, 4 and 6, orientation R0
+   North strip  434.70 to 441.18   Request registers and scan-in buffers of each pipe
+   ===========  =================  ==========================================================
+
+2.2 Pin map
+-----------
+
+Every signal pin is a rectangle of 0.032 x 0.128 um on M7, on a track of the
+0.064 um grid, and reaches the die's edge. Requests are on the north edge
+above their pipe's column and responses on the south edge below it, in pipe
+order from west to east. The clock, the reset and the test controls are at
+the middle of the north edge. The pins of the ports other than the buses are
+listed below. The x given is the middle of the pin.
+
+.. table:: Single pins
+
+   =============  =====  ========  =========================================
+   Pin            Edge   x, um     Function
+   =============  =====  ========  =========================================
+   ``clk``        north  457.616   Functional and shift clock
+   ``rst_n``      north  455.696   Asynchronous reset, active low
+   ``scan_en``    north  454.928   Scan shift enable
+   ``test_mode``  north  454.096   Holds every clock gate open
+   =============  =====  ========  =========================================
+
+The buses of each pipe are spread evenly over the spans below. A pipe's
+request and response pins share their x, bit ``96p`` at the west end and bit
+``96p+95`` at the east end. The scan chains of a column's two partitions sit
+at the column's east end, ``scan_in`` on the north edge and ``scan_out`` on
+the south edge at the same x, in chain order from west to east.
+
+.. table:: Bus spans
+
+   ====  ======  =====================  ========================  ==================  =====================
+   Pipe  Column  ``req`` and ``rsp``    x, um                     Scan chains         x, um
+   ====  ======  =====================  ========================  ==================  =====================
+   0     0       ``[95:0]``             2.512 to 105.232          0 to 21             196.816 to 207.312
+   1     0       ``[191:96]``           115.216 to 193.168        22 to 43            207.824 to 218.320
+   2     1       ``[287:192]``          234.064 to 336.784        44 to 65            428.368 to 438.864
+   3     1       ``[383:288]``          346.768 to 424.720        66 to 87            439.376 to 449.872
+   4     2       ``[479:384]``          465.616 to 568.336        88 to 109           659.920 to 670.416
+   5     2       ``[575:480]``          578.320 to 656.272        110 to 131          670.928 to 681.424
+   6     3       ``[671:576]``          697.168 to 799.888        132 to 153          891.472 to 901.968
+   7     3       ``[767:672]``          809.872 to 887.824        154 to 175          902.480 to 912.976
+   ====  ======  =====================  ========================  ==================  =====================
+
+The top's own chains 176 to 187 sit beside the clock. Their ``scan_in`` pins
+lie on the north edge from x = 459.280 to 462.800 um, and their ``scan_out``
+pins on the south edge from x = 455.888 to 459.408 um. The supply pins are
+described in section 5.
+
+3. Port timing
+==============
+
+The port budgets count from the mean clock arrival at the block's own
+registers, not from the ``clk`` pin, so the chip's clock tree takes that
+mean arrival as the block's clock latency. Sign-off reads the mean
+arrival at the top's registers as 450.0 ps after the ``clk`` pin at SS,
+362.3 ps at TT and 315.3 ps at FF. An input budget gives the latest and the
+earliest time after that arrival at which the value at the pin may change.
+An output budget gives the time that the chip takes after the pin, so the
+block settles the output by the period less the maximum and holds it until
+the negative of the minimum. The budgets of the two modes are listed below,
+in ps.
+
+.. table:: Port budgets
+
+   ==========================================  ======  =========  =========  ==========  ==========
+   Ports                                       Mode    Input max  Input min  Output max  Output min
+   ==========================================  ======  =========  =========  ==========  ==========
+   ``req``                                     func    290        0
+   ``rsp``                                     func                          360         0
+   ``scan_en``, ``test_mode``, ``scan_in``     func    360        0
+   ``scan_out``                                func                          360         0
+   Every port but ``clk`` and ``rst_n``        shift   2,000      0          2,000       0
+   ==========================================  ======  =========  =========  ==========  ==========
+
+A request must therefore reach its pin within 290 ps of the mean arrival of
+the edge that launched it, and the response is settled 360 ps after the mean
+arrival of its launching edge and holds its old value until that arrival.
+In the ``func`` mode ``scan_en`` and ``test_mode`` are held at 0, and only
+the hold of ``scan_in`` and ``scan_out`` is timed, because no scan value then
+reaches a register and ``scan_out`` carries no function. Their setup is
+timed in the ``shift`` mode. ``rst_n`` has no budget. It is asynchronous, and
+its wire from the pin to the first synchronizer flop is bounded to 720 ps in
+both modes.
+
+The budgets were timed with every input driven by the kit's
+``BUFx2_ASAP7_75t_L`` and a load of 5 fF on every output, with 5% on-chip
+variation on cells and wires. The worst port slacks of the top's sign-off
+are given below.
+
+.. table:: Port slack at sign-off
+
+   ================  ======  ===========  ============
+   Check             Corner  Slack, ps    Pin
+   ================  ======  ===========  ============
+   ``req`` setup     SS      +40.7        ``req[487]``
+   ``req`` hold      FF      +18.2        ``req[679]``
+   ``rsp`` setup     SS      +40.4        ``rsp[697]``
+   ``rsp`` hold      FF      +66.7        ``rsp[574]``
+   ================  ======  ===========  ============
+
+4. Clock
+========
+
+4.1 Assumptions at the port
+---------------------------
+
+The clock enters at ``clk`` in the middle of the north edge, where it drives
+one ``BUFx16f_ASAP7_75t_SL`` input, 2.7 fF with its wire at SS as read from
+the top's final netlist and extracted wires. The block's constraints assume
+the clock at its port as listed below. They set no source latency and no
+clock transition, so the latency from the chip's clock source to ``clk`` and
+the edge at the pin are left to the chip.
+
+.. table:: Clock at the port
+
+   ======================  ==================================================================
+   Item                    Assumption
+   ======================  ==================================================================
+   Period                  720 ps in ``func``, 5.0 ns in ``shift``
+   Uncertainty             20 ps for setup, 8 ps for hold, in both modes
+   Source latency          None, as the budgets count from the block's mean register arrival
+   Transition              None, as the pin is driven by the model of a ``BUFx2_ASAP7_75t_L``
+   On-chip variation       5% on cells and wires, 10% on the SRAM macro
+   ======================  ==================================================================
+
+The block owns its clock tree from the ``clk`` pin to every flop and SRAM
+clock pin of both levels. A trunk runs from the pin to the middle of the
+spine, where an H-tree feeds the partitions' clock pins and the leaf trees
+of the spine and the strips. The leaf trees are delayed to match the
+partitions' own latency. The clock gates in the partitions follow their
+slot enables in ``func`` and are held open by ``test_mode`` and ``scan_en``.
+
+4.2 Latency table
+-----------------
+
+The clock latency table of the top follows. It is generated from the build,
+and the hand-off carries the same figures as a CSV file.
+
+.. include:: clock_latency.rst
+
+5. Power
+========
+
+5.1 Grid and bumps
+------------------
+
+The block takes its supply at bumps on its own M9 straps. ``VDD`` and ``VSS``
+are each 23 straps of M9, 1.6 um wide, running the full height of the die,
+and these straps are the block's supply pins. An M8 mesh of the same width
+and pitch crosses them, with one more M8 pair along the middle of each port
+strip and of the spine. M7 straps of 0.544 um at a 10.8 um pitch per net
+carry the supply down to the partitions' M6 power pins and to the rails of
+the strips and the spine. The straps and bumps are listed below.
+
+.. table:: Supply straps and bumps
+
+   =======  ==========================  ===================================  =====
+   Net      M9 straps at x, um          Bumps at y, um, on every strap       Bumps
+   =======  ==========================  ===================================  =====
+   ``VDD``  10 to 890, every 40 um      10.27 to 410.27, every 40 um         253
+   ``VSS``  30 to 910, every 40 um      30.27 to 430.27, every 40 um         253
+   =======  ==========================  ===================================  =====
+
+Each bump stands on a crossing of an M9 strap and an M8 mesh strap of its
+net, over their vias. The top's power grid script writes the bump list, and
+``make LEVEL=carlow_lpm bumps`` copies it into
+``signoff/carlow_lpm.bumps.toml``. The list gives each bump as three points
+6 um apart along its strap, which sign-off takes as the sources of the drop
+analysis.
+
+5.2 Current and drop
+--------------------
+
+On the line-rate workload of the block's bench (``workload``) the block
+takes 1,048.6 mW at TT, 128.6 mW in each partition. At the 0.70 V of the
+drop analysis that is 1.50 A in each rail, 5.9 mA per bump on average, and
+0.184 A for each partition. These figures are estimates, because the SRAM
+macro has a typical view only and its power is what that view and the
+specification's 3 mW per macro give, and because the activity comes from a
+simulation without cell delays, which leaves out glitch power.
+
+The specification allows a static drop of 3% per rail from the bumps to the
+cells, shared as 2.0% from the bumps to the partition pins and the top's
+cells and 1.0% inside the partition. The drop that sign-off reads at each
+level is given below. Each level is analysed with ideal supplies at its own
+pins, and the drops add.
+
+.. table:: Static drop
+
+   ==================================  =====  ================  ================
+   Level                               Share  ``VDD``           ``VSS``
+   ==================================  =====  ================  ================
+   ``carlow_lpm``, bumps to pins       2.0%   1.73%, 12.1 mV    1.77%, 12.4 mV
+   ``lpm_partition``, pins to cells    1.0%   0.54%, 3.78 mV    0.52%, 3.65 mV
+   Sum                                 3.0%   2.27%             2.29%
+   ==================================  =====  ================  ================
+
+The project's check of the split adds the worst rail of each level and reads
+2.31% against 3%. The drop is an estimate for the same reasons as the
+power. The chip's own drop from its supply to the bumps is outside this
+budget.
+
+6. Scan
+=======
+
+The block has full scan in 188 chains, each between its own ``scan_in`` and
+``scan_out`` pin. The chains are listed below.
+
+.. table:: Scan chains
+
+   ===========  ==============================  =============  ===============
+   Chains       Owner                           Flops a chain  Flops in all
+   ===========  ==============================  =============  ===============
+   0 to 175     Partition ``p`` holds 22p to    273 or 274     6,021 each
+                22p+21
+   176 to 187   Top                             250 or 251     3,009
+   ===========  ==============================  =============  ===============
+
+Chains shift in the ``shift`` mode at 200 MHz (5.0 ns), with ``scan_en`` and
+``test_mode`` both at 1. ``test_mode`` holds every clock gate open, so every
+flop shifts on each edge. In functional operation both are held at 0. Each
+flop passes the chain on from its inverted output, so a chain inverts or
+not by the number of its flops. The order of the flops in each chain and
+the inversions at each position are written by the scan stitch into
+``build/LEVEL/scan_chains.tsv``. At each end a partition's chain passes two
+non-inverting buffers between the block's pin and the partition's pin.
+
+The scan shift simulation shifted 64 bits through each of the 188 chains of
+the final netlists and found none wrong. In the ``shift`` mode sign-off
+reads a setup slack of +78.4 ps at SS and a hold slack of +6.7 ps at FF.
+No test patterns were generated, and capture with ``scan_en`` at 0 and
+``test_mode`` at 1 is no mode of the constraints, so it was not timed.
+
+7. Reset
+========
+
+``rst_n`` is asynchronous and active low. It passes a two-flop synchronizer
+and two register stages to every register of the block, so the whole block
+enters and leaves reset on one edge. The clock must run while ``rst_n`` is
+low, because every reset inside the block is synchronous. The reset timing
+is given below, where ``E0`` is the first rising edge of ``clk`` at which the
+synchronizer samples the new level of ``rst_n``.
+
+.. table:: Reset timing
+
+   ================================  ===================================================
+   Event                             Edge or length
+   ================================  ===================================================
+   Minimum low time of ``rst_n``     2 cycles of ``clk``
+   Registers cleared after a fall    ``E0 + 4``
+   Block leaves reset after a rise   ``E0 + 4``, the first edge with normal updates
+   First request taken after a rise  The request on ``req`` in the cycle before ``E0 + 4``
+   First response after a rise       37 cycles after the first request taken
+   ================================  ===================================================
+
+Until the first reset the responses are unknown, so the chip must hold
+``rst_n`` low for the minimum time with ``clk`` running before it uses the
+block. After a reset ``rsp`` is all zero until the first response, and the
+stage-to-bank map and the root pointer return to their reset values while
+the SRAM contents are kept, as the interface specification gives in its
+section 8. The reset check simulated the final netlist from an unknown
+state and found all eight response valid bits known and low in every one of
+the 48 cycles after a reset of 2 cycles.
+
+8. Hand-off views
+=================
+
+``make handoff`` builds both levels as far as the views need and writes the
+views of each level into ``build/handoff/LEVEL``, where ``LEVEL`` is
+``lpm_partition`` or ``carlow_lpm``. The views are listed below.
+
+.. table:: Hand-off views
+
+   ===================  ========================================================================
+   View                 Contents
+   ===================  ========================================================================
+   GDS                  Final layout, the top's with the partition's layout inside
+   LEF                  Abstract with the outline, the pins and the obstructions
+   Liberty              Timing at slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast
+                        (FF, 0.77 V, 0 C)
+   Netlist              Final Verilog netlist
+   SPEF                 Extracted wires of the final layout
+   SDC                  Constraints of the ``func`` and the ``shift`` mode
+   Clock latency table  CSV of the top's clock latencies, top only
+   ===================  ========================================================================
+
+The partition's Liberty views are its timing model, made from its own
+constraints without their driving cells, and its port budgets are derived
+in section 7.3 of the implementation specification. The kit has no layout
+for the SRAM macro ``fakeram_256x128``, so the partition's GDS holds it as
+an empty cell of that name, which the chip's assembly replaces with the
+memory's layout.
+
+9. Checks
+=========
+
+Both levels passed the whole sign-off, and the project's own checks of scan
+shift, reset, flat timing, the clock report and the drop split passed on the
+same build. The items below were not checked, or were checked only in part.
+
+.. table:: Items not checked
+
+   ====================  ==========================================================================================================
+   Item                  What was left out
+   ====================  ==========================================================================================================
+   DRC windows           The deck ran on 92 of the partition's 460 windows and on 828 of the top's 4,140. The others were not drawn.
+   DRC stock markers     55,890 markers in the partition and 530,962 in the top lie in rules that stock blocks also break. They
+                         were not judged.
+   LVS                   The kit has no LVS deck. Metal and vias were traced to the cells' pins, and no device was extracted. The
+                         SRAM is taken as its LEF pins, and the top traces the partitions to their pins only.
+   Antennas              The kit has no antenna rules.
+   Glitch power          The activity comes from a simulation without cell delays.
+   SRAM model            The macro's view is typical only. Its timing is derated by 10%, so the timing inside the partitions
+                         rests on an estimate, and the power, current and drop figures of section 5 are estimates.
+   Parasitic corners     One set of resistance and capacitance rules serves the slow and the fast corner.
+   Equivalence           The final netlists were proved equal to the synthesized ones with ``scan_en`` and ``test_mode`` at 0,
+                         without the scan outputs, which the scan shift simulation covers.
+   Scan capture          No test patterns, and the capture mode is not timed.
+   Crossings             Two entries of the top's crossing list, the scan inputs and the reserved response bits of the
+                         partitions, are listed with a reason and were not verified.
+   ====================  ==========================================================================================================

@@ -309,8 +309,16 @@ arrival at the register nearest the mean to their own late arrival, and the
 lead takes back part of the derates on both, which hold cells would otherwise
 make up on every request bit. They meet no partition, so they are held to the
 port skew of 36 ps that sign-off allows rather than to the window of section
-7.3. The routed tree sets single request registers up to 13 ps further
-ahead than their group, which a lead of 25 ps took past that limit.
+7.3, and the block aims at 30 ps to leave room for later changes.
+
+The strips' branches cross a partition on M7, and that wire's delay scales
+less over the corners than the cells of the partitions' trees. A strip that
+SLVT delay cells bring to its place at FF therefore stays early at SS, by up
+to 14 ps in column 1, and the request registers there led the mean by 35 ps.
+The request strips' delay cells are therefore taken to LVT or RVT one at a
+time while that brings the worse corner nearer, since a slower flavour adds
+more delay at SS than at FF. The response strips keep SLVT cells, because
+their outputs have no setup to spare at SS.
 
 Clock gates, one for each stage register group and enabled by slot activity,
 are in every partition. In the ``shift`` mode ``scan_en`` and ``test_mode``

@@ -139,6 +139,7 @@ FLAT_TOP_SPEF     ?= $(RESULT_DIR)/$(CHECK_STAGE).spef
 FLAT_NETLISTS     ?= $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/final.v) $(FLAT_TOP_NETLIST)
 FLAT_SPEFS        ?= $(foreach p,$(PARTITIONS),$(p)=$(BUILD_DIR)/$(p)/final.spef)
 FLAT_TIMEOUT      := 3600
+FLAT_CLOCK_SCRIPT ?= scripts/clock_report.tcl
 FLAT_LOGS          = $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(FLAT_DIR)/$(m)_$(c).log))
 
 # Clock targets of the plan, section 6.
@@ -152,7 +153,7 @@ define flat_session
 FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORTS=$(FLAT_DIR)/$(1)_$(2) FLAT_SDC=constraints/$(LEVEL)/$(1).sdc \
   FLAT_LIBS="$(call kit_libs,$(2),$(FLAVOURS)) $(KIT_MACRO_LIBS)" FLAT_NETLISTS="$(FLAT_NETLISTS)" \
   FLAT_TOP=$(DESIGN_TOP) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PARTITION_SPEFS="$(FLAT_SPEFS)" \
-  FLAT_THREADS=$(CHECK_THREADS) FLAT_CLOCKS=$(if $(filter func,$(1)),1,0) FLAT_CLOCK_SCRIPT=scripts/clock_report.tcl \
+  FLAT_THREADS=$(CHECK_THREADS) FLAT_CLOCKS=$(if $(filter func,$(1)),1,0) FLAT_CLOCK_SCRIPT=$(FLAT_CLOCK_SCRIPT) \
   FLAT_CLOCK_PORT=clk FLAT_SRAM="$(KIT_MACROS)" FLAT_SRAM_CLOCK_PIN=clk \
   CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) PARTITION_SKEW_LIMIT=$(PARTITION_SKEW_LIMIT) \
   BLOCK_SKEW_LIMIT=$(BLOCK_SKEW_LIMIT) \
@@ -288,7 +289,7 @@ check_flat_bad:
 	  FLAT_DIR=$(FLAT_BAD_DIR)/run,$(FLAT_BAD_DIR).log,FAIL  hold)
 	grep -q '^FAIL  clock/func/SS/block/all' $(FLAT_BAD_DIR).log
 
-checks_bad: check_scan_bad check_reset_bad check_shares_bad check_ir_bad check_flat_bad
+checks_bad: check_scan_bad check_reset_bad check_shares_bad check_ir_bad check_flat_bad check_clock_latency_bad
 
 # ----------------------------------------------------------------------------
 # Partition port budgets at the placed top
@@ -343,3 +344,32 @@ signoff:
 	$(MAKE) -k LEVEL=carlow_lpm $(TOP_CHECKS) || status=1; \
 	$(MAKE) check_ir || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Clock latency table on faulty inputs
+# ----------------------------------------------------------------------------
+# Sink files and reports of a small block, written by the case's script: a
+# valid case, which must pass, a group missing from a sink file and a sink
+# line that is not parsed.
+CLOCK_LATENCY_CASE    := tests/cases/check_clock_latency/clock_cases.py
+CLOCK_LATENCY_BAD_DIR := $(BAD_DIR)/bad_latency
+
+# Case ($(1)): the table's command on the case's files.
+clock_latency_command = python3 scripts/clock_latency.py \
+  --sinks   SS=$(CLOCK_LATENCY_BAD_DIR)/$(1)/SS.tsv FF=$(CLOCK_LATENCY_BAD_DIR)/$(1)/FF.tsv \
+  --reports SS=$(CLOCK_LATENCY_BAD_DIR)/$(1)/SS.rpt FF=$(CLOCK_LATENCY_BAD_DIR)/$(1)/FF.rpt \
+  --insertion 646 --partition-skew 60 --block-skew 120 --sram-lead 10 --commit none --run none \
+  --csv $(CLOCK_LATENCY_BAD_DIR)/$(1).csv --rst $(CLOCK_LATENCY_BAD_DIR)/$(1).rst
+
+.PHONY: check_clock_latency_bad
+
+check_clock_latency_bad:
+	@rm -rf $(CLOCK_LATENCY_BAD_DIR) && mkdir -p $(CLOCK_LATENCY_BAD_DIR)
+	python3 $(CLOCK_LATENCY_CASE) $(CLOCK_LATENCY_BAD_DIR)
+	$(call clock_latency_command,valid) > $(CLOCK_LATENCY_BAD_DIR)/valid.log 2>&1 \
+	  || { cat $(CLOCK_LATENCY_BAD_DIR)/valid.log; echo "the latency table failed its valid case"; exit 1; }
+	$(call expect_failure,$(call clock_latency_command,missing_group),$(CLOCK_LATENCY_BAD_DIR)/missing_group.log,FAIL  latency/FF/g_pipe)
+	grep -qF 'FAIL  latency/FF/g_pipe[1].u_partition/result_macros  group missing from the sink file' \
+	  $(CLOCK_LATENCY_BAD_DIR)/missing_group.log
+	$(call expect_failure,$(call clock_latency_command,unparsed_line),$(CLOCK_LATENCY_BAD_DIR)/unparsed_line.log,FAIL  latency/SS  )
+	grep -q '^FAIL  latency/SS  .* not parsed' $(CLOCK_LATENCY_BAD_DIR)/unparsed_line.log

@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk  Project checks of scan, reset, shares, IR, flat timing
+# checks.mk  Project checks, sign-off of both levels, hand-off views
 # ============================================================================
 # Each check reads a level's build products and fails on any FAIL line,
 # missing input, crash or time-out. Each has a faulty input in tests/cases
@@ -344,6 +344,108 @@ signoff:
 	$(MAKE) -k LEVEL=carlow_lpm $(TOP_CHECKS) || status=1; \
 	$(MAKE) check_ir || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Every view of both levels for chip integration, in one folder a level. Each
+# level's make builds its views by the flow's own rules, so that nothing built
+# is built again, and copies them there. None of them is committed.
+#
+# The flow extracts one RC corner, from the kit's only set of extraction
+# rules, and every timing corner reads it, so each level has one SPEF, named
+# after that corner. The constraints of each mode are written on the final
+# wires, where each port budget takes its register of reference by name.
+HANDOFF_DIR       := $(BUILD_DIR)/handoff
+HANDOFF_LEVELS    := lpm_partition carlow_lpm
+HANDOFF_LEVEL_DIR := $(HANDOFF_DIR)/$(LEVEL)
+HANDOFF_MODES     := func shift
+HANDOFF_CORNERS   := slow typical fast
+HANDOFF_RC_CORNER := nominal
+
+HANDOFF_VIEWS     := $(addprefix $(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP), .gds .lef .v _$(HANDOFF_RC_CORNER).spef \
+                       $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+
+define copy_view
+	@mkdir -p $(@D)
+	cp $< $@
+endef
+
+$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP).gds: $(FINAL).gds
+	$(copy_view)
+
+$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP).lef: $(ABSTRACT_DIR)/$(DESIGN_TOP).lef
+	$(copy_view)
+
+$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP)_%.lib: $(ABSTRACT_DIR)/$(DESIGN_TOP)_%.lib
+	$(copy_view)
+
+$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP).v: $(FINAL).v
+	$(copy_view)
+
+$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP)_$(HANDOFF_RC_CORNER).spef: $(FINAL).spef
+	$(copy_view)
+
+$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP)_%.sdc: constraints/$(LEVEL)/%.sdc $(FINAL).odb $(FINAL).spef $(SCRIPTS_DIR)/write_sdc.tcl
+	@mkdir -p $(@D) $(LOG_DIR)
+	INPUT=$(FINAL).odb OUTPUT=$@ MODE_SDC=$< \
+	  $(PLACE_ROUTE) $(SCRIPTS_DIR)/write_sdc.tcl 2>&1 | tee $(LOG_DIR)/handoff_$*_sdc.log
+
+# The top's GDS must hold each partition's layout, placed once for each
+# instance in the top's netlist, with the bounding box, instances and shapes
+# of that partition's own GDS.
+define check_merged_gds
+	python3 -c 'import sys, klayout.db as db; \
+	  top, block = db.Layout(), db.Layout(); top.read(sys.argv[1]); block.read(sys.argv[2]); name, wanted = sys.argv[3], int(sys.argv[4]); \
+	  held, own = top.cell(name), block.cell(name); \
+	  placed = 0 if held is None else sum(1 for inst in top.top_cell().each_inst() if inst.cell_index == held.cell_index()); \
+	  content = lambda layout, cell: (str(cell.dbbox()), sum(1 for _ in cell.each_inst()), sum(cell.shapes(layer).size() for layer in layout.layer_indexes())); \
+	  same = held is not None and own is not None and content(top, held) == content(block, own); \
+	  passed = same and placed == wanted; \
+	  print("%s  handoff  %s placed %d times in %s for %d instances, %s cell as in %s" % ("PASS" if passed else "FAIL", name, placed, sys.argv[1], wanted, "the same" if same else "not the same", sys.argv[2])); \
+	  sys.exit(0 if passed else 1)' \
+	  $(1) $(2) $(3) $$(grep -c '^ *$(3) ' $(FINAL).v)
+endef
+
+# The clock latency table of the top, from the flat clock report of the func
+# sessions at SS and FF, whose clock script also writes every sink.
+CLOCK_LATENCY_DIR := $(HANDOFF_LEVEL_DIR)/clock
+CLOCK_LATENCY_CSV := $(HANDOFF_LEVEL_DIR)/clock_latency.csv
+CLOCK_LATENCY_RST := $(HANDOFF_LEVEL_DIR)/clock_latency.rst
+
+$(CLOCK_LATENCY_CSV): $(FINAL).gds scripts/clock_latency.tcl scripts/clock_latency.py scripts/clock_report.tcl scripts/flat_timing.tcl
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory LEVEL=$(LEVEL) check_clock_report FLAT_MODES=func \
+	  FLAT_DIR=$(CLOCK_LATENCY_DIR) FLAT_CLOCK_SCRIPT=scripts/clock_latency.tcl
+	python3 scripts/clock_latency.py \
+	  --sinks   $(foreach corner,$(FLAT_CORNERS),$(corner)=$(CLOCK_LATENCY_DIR)/func_$(corner)/clock_sinks.tsv) \
+	  --reports $(foreach corner,$(FLAT_CORNERS),$(corner)=$(CLOCK_LATENCY_DIR)/func_$(corner)/clock_report.rpt) \
+	  --insertion $(CLOCK_INSERTION_LIMIT) --partition-skew $(PARTITION_SKEW_LIMIT) \
+	  --block-skew $(BLOCK_SKEW_LIMIT) --sram-lead $(SRAM_LEAD_LIMIT) \
+	  --commit "$$(git describe --always --dirty --abbrev=7)" \
+	  --run "the func sessions at $(FLAT_CORNERS) of make handoff, $$(date -u +%Y-%m-%d)" \
+	  --csv $@ --rst $(CLOCK_LATENCY_RST) 2>&1 | tee $(CLOCK_LATENCY_DIR)/clock_latency.log
+
+.PHONY: handoff handoff_views clock_latency_doc
+
+# One level's views, each present and not empty. The top's clock latency
+# table comes with them.
+handoff_views: $(HANDOFF_VIEWS) $(if $(PARTITIONS),$(CLOCK_LATENCY_CSV))
+	@for view in $^ $(if $(PARTITIONS),$(CLOCK_LATENCY_RST)); do \
+	  test -s $$view || { echo "FAIL  handoff  $$view is missing or empty"; exit 1; }; \
+	done
+	$(foreach p,$(PARTITIONS),$(call check_merged_gds,$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP).gds,$(HANDOFF_DIR)/$(p)/$(p).gds,$(p)))
+	@echo "PASS  handoff  $(words $^) views of $(DESIGN_TOP) in $(HANDOFF_LEVEL_DIR)"
+
+# Both levels, the partition first, since the top's views take its GDS.
+handoff:
+	for level in $(HANDOFF_LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level handoff_views; done
+	@find $(HANDOFF_DIR) -mindepth 2 -maxdepth 2 -type f -printf '%12s  %p\n' | sort -k2
+
+# The table's reST copy in doc/, which doc/integration.rst includes.
+clock_latency_doc:
+	@$(call need_files,$(HANDOFF_DIR)/carlow_lpm/clock_latency.rst)
+	cp $(HANDOFF_DIR)/carlow_lpm/clock_latency.rst doc/clock_latency.rst
 
 # ----------------------------------------------------------------------------
 # Clock latency table on faulty inputs

@@ -408,23 +408,28 @@ define check_merged_gds
 endef
 
 # The clock latency table of the top, from the flat clock report of the func
-# sessions at SS and FF, whose clock script also writes every sink.
-CLOCK_LATENCY_DIR := $(HANDOFF_LEVEL_DIR)/clock
-CLOCK_LATENCY_CSV := $(HANDOFF_LEVEL_DIR)/clock_latency.csv
-CLOCK_LATENCY_RST := $(HANDOFF_LEVEL_DIR)/clock_latency.rst
+# sessions at SS and FF, whose clock script also writes every sink. The
+# sessions' commit and date name the run in the table.
+CLOCK_LATENCY_DIR   := $(HANDOFF_LEVEL_DIR)/clock
+CLOCK_LATENCY_SINKS := $(foreach corner,$(FLAT_CORNERS),$(CLOCK_LATENCY_DIR)/func_$(corner)/clock_sinks.tsv)
+CLOCK_LATENCY_RUN   := $(CLOCK_LATENCY_DIR)/run.txt
+CLOCK_LATENCY_CSV   := $(HANDOFF_LEVEL_DIR)/clock_latency.csv
+CLOCK_LATENCY_RST   := $(HANDOFF_LEVEL_DIR)/clock_latency.rst
 
-$(CLOCK_LATENCY_CSV): $(FINAL).gds scripts/clock_latency.tcl scripts/clock_latency.py scripts/clock_report.tcl scripts/flat_timing.tcl
-	@mkdir -p $(@D)
+$(CLOCK_LATENCY_SINKS) $(CLOCK_LATENCY_RUN) &: $(FINAL).gds scripts/clock_latency.tcl scripts/clock_report.tcl scripts/flat_timing.tcl
 	$(MAKE) --no-print-directory LEVEL=$(LEVEL) check_clock_report FLAT_MODES=func \
 	  FLAT_DIR=$(CLOCK_LATENCY_DIR) FLAT_CLOCK_SCRIPT=scripts/clock_latency.tcl
+	echo "$$(git describe --always --dirty --abbrev=7) $$(date -u +%Y-%m-%d)" > $(CLOCK_LATENCY_RUN)
+
+$(CLOCK_LATENCY_CSV) $(CLOCK_LATENCY_RST) &: $(CLOCK_LATENCY_SINKS) $(CLOCK_LATENCY_RUN) scripts/clock_latency.py
+	read -r commit day < $(CLOCK_LATENCY_RUN); \
 	python3 scripts/clock_latency.py \
 	  --sinks   $(foreach corner,$(FLAT_CORNERS),$(corner)=$(CLOCK_LATENCY_DIR)/func_$(corner)/clock_sinks.tsv) \
 	  --reports $(foreach corner,$(FLAT_CORNERS),$(corner)=$(CLOCK_LATENCY_DIR)/func_$(corner)/clock_report.rpt) \
 	  --insertion $(CLOCK_INSERTION_LIMIT) --partition-skew $(PARTITION_SKEW_LIMIT) \
 	  --block-skew $(BLOCK_SKEW_LIMIT) --sram-lead $(SRAM_LEAD_LIMIT) \
-	  --commit "$$(git describe --always --dirty --abbrev=7)" \
-	  --run "the func sessions at $(FLAT_CORNERS) of make handoff, $$(date -u +%Y-%m-%d)" \
-	  --csv $@ --rst $(CLOCK_LATENCY_RST) 2>&1 | tee $(CLOCK_LATENCY_DIR)/clock_latency.log
+	  --commit $$commit --run "make handoff on $$day" \
+	  --csv $(CLOCK_LATENCY_CSV) --rst $(CLOCK_LATENCY_RST) 2>&1 | tee $(CLOCK_LATENCY_DIR)/clock_latency.log
 
 .PHONY: handoff handoff_views clock_latency_doc
 

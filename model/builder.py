@@ -128,12 +128,17 @@ class NodeSpace:
 # ----------------------------------------------------------------------------
 
 class ResultSpace:
-    """Result blocks taken from the four macros in turn, so that every macro is used."""
+    """Result blocks taken from the four macros in turn, so that every macro is used.
 
-    def __init__(self, reserved):
+    Each macro is filled from its start index, by default its first entry."""
+
+    def __init__(self, reserved, starts=None):
         self.reserved = set(reserved)
-        self.cursors  = [macro * MACRO_ENTRIES for macro in range(4)]
+        self.cursors  = list(starts) if starts else [macro * MACRO_ENTRIES for macro in range(4)]
         self.turn     = 0
+        for macro, start in enumerate(self.cursors):
+            if not macro * MACRO_ENTRIES <= start < (macro + 1) * MACRO_ENTRIES:
+                raise ValueError(f"result start {start:#06x} is outside macro {macro}")
 
     def fit(self, macro, count):
         start = self.cursors[macro]
@@ -215,11 +220,11 @@ class Table:
         return per_stage_bank
 
 
-def build(routes, owners=DEFAULT_OWNERS, root_offset=0, placement=None, reserved_results=()):
+def build(routes, owners=DEFAULT_OWNERS, root_offset=0, placement=None, reserved_results=(), result_starts=None):
     check_routes(routes)
     root, tree = grow_tree(routes)
     node_space   = NodeSpace(owners, placement or {})
-    result_space = ResultSpace(reserved_results)
+    result_space = ResultSpace(reserved_results, result_starts)
 
     root.pointer = node_space.place_root(root_offset)
     table = Table(owners=tuple(owners), root=root.pointer, tree=tree)

@@ -565,10 +565,80 @@ def move_case():
 
 
 # ----------------------------------------------------------------------------
+# Internal matches in every stage
+# ----------------------------------------------------------------------------
+
+INTERNAL_SEED   = 0x1B17
+INTERNAL_VRFS   = (0x13, 0x4C, 0xA6, 0xF1)
+
+# First result index of each macro. Stage 0's block lies at 0x7F6 to 0x7FA
+# and stage 1's blocks at the starts of macros 1 to 3, so that every bit of
+# a best-match index carried out of stages 0 and 1 takes both values.
+INTERNAL_STARTS = (0x07F6, 0x0800, 0x1000, 0x1800)
+
+
+def internal_routes():
+    rng = random.Random(INTERNAL_SEED)
+    routes = {}
+
+    def add(entry):
+        routes.setdefault((entry.vrf, entry.prefix, entry.length), entry)
+
+    # Stage 0: 0 to 3 key bits, each length the longest for some top nibble
+    for key_length, value in ((0, 0), (1, 1), (2, 0), (2, 3), (3, 5)):
+        add(Route(value << (8 - key_length), 0, key_length - 8, 0x0E00 | key_length << 4 | value))
+
+    # Stage 1: 4 to 7 key bits
+    for _ in range(24):
+        key_length = rng.randrange(4, 8)
+        add(Route(rng.getrandbits(key_length) << (8 - key_length), 0, key_length - 8, rng.randrange(1, 0xFFFF)))
+
+    # Stages 2 to 9: a nested chain at every IPv4 length, with routes beside it
+    for vrf in INTERNAL_VRFS:
+        address = rng.getrandbits(32)
+        for length in range(33):
+            add(Route(vrf, address & ipv4_mask(length), length, rng.randrange(1, 0xFFFF)))
+        for _ in range(12):
+            length = rng.randrange(1, 33)
+            near = address & ipv4_mask(8) | rng.getrandbits(24)
+            add(Route(vrf, near & ipv4_mask(length), length, rng.randrange(1, 0xFFFF)))
+
+    return sorted(routes.values(), key=lambda entry: (entry.vrf, entry.prefix, entry.length))
+
+
+def internal_case():
+    """Routes of 0 to 40 key bits, so that every stage holds internal matches.
+
+    Routes from a VRF and an IPv4 prefix never end in stage 0 or 1, so this
+    table adds prefixes that end inside the VRF, each serving a block of
+    VRFs.  Every key is looked up on every pipe."""
+    routes = internal_routes()
+    table = build(routes, result_starts=INTERNAL_STARTS)
+
+    stages = {node.depth for node in table.tree.values() if node.internal}
+    if stages != set(range(STAGES)):
+        raise ValueError(f"internal matches only in stages {sorted(stages)}")
+
+    # One stage 1 node off the chains gets bad parity, so that its keys end
+    # in PARITY_ERROR while they carry stage 0's match.
+    chains = {vrf >> 4 for vrf in INTERNAL_VRFS}
+    broken = min((node for node in table.tree.values() if node.depth == 1 and node.path not in chains),
+                 key=lambda node: node.path)
+    rewrite_node(table, broken.pointer, flip=1 << 57)
+    exceptions = subtree(broken, (PARITY_ERROR, 0))
+
+    rng = random.Random(INTERNAL_SEED + 1)
+    keys = case_keys(INTERNAL_SEED + 2, routes, []) + random_keys(rng, (), 64)
+    load = Step("", "the load of the table with internal matches in every stage", table.load_sequence(), routes,
+                exceptions)
+    return Case("internal", "Internal matches in every stage", table, list(dict.fromkeys(keys)), [load])
+
+
+# ----------------------------------------------------------------------------
 # All cases
 # ----------------------------------------------------------------------------
 
-CASES = (main_case, rewrite_case, ones_case, carry_case, parity_case, spare_case, move_case)
+CASES = (main_case, rewrite_case, ones_case, carry_case, parity_case, spare_case, move_case, internal_case)
 
 
 def all_cases():

@@ -94,7 +94,7 @@ def check_texts(case, texts):
         suffix = step_suffix(step)
         label = case.name + suffix
         memory.apply(config_writes(CONFIG.parse(texts[f"config_{case.name}{suffix}.hex"])))
-        routes = [Route(*entry) for entry in ROUTES.parse(texts[f"routes_{case.name}{suffix}.hex"])]
+        routes = [Route.from_fields(*entry) for entry in ROUTES.parse(texts[f"routes_{case.name}{suffix}.hex"])]
         brute_force = BruteForce(routes)
 
         expected = EXPECTED.parse(texts[f"expected_{case.name}{suffix}.hex"])

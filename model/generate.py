@@ -47,7 +47,7 @@ def case_files(case):
 
         name = f"routes_{case.name}{suffix}.hex"
         files[name] = ROUTES.text(name, f"Routes after {step.title}",
-                                  [(entry.vrf, entry.prefix, entry.length, entry.next_hop) for entry in step.routes])
+                                  [(entry.vrf, entry.prefix, entry.length_field, entry.next_hop) for entry in step.routes])
 
         name = f"config_{case.name}{suffix}.hex"
         files[name] = CONFIG.text(name, f"Writes for {step.title}", config_entries(step.writes))

@@ -23,6 +23,7 @@ module carlow_lpm_tb;
   localparam int     MAP_HISTORY  = 16;
   localparam int     ERROR_PRINTS = 40;
   localparam string  CASES        = "tests/cases";
+  localparam int     QUIET_TAIL   = 72;
 
   // Traffic of a pipe: idle, random lookups, six lookups in seven cycles, every cycle
   localparam int     MODE_IDLE    = 0;
@@ -856,7 +857,7 @@ module carlow_lpm_tb;
 
     clear_routes();
     for (int i = 0; i < case_route_count; i++)
-      void'(add_route(case_routes[i][63:56], case_routes[i][55:24], int'(case_routes[i][23:16]), case_routes[i][15:0]));
+      void'(add_route(case_routes[i][63:56], case_routes[i][55:24], int'($signed(case_routes[i][23:16])), case_routes[i][15:0]));
   endtask
 
   task automatic load_case_config();
@@ -864,8 +865,9 @@ module carlow_lpm_tb;
       write_word(case_config[i][141:140], case_config[i][139:128], case_config[i][127:0]);
   endtask
 
-  // Every key of the case on every pipe in turn, each checked against the model's file too
-  task automatic case_lookups(int pipes_used);
+  // Every key of the case on the pipes in turn, or with every_pipe on all
+  // pipes at once, each checked against the model's file too
+  task automatic case_lookups(int pipes_used, bit every_pipe = 1'b0);
     int next, r;
     int sent [PIPES];
     flush();
@@ -875,8 +877,9 @@ module carlow_lpm_tb;
       for (int p = 0; p < pipes_used && next < case_key_count; p++) begin
         pipe_fifo[p].push_back(lookup_request(next_tag(), case_keys[next]));
         sent[p] = next;
-        next++;
+        if (!every_pipe) next++;
       end
+      if (every_pipe) next++;
       cycle();
       r = ring_index(now);
       for (int p = 0; p < PIPES; p++) begin
@@ -1019,6 +1022,9 @@ module carlow_lpm_tb;
 
     case_reads_check(3);
     drain();
+
+    // Internal matches in every stage, each key on every pipe
+    run_case_step("internal", "", 1, 1);
   endtask
 
   // ==========================================================================
@@ -1736,7 +1742,7 @@ module carlow_lpm_tb;
   endtask
 
   // One step of a model case: reset and load for the first step, writes for later ones
-  task automatic run_case_step(string name, string step, bit first);
+  task automatic run_case_step(string name, string step, bit first, bit every_pipe = 1'b0);
     step_name = "run case step";
     side_traffic(MODE_IDLE, 0);
     drain();
@@ -1750,7 +1756,7 @@ module carlow_lpm_tb;
     load_case_config();
     settle();
     cross_mode = CROSS_HOP;
-    case_lookups(PIPES);
+    case_lookups(PIPES, every_pipe);
     case_reads_check(1);
     drain();
   endtask
@@ -2195,6 +2201,10 @@ module carlow_lpm_tb;
     int left;
     set_modes(MODE_IDLE, 0);
     drain();
+
+    // Idle tail, in which every clock gate but the queue's must close
+    step_name = "quiet";
+    cycles(QUIET_TAIL);
     left = 0;
     for (int p = 0; p < PIPES; p++) for (int i = 0; i < RING; i++) if (slot_taken[p][i]) left++;
     if (left > 0) fail($sformatf("%0d responses never checked", left));

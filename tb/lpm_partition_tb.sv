@@ -19,6 +19,9 @@ module lpm_partition_tb;
   localparam int     LATENCY          = 34;
   localparam int     ENTRIES          = 4;
   localparam int     ROUNDS           = 4;
+  localparam int     STAGES           = 10;
+  localparam int     BANKS            = 12;
+  localparam int     QUIET_TAIL       = 72;
   localparam int     SCAN_CHAINS      = 22;
   localparam int     WATCHDOG_CYCLES  = 20000;
   localparam int     ERROR_PRINTS     = 40;
@@ -244,6 +247,25 @@ module lpm_partition_tb;
     $display("RESULT round %0d: %0d writes, %0d reads checked, %0d errors", round, writes, checked, errors);
   endtask
 
+  // Stage-to-bank map that gives each stage one bank, in random order, and
+  // leaves two banks unowned, so that reads and tokens meet every stage.
+  function automatic bit [127:0] owned_map();
+    int         order [BANKS];
+    int         pick, hold;
+    bit [127:0] word;
+    for (int b = 0; b < BANKS; b++) order[b] = b;
+    for (int b = BANKS - 1; b > 0; b--) begin
+      pick        = $urandom_range(b);
+      hold        = order[b];
+      order[b]    = order[pick];
+      order[pick] = hold;
+    end
+    word = '0;
+    for (int b = 0; b < BANKS; b++) word[4*b +: 4] = 4'hf;
+    for (int s = 0; s < STAGES; s++) word[4*order[s] +: 4] = 4'(s);
+    return word;
+  endfunction
+
   task automatic run();
     image[image_key(TABLE_REGISTER, 12'd0)] = {64'd0, MAP_RESET};
     image[image_key(TABLE_REGISTER, 12'd1)] = {64'd0, ROOT_RESET};
@@ -259,9 +281,15 @@ module lpm_partition_tb;
     read_word(TABLE_REGISTER, 12'd1, 1'b0);
     wait_responses();
 
+    // Rounds under the reset map, where stage 0 serves every bank, then
+    // under a map that gives every stage a bank
     for (int round = 0; round < ROUNDS; round++) run_round(round);
+    write_word(TABLE_REGISTER, 12'd0, owned_map());
+    wait_credits();
+    for (int round = ROUNDS; round < 2 * ROUNDS; round++) run_round(round);
 
-    repeat (LATENCY + 4) step();
+    // Idle tail, in which every clock gate but the queue's must close
+    repeat (LATENCY + 4 + QUIET_TAIL) step();
     if (expect_edge.num() > 0) fail($sformatf("%0d responses never checked", expect_edge.num()));
     $display("RESULT seed %0d: %0d edges, %0d writes, %0d reads checked, %0d errors", seed, now, writes, checked, errors);
     if (errors == 0) begin

@@ -397,3 +397,53 @@ register, and drives ``rsp`` from its output register one edge before the
 spine's response register. The request reaches the partition's output register
 34 edges after it is sampled. A broadcast write on ``cfg_*`` loads a queue
 entry on the edge at which it is sampled.
+
+10. Clock gates and macro enables
+=================================
+
+The clock gates and the macro enables are not seen at the pins. They set the
+clock and SRAM power, and the verification checks them. Each register group of
+the partition has its own clock gate, which is open in the cycles listed below
+and closed in every other cycle. The group's own registered reset holds its gate
+open, and ``scan_en`` or ``test_mode`` hold every gate open.
+
+.. table:: Clock gates of the partition
+
+   ===============  ==========================================  ===========================================================================
+   Gate             Registers                                   Open in a cycle in which
+   ===============  ==========================================  ===========================================================================
+   Input            Input register                              ``req`` carries a valid request, or the input register holds one
+   Map, root        Stage-to-bank map, root pointer             A register token writes that register in stage 0's access cycle
+   Stage ``s``      Access, node and next pointer registers     One of the stage's four slots holds a valid request or a token
+   Result stage     Best-match, access and result registers     The slot from stage 9 or the best-match register holds a valid request or a
+                                                                token, or the access or result register holds a valid request
+   Output           Output register                             The result register or the output register holds a valid response
+   Queue entry      Table, address and the four word copies     The entry is the free entry at the queue's tail and the queue is not full
+   ===============  ==========================================  ===========================================================================
+
+The four slots of stage ``s`` are the slot that enters it (the input
+register's slot for stage 0, else the pointer register of stage ``s``), its
+access register, its node register and the pointer register of stage
+``s+1``, which it loads.
+
+A node bank or result macro is enabled only in the access cycle of a slot that
+reads or writes it, as listed below. An idle slot, a slot whose walk has ended,
+a rejected request and a cycle in reset enable none.
+
+.. table:: Macro enables
+
+   ===============  ===============================================================================================
+   Macro            Enabled in the access cycle of
+   ===============  ===============================================================================================
+   Node bank ``b``  A walking lookup whose next node lies in ``b``, in the stage that owns ``b``
+                    A ``CFG_READ`` or token for a word of ``b``, in the stage that owns ``b``, or in stage 0 when no
+                    stage owns ``b``
+   Result macro     A lookup whose walk ended without an error and with a best match in that macro
+                    A ``CFG_READ`` or token for a word of that macro
+   ===============  ===============================================================================================
+
+A cycle is quiet when ``rst_n`` has been high for the last 64 edges and no
+valid request has been sampled in them, nor at a partition's own pins any
+``cfg_valid``. Every slot and token has then left the partitions. In a quiet
+cycle every gate but those of the queue's tail entry is closed, and no macro
+is enabled.

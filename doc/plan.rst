@@ -460,17 +460,18 @@ standard cells and 6,900 tap cells at 61.7% utilization.
 11.1 Benches
 ------------
 
-Two self-checking benches run on the RTL. The top's bench drives the block's
-pins and checks every response against the reference model. The partition's
-bench drives the partition's own pins, which the top reaches only through
-its spine registers. The benches and their runs are listed below.
+Two self-checking benches run on the RTL in the sign-off. The top's bench
+drives the block's pins and checks every response against the reference
+model. The partition's bench drives the partition's own pins, which the top
+reaches only through its spine registers. The benches and their runs are
+listed below.
 
 .. table:: Benches
 
    ====================  ===========  ===========================================  ==========================================================================
    Bench                 Design       Runs                                         What the runs cover
    ====================  ===========  ===========================================  ==========================================================================
-   ``carlow_lpm_tb``     Block        ``basic``                                    Main table under light and full traffic, model reads
+   ``carlow_lpm_tb``     Block        ``basic``                                    Main table under light and full traffic, model reads, internal case
    \                     \            ``review``, seeds 1 and 2                    Directed sequences of the review findings, model cases
    \                     \            ``mapchange``, seeds 1 and 2                 Banks moving between stages under traffic
    \                     \            ``reset``, seeds 1 and 2                     Resets in traffic, shortest and longer
@@ -480,80 +481,135 @@ its spine registers. The benches and their runs are listed below.
    ``lpm_partition_tb``  Partition    seeds 1 and 2                                Table writes and reads with inputs at the latest budget arrival
    ====================  ===========  ===========================================  ==========================================================================
 
+The ``basic`` run ends with the model's internal case, whose routes end in
+every stage, stages 0 and 1 included, and whose best-match indices out of
+stages 0 and 1 take both values in every bit. Each of its keys is sent on
+all eight pipes in the same cycle. Every run of the top's bench ends with 72
+idle cycles.
+
 The partition's bench changes every input at the latest arrival of the
 partition's input budget (section 7.3), which at the functional period falls
 after the falling edge of ``clk``. It writes every node bank, every result
 macro and the root pointer in four rounds of 17 writes, so each target is
 written once from each of the four queue entries, and reads both halves of
-each word back with ``CFG_READ``. The inputs carry random values in the
+each word back with ``CFG_READ``. It runs the four rounds under the reset
+map, in which stage 0 serves every bank, and four more under a random map
+that gives each stage one bank. The inputs carry random values in the
 cycles without a write. It also checks the response latency of the
-partition pins and the all-zero response of an idle slot.
+partition pins and the all-zero response of an idle slot, and ends with 110
+idle cycles.
 
-11.2 Mutants
+In the sign-off's bench check the ten runs of the top's bench simulated for
+9.9 s together and the two of the partition's bench for 0.03 s, against the
+40 s that the sign-off allows for all runs. The internal case and the idle
+tails added about 2,300 edges to the top's runs.
+
+11.2 Enable checks
+------------------
+
+The clock gates and macro enables of the interface specification, section
+10, change no pin. They are checked in two further tops,
+``carlow_lpm_quiet_tb`` and ``lpm_partition_quiet_tb``, which run the
+benches above unchanged and bind ``lpm_quiet_check`` into every clock gate
+cell and every SRAM macro model. The binding finds the cells by type, so it
+works on the RTL and on the sign-off's flattened mutant copy alike. The
+checks are listed below.
+
+.. table:: Enable checks
+
+   =================================  ==================================================================  =====================
+   Check                              Fails when                                                          Tops
+   =================================  ==================================================================  =====================
+   Quiet gates                        A clock gate other than the queue's is open in a quiet cycle        Both
+   Quiet macros                       A node bank or result macro is enabled in a quiet cycle             Both
+   Result reads                       A result macro is enabled for a slot that neither reads it          ``carlow_lpm_quiet_tb``
+                                      (a lookup whose walk ends OK there, or an executed ``CFG_READ``)
+                                      nor writes it with a token
+   =================================  ==================================================================  =====================
+
+The top takes the allowed result reads from the bench's own record of each
+slot, its walk and its tokens, 34 edges after the spine captured the slot.
+Edges from the start of a reset until one edge after the block has left it
+are not checked, since slots and writes in flight there may be done or
+dropped.
+
+The sign-off's design check refuses a bench that reaches inside the design,
+and reported a bound check in ``carlow_lpm_tb`` as "2 places where the bench
+reaches inside the design". These two tops are therefore not sign-off
+benches, the sign-off's mutant figures do not count them, and no make target
+or CI step runs them yet. Their weaknesses are these. A gate is checked only
+in quiet cycles, which every run reaches in its idle tail, so a gate held
+open only under traffic is not seen. A gate held closed is seen only through
+wrong data. Node bank enables are checked only in quiet cycles.
+
+11.3 Mutants
 ------------
 
 The sign-off draws mutants of the partition's RTL and runs both benches on
-each of them. The whole sign-off of the partition left the three survivors
-below, which are drawn again with the default seed.
+each of them, and draws mutants of the whole block, eight partition copies
+included, and runs the top's bench on them. Its runs with the default draw
+gave the figures below.
+
+.. table:: Mutant figures
+
+   =========================  ========================  ========================
+   Figure                     ``lpm_partition``         ``carlow_lpm``
+   =========================  ========================  ========================
+   Mutants over all modules   30 of 30                  27 of 30
+   Mutants in control logic   18 of 20                  17 of 20
+   Lines and branches         100%                      100%
+   =========================  ========================  ========================
+
+The sign-off replaced one partition mutant that it proved equivalent and one
+that it set aside by rule, and one top mutant proved equivalent in each
+group. The survivors are the same as in the whole sign-offs before these
+tests, since the sign-off's benches still see only the pins. At a release
+only the top's bench counts at the partition level, so mutant 5 then
+survives again.
+
+Each survivor and what now answers it are given below. A mutant run is
+repeated from its command in the sign-off's mutant folder, and an enable
+check is run on that run's mutant copy with its own top.
 
 .. table:: Surviving mutants
 
-   ======  ================================================================  ================================
-   Mutant  Change                                                            Outcome
-   ======  ================================================================  ================================
-   5       Clock pin of the word copy of queue entry 3 in column 1 inverted  Caught by ``lpm_partition_tb``
-   94      Token term of the clock gate enable of stage 7 stuck at 1         Survives
-   103     Valid term of the clock gate enable of stage 9 stuck at 1         Survives
-   ======  ================================================================  ================================
+   ==============  ===========================================================  ==========================================================================
+   Mutant          Change                                                       Outcome
+   ==============  ===========================================================  ==========================================================================
+   Partition 5     Clock pin of the word copy of queue entry 3 in column 1       Caught by ``lpm_partition_tb`` (late input arrival)
+                   inverted
+   Partition 94    Token term of the clock gate enable of stage 7 stuck at 1     Survives the benches, caught by the quiet gate check in
+                                                                                 ``lpm_partition_quiet_tb``
+   Partition 103   Valid term of the clock gate enable of stage 9 stuck at 1     Survives the benches, caught by the quiet gate check in
+                                                                                 ``lpm_partition_quiet_tb``
+   Top 3           Test enable of the stage 4 clock gate of pipe 2 stuck at 1    Survives the bench, caught by the quiet gate check in
+                                                                                 ``carlow_lpm_quiet_tb``
+   Top 25          Flag term of ``word_pending`` in stage 2 of pipe 1 inverted   Survives, no pin of the block shows it. The same change in stage 2 fails
+                                                                                 ``lpm_partition_tb`` at the partition's pins
+   Top 27          Bit 10 of the best-match pointer of stage 1 of pipe 3         Survives the internal case, and changes no pin
+                   inverted
+   Top 94          Enable of result macro 3 of pipe 2 stuck at 1                 Survives the bench, caught by the result read check in
+                                                                                 ``carlow_lpm_quiet_tb``
+   Top 103         Configuration read decode of pipe 3 stuck at 0                Survives, no pin of the block shows it. The same change fails
+                                                                                 ``lpm_partition_tb`` at the partition's pins
+   Top 109         Reset term of the stage 6 gate enable of pipe 7 inverted      Survives the bench, caught by the quiet gate check in
+                                                                                 ``carlow_lpm_quiet_tb``
+   ==============  ===========================================================  ==========================================================================
 
-Mutant 5 loads the word copy on the falling edge of ``clk``. With inputs at
-the latest budget arrival the copy then holds the previous cycle's
-``cfg_data``, so a write taken by entry 3 puts a wrong word into a bank or
-register of column 1, and its read-back fails. The top's bench cannot see
-this, because its broadcast registers change ``cfg_data`` on the rising edge.
+Mutants 25 and 103 of the top change the execution of a ``CFG_READ`` in
+partitions 1 and 3. The decoder answers a configuration beat on any pipe but
+0 with ``REJECTED``, and the partition executes only a ``CFG_READ`` with
+verdict 0, so no request on the block's pins reaches that logic outside
+partition 0. The partition's bench drives the verdict at the partition's
+pins. Under the map that gives every stage a bank, a read of stage 2's bank
+with the flag term inverted is not made and returns no data, and with the
+decode stuck at 0 no read is made at all. Both seeds of the partition's
+bench fail on each change, made by hand in a copy of the RTL.
 
-The sign-off's bench, mutant and coverage checks were run on the partition
-with both benches. Their figures before and after the partition's bench are
-given below. At a release only the top's bench counts, so mutant 5 then
-survives again and the first figure stays at 96.7%.
-
-.. table:: Mutant figures of the partition
-
-   =========================  =====================  =====================
-   Figure                     Top's bench only       Both benches
-   =========================  =====================  =====================
-   Mutants over all modules   29 of 30 caught        30 of 30 caught
-   Mutants in control logic   18 of 20 caught        18 of 20 caught
-   Lines and branches         100%                   100%
-   =========================  =====================  =====================
-
-Mutants 94 and 103 hold the gate of one stage open, so the stage's
-registers also take edges while all four of its slots are idle. They then
-reload the idle slot that they already hold, and the output register gives
-an idle slot an all-zero response, so no pin changes. The only effect is
-clock power. A bench sees only the pins, so no bench test can catch these
-two, and the sign-off's proof of equivalence does not finish on the
-partition within its time limit.
-
-The top's whole sign-off draws its own mutants over the block's RTL, eight
-partition copies included, and runs the top's bench on them. It left three
-survivors among the 30 mutants over all modules and three among the 20 in
-control logic, and took two more as equivalent. The six survivors below
-change no pin of the block.
-
-.. table:: Surviving mutants of the top
-
-   ======  ====================================================================  ==========================================================
-   Mutant  Change                                                                Why no pin changes
-   ======  ====================================================================  ==========================================================
-   3       Test enable of the stage 4 clock gate of pipe 2 stuck at 1            The gate stays open, so only clock power changes
-   25      Flag term of ``word_pending`` in stage 2 of pipe 1 inverted           Only configuration reads use it, and only pipe 0 runs them
-   27      Bit 10 of the best-match pointer of stage 1 of pipe 3 inverted        The bit is used only when its found bit is 1
-   94      Result macro enable of pipe 2 stuck at 1                              The extra idle reads never reach ``rsp``
-   103     Configuration read decode of pipe 3 stuck at 0                        Only pipe 0 runs configuration reads
-   109     Reset term of the stage 6 gate enable of pipe 7 inverted              The gate stays open, so only clock power changes
-   ======  ====================================================================  ==========================================================
-
-The reasons were worked out from the RTL and were not shown by simulation.
-Mutants 25 and 103 change logic that the partition's own bench reaches at
-the partition's pins, where the same kind of change is drawn and caught.
+Mutant 27 inverts the bit at the input of stage 1's best-match select that
+is taken when stage 0 found no internal match. Stage 0 starts every lookup
+with no best match, so that input then holds index 0 with its found bit
+clear. No later stage and not the result stage reads an index whose found
+bit is clear, so the change reaches no pin under any table, the internal
+case included. This was worked out from the RTL, and the internal case
+shows it in simulation. It stays a survivor.

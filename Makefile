@@ -378,10 +378,49 @@ sim: $(DESIGN_JSON)
 	    tail -n 1 $(SIM_DIR)/run_$$run.log | grep -qx 'BENCH PASS'; \
 	  done; } < $(SIM_DIR)/runs.txt
 
+# The runs of the level's own bench under its quiet top, which binds the
+# enable checks of the interface specification, section 10, into every
+# clock gate cell and SRAM macro. The sign-off's bench may not reach inside
+# the design, so the checks stand in a top of their own. The partition's
+# own bench is the sign-off's extra bench of that level. A run fails on any
+# %Error line.
+ENABLE_DIR := $(RESULT_DIR)/enable_checks
+
+enable_checks: $(DESIGN_JSON) signoff/$(LEVEL).toml
+	@mkdir -p $(ENABLE_DIR)
+	python3 -c 'import json, sys, tomllib; \
+	  design = json.load(open(sys.argv[1])); level = tomllib.load(open(sys.argv[2], "rb")); top = sys.argv[3] + "_tb"; \
+	  benches = [design["bench"]] + level.get("extra_bench", []); bench = next(b for b in benches if b["top"] == top); \
+	  open(sys.argv[4] + "/files.f", "w").write("\n".join(design["files"] + bench["files"] + sys.argv[5:]) + "\n"); \
+	  open(sys.argv[4] + "/runs.txt", "w").write("\n".join(bench["plusargs"]) + "\n")' \
+	  $(DESIGN_JSON) signoff/$(LEVEL).toml $(DESIGN_TOP) $(ENABLE_DIR) \
+	  $(CLOCK_GATE_MODEL) tb/lpm_quiet_check.sv tb/$(DESIGN_TOP)_quiet_tb.sv
+	run=0; \
+	while read -r plusargs; do \
+	  run=$$((run + 1)); \
+	  $(call simulate,$(ENABLE_DIR)/files.f,$(DESIGN_TOP)_quiet_tb,$$plusargs) 2>&1 | tee $(ENABLE_DIR)/run_$$run.log; \
+	  ! grep -q '%Error\|^ERROR\|quiet cycle\|reads and writes nothing' $(ENABLE_DIR)/run_$$run.log; \
+	  tail -n 1 $(ENABLE_DIR)/run_$$run.log | grep -qx 'BENCH PASS'; \
+	done < $(ENABLE_DIR)/runs.txt
+	@echo "ENABLE CHECKS PASSED $(DESIGN_TOP)"
+
+# The partition's enable checks on a stage whose clock gate is held open,
+# which must fail the first run with a gate open in a quiet cycle.
+ENABLE_BAD_DIR := $(RESULT_DIR)/enable_checks_bad
+
+enable_checks_bad: enable_checks
+	@mkdir -p $(ENABLE_BAD_DIR)
+	sed -f tests/cases/check_enable/stage_gate_open.sed rtl/lpm_stage.sv > $(ENABLE_BAD_DIR)/lpm_stage.sv
+	! cmp -s rtl/lpm_stage.sv $(ENABLE_BAD_DIR)/lpm_stage.sv
+	sed 's|^rtl/lpm_stage.sv$$|$(ENABLE_BAD_DIR)/lpm_stage.sv|' $(ENABLE_DIR)/files.f > $(ENABLE_BAD_DIR)/files.f
+	! $(call simulate,$(ENABLE_BAD_DIR)/files.f,$(DESIGN_TOP)_quiet_tb,$$(head -n 1 $(ENABLE_DIR)/runs.txt)) > $(ENABLE_BAD_DIR)/run.log 2>&1
+	grep -q 'is enabled in a quiet cycle' $(ENABLE_BAD_DIR)/run.log
+	@echo "ENABLE CHECKS FAILED on the open stage gate, as they must"
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: FORCE synth floorplan pdn scan global_place scan_stitch detail_place place clock_tree global_route detail_route eco final gds abstract def check_floorplan bumps check_bumps equivalence sim clean
+.PHONY: FORCE synth floorplan pdn scan global_place scan_stitch detail_place place clock_tree global_route detail_route eco final gds abstract def check_floorplan bumps check_bumps equivalence sim enable_checks enable_checks_bad clean
 
 synth:        $(RESULT_DIR)/1_synth.v
 floorplan:    $(RESULT_DIR)/2_floorplan.odb

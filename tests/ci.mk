@@ -1,117 +1,275 @@
 # ============================================================================
 # ci.mk  Test command of the repository: make ci
 # ============================================================================
-# Runs from a clean checkout. Every step fails the run on its own failure, and
-# a sign-off run passes here only with the verdict PASS, OPEN or PARTIAL.
+# Runs from a clean checkout. Every part fails the run on its own failure,
+# and a sign-off run passes here only with the verdict PASS, OPEN or PARTIAL.
 
-SIGNOFF      ?= signoff
-SIGNOFF_JOBS ?= 8
-CI_DIR       := $(BUILD_DIR)/signoff
-LEVELS       := lpm_partition carlow_lpm
+SIGNOFF        ?= signoff
+SIGNOFF_JOBS   ?= 8
+CI_SIGNOFF_DIR := $(BUILD_DIR)/signoff
+LEVELS         := lpm_partition carlow_lpm
 
-ci-tools:
+# ----------------------------------------------------------------------------
+# Parts, lanes and cores
+# ----------------------------------------------------------------------------
+# The parts run in two lanes side by side on the machine's 15 cores. The
+# top's function checks hold six cores for the whole run, and the other
+# lane holds nine. Its first stage runs three rows of parts side by side:
+# the flow of both levels, the partition's function checks followed by the
+# faulty inputs of the project checks, and the short checks. Its second
+# stage, on the flow's products, starts when all of these have ended. The
+# parts after a .WAIT start when those before it have ended, and the cores
+# given below never add up to more than a lane's. Real prerequisites stand
+# for the files that one part reads from another.
+FUNCTION_TOP_CORES       := 6
+FUNCTION_PARTITION_CORES := 4
+FLOW_CORES               := 4
+EARLY_CORES              := 3
+EQUIVALENCE_CORES        := 2
+CHECK_CORES              := 2
+BUDGET_CORES             := 1
+
+CI_PARTS := ci-tools ci-lock ci-model \
+            ci-function-partition ci-function-top \
+            ci-flow-partition ci-flow-top \
+            ci-route ci-route-bad \
+            ci-equivalence-partition ci-equivalence-top \
+            ci-early-partition ci-early-top \
+            ci-floorplan-partition ci-floorplan-top ci-floorplan-bad \
+            ci-bumps ci-bumps-bad ci-checks-bad ci-budgets-bad
+
+.PHONY: ci ci-parts ci-lane ci-function-row ci-short-checks ci-product-checks ci-times \
+        ci-function ci-flow ci-equivalence ci-early ci-floorplan \
+        $(CI_PARTS) $(addsuffix -steps,$(CI_PARTS))
+
+# Top's function checks 6
+ci-parts: ci-function-top ci-lane
+
+# First stage: flow 4, function row 4, short checks 1. Second stage: early
+# checks 3 and 3, product checks 2, budgets 1.
+ci-lane: ci-flow-top ci-function-row ci-short-checks .WAIT \
+         ci-early-partition ci-early-top ci-product-checks ci-budgets-bad
+
+# The faulty inputs run two flat sessions of two threads each.
+ci-function-row: ci-function-partition .WAIT ci-checks-bad
+
+ci-short-checks: ci-lock .WAIT ci-model .WAIT ci-route-bad .WAIT ci-floorplan-bad
+
+ci-product-checks: ci-floorplan-partition ci-floorplan-top .WAIT \
+                   ci-equivalence-partition .WAIT ci-equivalence-top .WAIT \
+                   ci-route ci-bumps .WAIT ci-bumps-bad
+
+ci-flow-top: ci-flow-partition
+
+ci-equivalence-partition ci-early-partition ci-floorplan-partition ci-checks-bad: ci-flow-partition
+
+ci-route ci-equivalence-top ci-early-top ci-floorplan-top ci-bumps ci-bumps-bad ci-budgets-bad: ci-flow-top
+
+# Both levels of a part
+ci-function:    ci-function-partition ci-function-top
+ci-flow:        ci-flow-top
+ci-equivalence: ci-equivalence-partition ci-equivalence-top
+ci-early:       ci-early-partition ci-early-top
+ci-floorplan:   ci-floorplan-partition ci-floorplan-top
+
+# ----------------------------------------------------------------------------
+# Run and timing log
+# ----------------------------------------------------------------------------
+# Each part runs its steps in a make of its own, one step at a time, with
+# the output in its log. It adds its start, end, seconds and result to the
+# timing log, and prints its result. make may start every part at once, so
+# that only the lanes bound the cores.
+CI_RUN_DIR   := $(BUILD_DIR)/ci
+CI_LOGS      := $(CI_RUN_DIR)/logs
+CI_TIMES     := $(CI_RUN_DIR)/times.tsv
+TIMES_HEADER := 'part\tstart\tend\tseconds\tresult\n'
+CI_JOBS      := $(words $(CI_PARTS))
+STEPS_FLAGS  := --no-print-directory -j1 -S
+
+utc_time = $$(date -u -d @$(1) +%FT%TZ)
+
+# A dry run (make -n ci) prints the parts' steps in an order that the lanes
+# allow, one part at a time, and records nothing.
+DRY_RUN      := $(findstring n,$(firstword -$(MAKEFLAGS)))
+
+ifeq ($(DRY_RUN),n)
+ci:
+	$(MAKE) --no-print-directory ci-tools
+	$(MAKE) --no-print-directory -k -j1 ci-parts
+
+$(CI_PARTS):
+	$(MAKE) $(STEPS_FLAGS) $@-steps
+else
+ci:
+	@rm -rf $(CI_RUN_DIR) && mkdir -p $(CI_LOGS)
+	@printf $(TIMES_HEADER) > $(CI_TIMES)
+	@start=$$(date +%s); result=PASS; \
+	$(MAKE) --no-print-directory ci-tools || result=FAIL; \
+	if [ $$result = PASS ]; then \
+	  $(MAKE) --no-print-directory -k -j $(CI_JOBS) ci-parts || result=FAIL; \
+	fi; \
+	end=$$(date +%s); \
+	printf 'ci\t%s\t%s\t%s\t%s\n' $(call utc_time,$$start) $(call utc_time,$$end) $$((end - start)) $$result >> $(CI_TIMES); \
+	$(MAKE) --no-print-directory ci-times; \
+	if [ $$result = PASS ]; then echo "CI PASSED"; else echo "CI FAILED"; fi; \
+	test $$result = PASS
+
+$(CI_PARTS):
+	@mkdir -p $(CI_LOGS) && test -e $(CI_TIMES) || printf $(TIMES_HEADER) > $(CI_TIMES)
+	@echo "start   $@"
+	@start=$$(date +%s); result=PASS; \
+	$(MAKE) $(STEPS_FLAGS) $@-steps > $(CI_LOGS)/$@.log 2>&1 || result=FAIL; \
+	end=$$(date +%s); \
+	printf '%s\t%s\t%s\t%s\t%s\n' $@ $(call utc_time,$$start) $(call utc_time,$$end) $$((end - start)) $$result >> $(CI_TIMES); \
+	echo "$$result    $@ after $$((end - start)) s, log $(CI_LOGS)/$@.log"; \
+	test $$result = PASS
+endif
+
+# Table of the parts by start time with the whole run last, the parts that
+# did not run, and the last lines of each failed part's log.
+TABLE_ROW := '%-26s  %-20s  %-20s  %7s  %s\n'
+
+ci-times:
+	@echo
+	@printf $(TABLE_ROW) Part Start End Seconds Result
+	@tail -n +2 $(CI_TIMES) | sort -s -t $$'\t' -k 2,2 | \
+	  while IFS=$$'\t' read -r part start end seconds result; do \
+	    [ $$part = ci ] || printf $(TABLE_ROW) $$part $$start $$end $$seconds $$result; \
+	  done
+	@for part in $(CI_PARTS); do \
+	  grep -q "^$$part"$$'\t' $(CI_TIMES) || printf $(TABLE_ROW) $$part - - - "not run"; \
+	done
+	@while IFS=$$'\t' read -r part start end seconds result; do \
+	  [ $$part != ci ] || printf $(TABLE_ROW) "whole run" $$start $$end $$seconds $$result; \
+	done < $(CI_TIMES)
+	@while IFS=$$'\t' read -r part start end seconds result; do \
+	  if [ $$result = FAIL ] && [ -r $(CI_LOGS)/$$part.log ]; then \
+	    echo; echo "Last lines of $(CI_LOGS)/$$part.log:"; tail -n 30 $(CI_LOGS)/$$part.log; \
+	  fi; \
+	done < $(CI_TIMES)
+
+# ----------------------------------------------------------------------------
+# Tools, locked limits and reference model
+# ----------------------------------------------------------------------------
+ci-tools-steps:
 	@$(check_tools)
 
-.PHONY: ci ci-tools ci-lock ci-model ci-function ci-flow ci-route ci-route-bad ci-equivalence ci-early ci-floorplan ci-floorplan-bad ci-bumps ci-bumps-bad ci-checks-bad
-
-ci: ci-tools ci-lock ci-model ci-function ci-flow ci-route ci-route-bad ci-equivalence ci-early ci-floorplan ci-floorplan-bad ci-bumps ci-bumps-bad ci-checks-bad
-	@echo "CI PASSED"
-
-# ----------------------------------------------------------------------------
-# Locked limits and reference model
-# ----------------------------------------------------------------------------
-ci-lock:
+ci-lock-steps:
 	$(SIGNOFF) lock
 
-ci-model:
+ci-model-steps:
 	python3 -m model check
 
 # ----------------------------------------------------------------------------
 # Function at each level: design rules, bench, mutants, coverage
 # ----------------------------------------------------------------------------
-ci-function:
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants,coverage \
-	    --out $(CI_DIR)/ci_$${level}_function -j $(SIGNOFF_JOBS); \
-	done
+FUNCTION_CHECKS := lock,design,bench,mutants,coverage
+
+ci-function-partition-steps:
+	$(SIGNOFF) run signoff/lpm_partition.toml --only $(FUNCTION_CHECKS) \
+	  --out $(CI_SIGNOFF_DIR)/ci_lpm_partition_function -j $(FUNCTION_PARTITION_CORES)
+
+ci-function-top-steps:
+	$(SIGNOFF) run signoff/carlow_lpm.toml --only $(FUNCTION_CHECKS) \
+	  --out $(CI_SIGNOFF_DIR)/ci_carlow_lpm_function -j $(FUNCTION_TOP_CORES)
 
 # ----------------------------------------------------------------------------
 # Flow at full size, both levels
 # ----------------------------------------------------------------------------
-# The top's make builds the partition through routing, its ECO, the final
-# stage and its views first. The top then runs through its own routing, ECO
-# and final stage.
-ci-flow:
-	$(MAKE) LEVEL=carlow_lpm final
-	$(MAKE) LEVEL=carlow_lpm def
-	$(MAKE) LEVEL=lpm_partition def
+# The partition runs through routing, its ECO, the final stage and its
+# views, and the top then through its own. Each level also writes the DEF
+# of its placed stage.
+ci-flow-partition-steps:
+	$(MAKE) LEVEL=lpm_partition NUM_THREADS=$(FLOW_CORES) abstract def
+
+ci-flow-top-steps:
+	$(MAKE) LEVEL=carlow_lpm NUM_THREADS=$(FLOW_CORES) final def
+
+# The checks below read the flow's products as they stand. Every make of a
+# level rewrites that level's stamps, so two makes side by side could read
+# each other's half-written stamp and start a stage again. The products are
+# therefore given as old files (-o), which keeps make off their rules.
+built = $(foreach file,$(1),-o $(BUILD_DIR)/$(file))
+
+PARTITION_ABSTRACT := lpm_partition/abstract/lpm_partition.lef
 
 # Router violations and negative slack of each routed level fail here
 # unless signoff/pending lists them. The bad case must fail.
 ROUTE_BAD_CASE := tests/cases/check_flow_result
 
-ci-route: ci-flow
+ci-route-steps:
 	for level in $(LEVELS); do \
 	  python3 scripts/check_flow_result.py $$level $(BUILD_DIR)/$$level/logs signoff/pending || exit 1; \
 	done
 
-ci-route-bad:
+ci-route-bad-steps:
 	if python3 scripts/check_flow_result.py lpm_partition $(ROUTE_BAD_CASE) $(ROUTE_BAD_CASE)/pending; then \
 	  echo "the route check passed a bad route"; exit 1; \
 	fi
 
 # The last netlist of each level's flow against the RTL.
-ci-equivalence: ci-flow
-	$(MAKE) LEVEL=lpm_partition equivalence
-	$(MAKE) LEVEL=carlow_lpm equivalence
+ci-equivalence-partition-steps:
+	$(MAKE) LEVEL=lpm_partition NUM_THREADS=$(EQUIVALENCE_CORES) equivalence $(call built,lpm_partition/final.v)
+
+ci-equivalence-top-steps:
+	$(MAKE) LEVEL=carlow_lpm NUM_THREADS=$(EQUIVALENCE_CORES) equivalence $(call built,carlow_lpm/final.v)
 
 # ----------------------------------------------------------------------------
 # Constraints and taps on each level's placed DEF
 # ----------------------------------------------------------------------------
-ci-early: ci-flow
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --early $(BUILD_DIR)/$$level/6_detail_place.def \
-	    --out $(CI_DIR)/ci_$${level}_early -j $(SIGNOFF_JOBS); \
-	done
+ci-early-partition-steps:
+	$(SIGNOFF) run signoff/lpm_partition.toml --early $(BUILD_DIR)/lpm_partition/6_detail_place.def \
+	  --out $(CI_SIGNOFF_DIR)/ci_lpm_partition_early -j $(EARLY_CORES)
+
+ci-early-top-steps:
+	$(SIGNOFF) run signoff/carlow_lpm.toml --early $(BUILD_DIR)/carlow_lpm/6_detail_place.def \
+	  --out $(CI_SIGNOFF_DIR)/ci_carlow_lpm_early -j $(EARLY_CORES)
 
 # ----------------------------------------------------------------------------
 # Floorplan targets
 # ----------------------------------------------------------------------------
-ci-floorplan: ci-flow
-	for level in $(LEVELS); do \
-	  $(MAKE) LEVEL=$$level check_floorplan; \
-	done
+ci-floorplan-partition-steps:
+	$(MAKE) LEVEL=lpm_partition check_floorplan \
+	  $(call built,lpm_partition/6_detail_place.def $(PARTITION_ABSTRACT))
+
+ci-floorplan-top-steps:
+	$(MAKE) LEVEL=carlow_lpm check_floorplan \
+	  $(call built,carlow_lpm/6_detail_place.def $(PARTITION_ABSTRACT))
 
 # The check must fail on a top whose partitions are turned and whose abstract
 # blocks the M6 tracks reserved for the top.
 BAD_CASE := tests/cases/check_floorplan
 
-ci-floorplan-bad:
-	@mkdir -p $(CI_DIR)
+ci-floorplan-bad-steps:
+	@mkdir -p $(CI_SIGNOFF_DIR)
 	if LEVEL=carlow_lpm FLOORPLAN_DEF=$(BAD_CASE)/bad_top.def \
 	   FLOORPLAN_ABSTRACT=$(BAD_CASE)/bad_partition.lef \
 	   MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(BAD_CASE)/bad_partition.lef" \
-	   $(OPENROAD) scripts/check_floorplan.tcl > $(CI_DIR)/ci_floorplan_bad.log 2>&1; then \
+	   $(OPENROAD) scripts/check_floorplan.tcl > $(CI_SIGNOFF_DIR)/ci_floorplan_bad.log 2>&1; then \
 	  echo "the floorplan check passed a bad floorplan"; exit 1; \
 	fi
-	grep -q '^FAIL  orientation' $(CI_DIR)/ci_floorplan_bad.log
-	grep -q '^FAIL  m6_reservation' $(CI_DIR)/ci_floorplan_bad.log
+	grep -q '^FAIL  orientation' $(CI_SIGNOFF_DIR)/ci_floorplan_bad.log
+	grep -q '^FAIL  m6_reservation' $(CI_SIGNOFF_DIR)/ci_floorplan_bad.log
 	@echo "the floorplan check failed the bad floorplan, as it must"
 
 # ----------------------------------------------------------------------------
 # Drop analysis sources
 # ----------------------------------------------------------------------------
 # The top's sign-off configuration holds a copy of the bumps that its grid
-# stage writes. The copy must equal the build's, and a moved bump must fail.
+# stage writes. The copy must equal the build's, and a moved bump must fail
+# with the check's own line.
 BUMPS_BAD_CASE := tests/cases/check_bumps/moved.bumps.toml
+BUMPS_BAD_LOG  := $(BUILD_DIR)/carlow_lpm/checks/bumps_bad.log
 
-ci-bumps: ci-flow
+ci-bumps-steps:
 	$(MAKE) LEVEL=carlow_lpm check_bumps
 
-ci-bumps-bad: ci-flow
-	if $(MAKE) LEVEL=carlow_lpm check_bumps BUMPS_COPY=$(BUMPS_BAD_CASE); then \
+ci-bumps-bad-steps:
+	@mkdir -p $(dir $(BUMPS_BAD_LOG))
+	if $(MAKE) LEVEL=carlow_lpm check_bumps BUMPS_COPY=$(BUMPS_BAD_CASE) > $(BUMPS_BAD_LOG) 2>&1; then \
 	  echo "the bumps check passed a moved bump"; exit 1; \
 	fi
+	grep -q "^FAIL  bumps  $(BUMPS_BAD_CASE) is not the grid's" $(BUMPS_BAD_LOG)
 
 # ----------------------------------------------------------------------------
 # Project checks on faulty inputs
@@ -119,6 +277,10 @@ ci-bumps-bad: ci-flow
 # Each project check must fail on its faulty input. The scan and reset cases
 # are copies of the partition's final netlist, which the flow step makes, and
 # the flat timing case is a written top around that netlist.
-ci-checks-bad: ci-flow
-	$(MAKE) LEVEL=lpm_partition checks_bad
-	$(MAKE) LEVEL=carlow_lpm check_budgets_bad
+ci-checks-bad-steps:
+	$(MAKE) LEVEL=lpm_partition CHECK_THREADS=$(CHECK_CORES) checks_bad
+
+# The partition's port budgets at the placed top, with an input budget that
+# no placement can hold.
+ci-budgets-bad-steps:
+	$(MAKE) LEVEL=carlow_lpm NUM_THREADS=$(BUDGET_CORES) check_budgets_bad

@@ -38,7 +38,7 @@ CI_PARTS := ci-tools ci-lock ci-model \
             ci-floorplan-partition ci-floorplan-top ci-floorplan-bad \
             ci-bumps ci-bumps-bad ci-checks-bad ci-budgets-bad
 
-.PHONY: ci ci-parts ci-lane ci-function-row ci-short-checks ci-product-checks ci-times \
+.PHONY: ci ci-parts ci-lane ci-function-row ci-short-checks ci-product-checks ci-logs ci-times \
         ci-function ci-flow ci-equivalence ci-early ci-floorplan \
         $(CI_PARTS) $(addsuffix -steps,$(CI_PARTS))
 
@@ -78,7 +78,8 @@ ci-floorplan:   ci-floorplan-partition ci-floorplan-top
 # Each part runs its steps in a make of its own, one step at a time, with
 # the output in its log. It adds its start, end, seconds and result to the
 # timing log, and prints its result. make may start every part at once, so
-# that only the lanes bound the cores.
+# that only the lanes bound the cores. At the end the run prints the logs
+# one after another, then the table of times.
 CI_RUN_DIR   := $(BUILD_DIR)/ci
 CI_LOGS      := $(CI_RUN_DIR)/logs
 CI_TIMES     := $(CI_RUN_DIR)/times.tsv
@@ -110,7 +111,7 @@ ci:
 	fi; \
 	end=$$(date +%s); \
 	printf 'ci\t%s\t%s\t%s\t%s\n' $(call utc_time,$$start) $(call utc_time,$$end) $$((end - start)) $$result >> $(CI_TIMES); \
-	$(MAKE) --no-print-directory ci-times; \
+	$(MAKE) --no-print-directory ci-logs ci-times; \
 	if [ $$result = PASS ]; then echo "CI PASSED"; else echo "CI FAILED"; fi; \
 	test $$result = PASS
 
@@ -124,6 +125,13 @@ $(CI_PARTS):
 	echo "$$result    $@ after $$((end - start)) s, log $(CI_LOGS)/$@.log"; \
 	test $$result = PASS
 endif
+
+# Each part's whole log, in the order of the parts' starts.
+ci-logs:
+	@tail -n +2 $(CI_TIMES) | sort -s -t $$'\t' -k 2,2 | cut -f 1 | \
+	  while read -r part; do \
+	    [ ! -r $(CI_LOGS)/$$part.log ] || { echo; echo "==== $$part"; cat $(CI_LOGS)/$$part.log; }; \
+	  done
 
 # Table of the parts by start time with the whole run last, the parts that
 # did not run, and the last lines of each failed part's log.

@@ -90,7 +90,9 @@ STEPS_FLAGS  := --no-print-directory -j1 -S
 utc_time = $$(date -u -d @$(1) +%FT%TZ)
 
 # A dry run (make -n ci) prints the parts' steps in an order that the lanes
-# allow, one part at a time, and records nothing.
+# allow, one part at a time, and records nothing. Its errors are ignored,
+# since a step that expects a check's make to fail runs that make as a dry
+# run too, which passes.
 DRY_RUN      := $(findstring n,$(firstword -$(MAKEFLAGS)))
 
 ifeq ($(DRY_RUN),n)
@@ -99,7 +101,7 @@ ci:
 	$(MAKE) --no-print-directory -k -j1 ci-parts
 
 $(CI_PARTS):
-	$(MAKE) $(STEPS_FLAGS) $@-steps
+	-$(MAKE) $(STEPS_FLAGS) $@-steps
 else
 ci:
 	@rm -rf $(CI_RUN_DIR) && mkdir -p $(CI_LOGS)

@@ -42,15 +42,15 @@ CI_PARTS := ci-tools ci-lock ci-model \
         ci-function ci-flow ci-equivalence ci-early ci-floorplan \
         $(CI_PARTS) $(addsuffix -steps,$(CI_PARTS))
 
-# Top's function checks 6
+# Lane 1, 6 cores: the top's function checks
 ci-parts: ci-function-top ci-lane
 
-# First stage: flow 4, function row 4, short checks 1. Second stage: early
-# checks 3 and 3, product checks 2, budgets 1.
+# Lane 2, 9 cores. First stage: flow 4, function row 4, short checks 1.
+# Second stage: early checks 3 and 3, product checks 2, budgets 1.
 ci-lane: ci-flow-top ci-function-row ci-short-checks .WAIT \
          ci-early-partition ci-early-top ci-product-checks ci-budgets-bad
 
-# The faulty inputs run two flat sessions of two threads each.
+# The faulty inputs take four cores in two flat sessions of two threads.
 ci-function-row: ci-function-partition .WAIT ci-checks-bad
 
 ci-short-checks: ci-lock .WAIT ci-model .WAIT ci-route-bad .WAIT ci-floorplan-bad

@@ -21,7 +21,8 @@ the core. The first run was made on the flow before its commit, which
 the table names. The final row of top run 3 is a scratch build on the routed
 partition's views, and every other row of the top rests on its placed views.
 The flat row times the top and its eight partitions as one design, on the
-final netlists and SPEFs of both levels.
+final netlists and SPEFs of both levels. The ci row changes the test command
+alone and has no layout figures.
 
 .. table:: Runs
 
@@ -70,4 +71,5 @@ final netlists and SPEFs of both levels.
    ``carlow_lpm_07_flat_timing.rst``          flat          -32.4   -3,314   +1.9   -         -        -      -       -            f736b85
    ``carlow_lpm_07_flat_timing.rst``          flat          -13.2   -176.9   +12.3  -         -        -      -       -            697d413
    ``carlow_lpm_12_signoff.rst``              flat          +2.9    0        +6.7   -         -        -      -       -            72e8a3c
+   ``ci_time.rst``                            ci            -       -        -      -         -        -      -       -            cfded39
    =========================================  ============  ======  =======  =====  ========  =======  =====  ======  ===========  =======

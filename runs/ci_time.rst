@@ -183,6 +183,10 @@ The whole test command was not run in the new layout, so its parts have
 not run side by side at their full cores. The flow and the function, early,
 floorplan, equivalence and route checks were not run at all. Neither the
 memory of the parts side by side nor the time of the function checks at six
-and four cores was measured. In an earlier run, the early sign-off started its
+and four cores was measured, and the split of the cores rests only on the
+times of the sequential runs above. The top's function checks and its early
+run can now overlap. They write to folders of their own, and whether the
+sign-off command shares anything else between two runs of one level was not
+checked. In an earlier run, the early sign-off started its
 layout export in an OpenROAD session with ``-threads 0``, which the cores
 given here do not bound.

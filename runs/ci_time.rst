@@ -190,3 +190,7 @@ sign-off command shares anything else between two runs of one level was not
 checked. In an earlier run, the early sign-off started its
 layout export in an OpenROAD session with ``-threads 0``, which the cores
 given here do not bound.
+
+A dry run of ``make signoff``, unlike one of ``make ci``, runs the sign-off
+command for real on both levels. Its recipe line that loops over the levels
+also holds a make call, and make runs such a line even with ``-n``.

@@ -22,7 +22,8 @@ the table names. The final row of top run 3 is a scratch build on the routed
 partition's views, and every other row of the top rests on its placed views.
 The flat row times the top and its eight partitions as one design, on the
 final netlists and SPEFs of both levels. The RTL bench row records the
-sign-off's bench, coverage and mutant checks on the RTL, with no layout.
+sign-off's bench, coverage and mutant checks on the RTL, with no layout. The
+ci row changes the test command alone and has no layout figures.
 
 .. table:: Runs
 
@@ -72,4 +73,5 @@ sign-off's bench, coverage and mutant checks on the RTL, with no layout.
    ``carlow_lpm_07_flat_timing.rst``          flat          -13.2   -176.9   +12.3  -         -        -      -       -            697d413
    ``carlow_lpm_12_signoff.rst``              flat          +2.9    0        +6.7   -         -        -      -       -            72e8a3c
    ``mutants_2.rst``                          RTL bench     -       -        -      -         -        -      -       -            f9eb1ee
+   ``ci_time.rst``                            ci            -       -        -      -         -        -      -       -            cfded39
    =========================================  ============  ======  =======  =====  ========  =======  =====  ======  ===========  =======

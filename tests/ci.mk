@@ -171,17 +171,19 @@ ci-model-steps:
 	python3 -m model check
 
 # ----------------------------------------------------------------------------
-# Function at each level: design rules, bench, mutants, coverage
+# Function at each level: design rules, bench, mutants, coverage, enables
 # ----------------------------------------------------------------------------
 FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
 ci-function-partition-steps:
 	$(SIGNOFF) run signoff/lpm_partition.toml --only $(FUNCTION_CHECKS) \
 	  --out $(CI_SIGNOFF_DIR)/ci_lpm_partition_function -j $(FUNCTION_PARTITION_CORES)
+	$(MAKE) LEVEL=lpm_partition enable_checks_bad
 
 ci-function-top-steps:
 	$(SIGNOFF) run signoff/carlow_lpm.toml --only $(FUNCTION_CHECKS) \
 	  --out $(CI_SIGNOFF_DIR)/ci_carlow_lpm_function -j $(FUNCTION_TOP_CORES)
+	$(MAKE) LEVEL=carlow_lpm enable_checks
 
 # ----------------------------------------------------------------------------
 # Flow at full size, both levels

@@ -333,7 +333,8 @@ views of each level into ``build/handoff/LEVEL``, where ``LEVEL`` is
    Liberty              Timing at slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast
                         (FF, 0.77 V, 0 C)
    Netlist              Final Verilog netlist
-   SPEF                 Extracted wires of the final layout
+   SPEF                 Extracted wires of the final layout, from the kit's one set of rules
+                        (``nominal``), which the slow, typical and fast corners all read
    SDC                  Constraints of the ``func`` and the ``shift`` mode
    Clock latency table  CSV of the top's clock latencies, top only
    ===================  ========================================================================

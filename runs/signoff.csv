@@ -3,19 +3,19 @@ carlow_lpm,bench_cycles,3000
 carlow_lpm,bench_lookup_mpps,9522.7
 carlow_lpm,bench_min_pipe_mpps,1190.3
 carlow_lpm,bench_refused_writes,0
-carlow_lpm,cell_area_um2,2658.21
+carlow_lpm,cell_area_um2,2662.16
 carlow_lpm,core_area_um2,403294
 carlow_lpm,die_area_um2,403788
 carlow_lpm,excepted_endpoints,2300
 carlow_lpm,exceptions,11
-carlow_lpm,hold_slack_ns,0.006699
+carlow_lpm,hold_slack_ns,0.011672
 carlow_lpm,max_delays_ns,1.09
 carlow_lpm,period_ns,0.72
-carlow_lpm,power_mw,1048.63
-carlow_lpm,setup_slack_ns,0.002833
+carlow_lpm,power_mw,1048.61
+carlow_lpm,setup_slack_ns,0.008026
 carlow_lpm,synth_cells,8434
 carlow_lpm,timed_endpoints,17604
-carlow_lpm,wire_length_um,886728
+carlow_lpm,wire_length_um,885686
 lpm_partition,bench_cycles,3000
 lpm_partition,bench_lookup_mpps,9522.7
 lpm_partition,bench_min_pipe_mpps,1190.3

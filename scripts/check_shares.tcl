@@ -72,8 +72,9 @@ if {$block eq "NULL" || [llength [$block getInsts]] == 0} {
 # Areas and counts
 # ----------------------------------------------------------------------------
 # Standard cells are the core cells without taps, fill and decap. Hold
-# repair's cells are named hold_N by the flow after each hold repair, and
-# holdN where the router's setup repair inserts them on its own.
+# repair's cells are named hold_N by the flow after each hold repair, holdN
+# where the router's setup repair inserts them on its own, and hold_keptN
+# where the ECO pads a kept net.
 # A DEF gives the core only as the extent of its rows, and the partition has
 # no rows under the top's outer band, so the core spans the rows and the
 # macros together, as the floorplan draws it.
@@ -112,7 +113,7 @@ foreach inst [$block getInsts] {
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
         incr slvt_cells
     }
-    if {[regexp {^hold_?\d+$} [$inst getName]]} {
+    if {[regexp {^hold_?(kept)?\d+$} [$inst getName]]} {
         incr holds
         set hold_area [expr {$hold_area + $area}]
     }

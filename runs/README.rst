@@ -78,5 +78,5 @@ ci row changes the test command alone and has no layout figures.
    ``carlow_lpm_12_signoff.rst``              flat          +2.9    0        +6.7   -         -        -      -       -            72e8a3c
    ``carlow_lpm_14_make_signoff.rst``         flat          +4.6    0        +11.7  -         -        -      -       -            d65afea
    ``mutants_2.rst``                          RTL bench     -       -        -      -         -        -      -       -            f9eb1ee
-   ``ci_time.rst``                            ci            -       -        -      -         -        -      -       -            cfded39
+   ``ci_time.rst``                            ci            -       -        -      -         -        -      -       -            7c34523
    =========================================  ============  ======  =======  =====  ========  =======  =====  ======  ===========  =======

@@ -158,38 +158,73 @@ passed.
 ``make -n ci`` printed the steps of all 20 parts in an order that the
 lanes allow and ended with status 0.
 
-4. Before and after
+4. Whole run
+============
+
+The whole test command then ran in the new layout from a clean clone of
+commit 7c34523, which adds the enable checks to both levels' function
+parts, by ``.ci/run`` with an empty ``HOME`` and nothing else on the
+machine. It passed in 1,605 s. Its table of times reads as below, in the
+order of the parts' starts.
+
+.. table:: Whole run of the test command at 7c34523
+
+   ============================  =========  =========  =======  ======
+   Part                          Start      End        Seconds  Result
+   ============================  =========  =========  =======  ======
+   ``ci-tools``                  02:24:08   02:24:08   0        PASS
+   ``ci-lock``                   02:24:08   02:24:11   3        PASS
+   ``ci-function-partition``     02:24:08   02:34:00   592      PASS
+   ``ci-flow-partition``         02:24:08   02:34:07   599      PASS
+   ``ci-function-top``           02:24:08   02:42:20   1,092    PASS
+   ``ci-model``                  02:24:11   02:24:22   11       PASS
+   ``ci-route-bad``              02:24:22   02:24:22   0        PASS
+   ``ci-floorplan-bad``          02:24:22   02:24:23   1        PASS
+   ``ci-checks-bad``             02:34:07   02:40:59   412      PASS
+   ``ci-flow-top``               02:34:07   02:45:04   657      PASS
+   ``ci-budgets-bad``            02:45:04   02:45:07   3        PASS
+   ``ci-floorplan-partition``    02:45:04   02:45:11   7        PASS
+   ``ci-floorplan-top``          02:45:04   02:45:12   8        PASS
+   ``ci-early-top``              02:45:04   02:47:56   172      PASS
+   ``ci-early-partition``        02:45:04   02:50:53   349      PASS
+   ``ci-equivalence-partition``  02:45:12   02:45:37   25       PASS
+   ``ci-equivalence-top``        02:45:37   02:45:43   6        PASS
+   ``ci-bumps``                  02:45:43   02:45:43   0        PASS
+   ``ci-route``                  02:45:43   02:45:44   1        PASS
+   ``ci-bumps-bad``              02:45:44   02:45:44   0        PASS
+   ============================  =========  =========  =======  ======
+
+The flow of both levels sets the run's length, 1,256 s from the start to
+the end of the top's flow, and the early checks of the second stage add
+349 s after it. The top's function checks end before the top's flow and so
+do not lengthen the run.
+
+5. Before and after
 ===================
 
-The before and after times are listed below. The time after the change
-was not measured, since a whole run of the test command needs most of the
-machine, which other runs were using. The next CI run prints it, part
-by part, in its table of times.
+The before and after times are listed below. The time before is the CI
+run of the sequential layout, which gave no time by part.
 
 .. table:: Before and after
 
    ==========================  =======================  ================================
    Item                        Before                   After
    ==========================  =======================  ================================
-   Whole CI run                3,328 s                  from the next CI run
+   Whole CI run                3,328 s                  1,605 s
    Time by part                not recorded             ``build/ci/times.tsv``, printed
    Parts side by side          1                        up to 6, on 15 cores
    ==========================  =======================  ================================
 
-5. Unchecked
+6. Unchecked
 ============
 
-The whole test command was not run in the new layout, so its parts have
-not run side by side at their full cores. The flow and the function, early,
-floorplan, equivalence and route checks were not run at all. Neither the
-memory of the parts side by side nor the time of the function checks at six
-and four cores was measured, and the split of the cores rests only on the
-times of the sequential runs above. The top's function checks and its early
-run can now overlap. They write to folders of their own, and whether the
-sign-off command shares anything else between two runs of one level was not
-checked. In an earlier run, the early sign-off started its
-layout export in an OpenROAD session with ``-threads 0``, which the cores
-given here do not bound.
+The memory of the parts side by side was not measured, and the run above
+is the only one of the new layout. The top's function checks and its early
+run can overlap. They write to folders of their own, and whether the
+sign-off command shares anything else between two runs of one level was
+not checked. In an earlier run, the early sign-off started its layout
+export in an OpenROAD session with ``-threads 0``, which the cores given
+here do not bound.
 
 A dry run of ``make signoff``, unlike one of ``make ci``, runs the sign-off
 command for real on both levels. Its recipe line that loops over the levels

@@ -118,12 +118,39 @@ pattern missed the one hold cell that the ECO gave the kept crossing,
 ``hold_kept10811``. The pattern now takes it, and the check then read
 1,746 hold cells and 130.8 um2 on this build, still 4.91%.
 
-5. Not checked
+5. Hand-off views
+=================
+
+``make handoff`` ran at commit 0accf0a on a copy of this build, in a
+checkout whose build folder pointed at the copy, and found every stage up
+to date, so the views are those of the signed-off layout. It took 900 s,
+most of it in the two flat sessions of the clock latency table, and its
+lines read::
+
+   PASS  handoff  9 views of lpm_partition in build/handoff/lpm_partition
+   CLOCK LATENCY PASS
+   PASS  handoff  lpm_partition placed 8 times in build/handoff/carlow_lpm/carlow_lpm.gds for 8 instances, the same cell as in build/handoff/lpm_partition/lpm_partition.gds
+   PASS  handoff  10 views of carlow_lpm in build/handoff/carlow_lpm
+
+``doc/clock_latency.rst`` was written from this run by ``make
+clock_latency_doc``. It names commit 0accf0a, at which make found the
+build of d65afea current. A make with another ``BUILD_DIR`` than the build's
+own began to rebuild the partition from its floorplan and was stopped. Its
+cause was not traced.
+
+The gate-level runs of the sign-off command on this build, with the
+benches of commit 0accf0a, read::
+
+   PASS  gatesim      20 of 20 items passed, 560 s
+
+for the partition.
+
+6. Not checked
 ==============
 
 The benches in this run are those of commit d65afea. The benches and enable
 checks that came after it (``mutants_2.rst``) passed the sign-off command's
-bench, mutant and coverage checks by themselves, but the gate-level
-simulation of the sign-off was not run with them. The DRC windows that the
+bench, mutant and coverage checks by themselves, and its gate-level runs on
+this build as section 5 gives. The DRC windows that the
 sign-off command did not draw were not checked, and neither was glitch
 power.

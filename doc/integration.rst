@@ -20,13 +20,10 @@ specification.
 
 These notes give what the chip needs to place, clock, power, reset and test
 the block, and the views that are handed over. Both levels are signed off.
-The partition passed its whole sign-off at commit 3ac1013 (record "Partition
-run 15: whole sign-off from a clean build"), and the top passed at commit
-f14c33d on the layout built by commit 72e8a3c (record "Top run 12: whole
-sign-off on partition run 14"). The two builds share the partition's final
-layout and views. Unless a figure names another source, it comes from those
-two runs, and positions come from the top's final DEF of the build of
-commit 72e8a3c.
+Both passed their whole sign-off in one ``make signoff`` from a clean
+checkout of commit d65afea (record "Top run 14: make signoff whole from a
+clean checkout"). Unless a figure names another source, it comes from that
+run, and positions come from the top's final DEF of that build.
 
 2. Outline and pins
 ===================
@@ -106,8 +103,8 @@ described in section 5.
 The port budgets count from the mean clock arrival at the block's own
 registers, not from the ``clk`` pin, so the chip's clock tree takes that
 mean arrival as the block's clock latency. Sign-off reads the mean
-arrival at the top's registers as 450.0 ps after the ``clk`` pin at SS,
-362.3 ps at TT and 315.3 ps at FF. An input budget gives the latest and the
+arrival at the top's registers as 451.2 ps after the ``clk`` pin at SS,
+363.0 ps at TT and 315.7 ps at FF. An input budget gives the latest and the
 earliest time after that arrival at which the value at the pin may change.
 An output budget gives the time that the chip takes after the pin, so the
 block settles the output by the period less the maximum and holds it until
@@ -146,10 +143,10 @@ are given below.
    ================  ======  ===========  ============
    Check             Corner  Slack, ps    Pin
    ================  ======  ===========  ============
-   ``req`` setup     SS      +40.7        ``req[487]``
-   ``req`` hold      FF      +18.2        ``req[679]``
-   ``rsp`` setup     SS      +40.4        ``rsp[697]``
-   ``rsp`` hold      FF      +66.7        ``rsp[574]``
+   ``req`` setup     SS      +34.2        ``req[674]``
+   ``req`` hold      FF      +23.1        ``req[83]``
+   ``rsp`` setup     SS      +52.6        ``rsp[438]``
+   ``rsp`` hold      FF      +52.9        ``rsp[382]``
    ================  ======  ===========  ============
 
 4. Clock
@@ -244,13 +241,13 @@ pins, and the drops add.
    ==================================  =====  ================  ================
    Level                               Share  ``VDD``           ``VSS``
    ==================================  =====  ================  ================
-   ``carlow_lpm``, bumps to pins       2.0%   1.73%, 12.1 mV    1.77%, 12.4 mV
+   ``carlow_lpm``, bumps to pins       2.0%   1.64%, 11.5 mV    1.76%, 12.3 mV
    ``lpm_partition``, pins to cells    1.0%   0.54%, 3.78 mV    0.52%, 3.65 mV
-   Sum                                 3.0%   2.27%             2.29%
+   Sum                                 3.0%   2.18%             2.28%
    ==================================  =====  ================  ================
 
 The project's check of the split adds the worst rail of each level and reads
-2.31% against 3%. The drop is an estimate for the same reasons as the
+2.30% against 3%. The drop is an estimate for the same reasons as the
 power. The chip's own drop from its supply to the bumps is outside this
 budget.
 

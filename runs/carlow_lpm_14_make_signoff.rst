@@ -141,9 +141,8 @@ cause was not traced.
 The gate-level runs of the sign-off command on this build, with the
 benches of commit 0accf0a, read::
 
-   PASS  gatesim      20 of 20 items passed, 560 s
-
-for the partition.
+   lpm_partition   PASS  gatesim      20 of 20 items passed, 560 s
+   carlow_lpm      PASS  gatesim      20 of 20 items passed, 353 s
 
 6. Not checked
 ==============

@@ -97,6 +97,10 @@ Every project check passed on the build. Their last lines read::
    PASS  hold         4.91% of the standard-cell area in 1745 hold cells, 130.7 um2 (target under 7%)
    PASS  slvt         2.5% of the standard cells, 436 of 17288 (target at most 28%)
    FLOORPLAN CHECK PASSED
+   PASS  inputs   maximum share  284.1 ps over 1920 pins of 8 copies, budget 400 ps leaves 370.0 ps
+   PASS  response maximum share  232.5 ps over 688 pins of 8 copies, budget 300 ps leaves 270.0 ps
+   PASS  return   maximum share   72.0 ps over 8 pins of 8 copies, budget 360 ps leaves 330.0 ps
+   PASS  inputs   earliest arrival   41.2 ps, budget -10 ps asks at least 20.0 ps
    BUDGET CHECK PASSED
    PASS  setup/func/SS  worst 4.6 ps on 0 violating endpoints; inside the partitions 4.6 ps, top 8.1 ps, across partition pins 114.0 ps
    PASS  hold/func/FF  worst 11.7 ps on 0 violating endpoints; inside the partitions 12.9 ps, top 11.7 ps, across partition pins 48.4 ps
@@ -146,6 +150,10 @@ benches of commit 0accf0a, read::
 
 6. Not checked
 ==============
+
+The budget check reads the placed top, as the target runs it. The
+partition's timing model was not yet held to its port budgets in all eight
+placements at SS and FF on this build.
 
 The benches in this run are those of commit d65afea. The benches and enable
 checks that came after it (``mutants_2.rst``) passed the sign-off command's

@@ -28,7 +28,7 @@ need_files = for file in $(1); do \
                test -r $$file || { echo "FAIL  inputs  $$file is missing"; exit 1; }; \
              done
 
-.PHONY: check_scan check_reset check_shares check_ir picture flat_sessions \
+.PHONY: check_scan check_reset check_shares check_ir picture flat_sessions model_reference check_model_budgets check_model_budgets_bad \
         check_flat_timing check_clock_report \
         check_scan_bad check_reset_bad check_shares_bad check_ir_bad check_flat_bad checks_bad
 
@@ -314,6 +314,59 @@ check_budgets_bad:
 	fi
 
 # ----------------------------------------------------------------------------
+# Partition timing view against its port budgets
+# ----------------------------------------------------------------------------
+# The partition's view of each corner is read on the routed top, in a
+# session of that corner alone, and its arcs at every pin of every copy are
+# held to the budgets of the partition's constraints. The budgets count from
+# the partition's mean clock arrival, which a session of the routed
+# partition at the same corner gives. The bad run asks for an input budget
+# that the view can't meet.
+MODEL_CORNERS   := slow fast
+MODEL_PARTITION := $(firstword $(PARTITIONS))
+MODEL_ARRIVALS   = $(BUILD_DIR)/$(MODEL_PARTITION)/checks/model_reference
+MODEL_LOG        = $(CHECK_DIR)/model_budgets.log
+
+define model_reference_session
+	INPUT=$(FINAL).odb PARASITICS=$(FINAL).spef MODEL_SDC=$(ABSTRACT_DIR)/model.sdc \
+	  CORNER=$(1) CORNER_LIBS="$(call corner_libs,$(1))" \
+	  timeout $(CHECK_TIMEOUT) $(PLACE_ROUTE) scripts/model_reference.tcl 2>&1 | tee $(CHECK_DIR)/model_reference_$(1).log
+	grep -q '^MEAN ARRIVAL $(1) ' $(CHECK_DIR)/model_reference_$(1).log
+
+endef
+
+define model_budget_session
+	INPUT=$(FINAL).odb PARASITICS=$(FINAL).spef BUDGET_SDC=$(BUDGET_SDC) BUDGET_OVERRIDE="$(2)" \
+	  CORNER=$(1) CORNER_LIBS="$(call corner_libs,$(1))" \
+	  MEAN_ARRIVAL="$$(sed -n 's/^MEAN ARRIVAL $(1) //p' $(MODEL_ARRIVALS)_$(1).log)" \
+	  timeout $(CHECK_TIMEOUT) $(PLACE_ROUTE) scripts/check_model_budgets.tcl >> $(3) 2>&1 || true
+
+endef
+
+model_reference:
+	@$(call need_files,$(FINAL).odb $(FINAL).spef $(ABSTRACT_DIR)/model.sdc)
+	@mkdir -p $(CHECK_DIR)
+	$(foreach corner,$(MODEL_CORNERS),$(call model_reference_session,$(corner)))
+
+check_model_budgets:
+	$(MAKE) --no-print-directory LEVEL=$(MODEL_PARTITION) model_reference
+	@$(call need_files,$(FINAL).odb $(FINAL).spef)
+	@mkdir -p $(CHECK_DIR) && rm -f $(MODEL_LOG)
+	$(foreach corner,$(MODEL_CORNERS),$(call model_budget_session,$(corner),,$(MODEL_LOG)))
+	grep -v '^read \|^generated-by' $(MODEL_LOG)
+	$(foreach corner,$(MODEL_CORNERS),grep -q '^MODEL BUDGET CHECK PASSED at $(corner)$$' $(MODEL_LOG) &&) true
+
+check_model_budgets_bad:
+	$(MAKE) --no-print-directory LEVEL=$(MODEL_PARTITION) model_reference
+	@mkdir -p $(CHECK_DIR) && rm -f $(CHECK_DIR)/model_budgets_bad.log
+	$(call model_budget_session,slow,spine_input_max=690,$(CHECK_DIR)/model_budgets_bad.log)
+	if grep -q '^MODEL BUDGET CHECK PASSED' $(CHECK_DIR)/model_budgets_bad.log; then \
+	  echo "the model budget check passed an input budget that the view can't meet"; exit 1; \
+	fi
+	grep -q '^FAIL  slow g_pipe\[0\]\.u_partition *inputs setup' $(CHECK_DIR)/model_budgets_bad.log
+	@echo "failed on the faulty input, as it must: $(CHECK_DIR)/model_budgets_bad.log"
+
+# ----------------------------------------------------------------------------
 # Sign-off of both levels
 # ----------------------------------------------------------------------------
 # Builds both levels to GDS with the partition's views, runs the sign-off
@@ -324,7 +377,7 @@ check_budgets_bad:
 # The IR split reads the two reports that the whole runs leave.
 SIGNOFF_LEVELS := lpm_partition carlow_lpm
 LEVEL_CHECKS   := check_scan check_reset check_shares check_floorplan
-TOP_CHECKS     := check_budgets check_flat_timing check_clock_report
+TOP_CHECKS     := check_budgets check_model_budgets check_flat_timing check_clock_report
 SIGNOFF_FLAGS  ?=
 
 .PHONY: signoff

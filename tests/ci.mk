@@ -292,7 +292,8 @@ ci-bumps-bad-steps:
 ci-checks-bad-steps:
 	$(MAKE) LEVEL=lpm_partition CHECK_THREADS=$(CHECK_CORES) checks_bad
 
-# The partition's port budgets at the placed top, with an input budget that
-# no placement can hold.
+# The partition's port budgets at the placed top, and its timing view on the
+# routed top, each with an input budget that can't be held.
 ci-budgets-bad-steps:
 	$(MAKE) LEVEL=carlow_lpm NUM_THREADS=$(BUDGET_CORES) check_budgets_bad
+	$(MAKE) LEVEL=carlow_lpm NUM_THREADS=$(BUDGET_CORES) check_model_budgets_bad

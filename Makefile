@@ -89,6 +89,11 @@ HOLD_CELLS         =
 ECO_SETUP_MARGIN   = 5
 ECO_SLEW_MARGIN    = 5
 
+# ECO at a level with partitions: the drivers of partition inputs are sized
+# up where a partition's view leaves less than this floor in ps of its input
+# budget at SS.
+PARTITION_INPUT_FLOOR = 5
+
 # ECO and final stage: the routed wires are extracted by the place and route
 # tool's own extractor (native) or by OpenROAD's, as sign-off extracts them
 # (openrcx). A level may have the ECO take out surplus hold cells.
@@ -117,7 +122,8 @@ export LEVEL NUM_THREADS DESIGN_TOP RTL_FILES PLATFORM_DIR TECH_LEF CELL_LEFS MA
        SCAN_CHAIN_LENGTH SCAN_CHAINS_FILE CLOCK_MAX_SKEW CLOCK_SKEW_LIMIT SRAM_LEAD_LIMIT \
        SETUP_MARGIN HOLD_MARGIN ALLOW_CONGESTION LEVEL_DIR \
        CLOCK_INSERTION_LIMIT CLOCK_WINDOW CLOCK_REQUEST_LEAD HOLD_CELLS ECO_SETUP_MARGIN ECO_SLEW_MARGIN \
-       EXTRACTION RC_EXTRACTOR TRIM_HOLD_CELLS BUDGETS_ON_WIRES SLVT_RECOVERY_SLACK
+       EXTRACTION RC_EXTRACTOR TRIM_HOLD_CELLS BUDGETS_ON_WIRES SLVT_RECOVERY_SLACK \
+       PARTITION_INPUT_FLOOR PARTITION_BUDGET_SDC
 
 # ----------------------------------------------------------------------------
 # Level
@@ -146,6 +152,10 @@ SYNTH_LIBS   := $(call kit_libs,SS,$(FLAVOURS))
 MACRO_LIBS   := $(KIT_MACRO_LIBS) $(foreach p,$(PARTITIONS),$(call partition_view,$(p),_slow.lib))
 
 SDC_FILE     := constraints/$(LEVEL)/func.sdc
+
+# The partitions' budgets and mean clock arrival at SS, for the ECO.
+PARTITION_BUDGET_SDC  := $(if $(PARTITIONS),constraints/$(firstword $(PARTITIONS))/func.sdc)
+PARTITION_ARRIVAL_LOG := $(BUILD_DIR)/$(firstword $(PARTITIONS))/checks/model_reference_slow.log
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -197,8 +207,8 @@ $(STAMP_DIR)/global_route.md5: $(SCRIPTS_DIR)/global_route.tcl $(SCRIPTS_DIR)/co
 $(STAMP_DIR)/detail_route.md5: $(SCRIPTS_DIR)/detail_route.tcl $(SESSION_SCRIPTS) $(SDC_FILE) FORCE
 	$(call stamp)
 
-$(STAMP_DIR)/eco.md5: $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/common.tcl $(SCRIPTS_DIR)/extraction.tcl $(SCRIPTS_DIR)/extract_def.tcl $(SESSION_SCRIPTS) $(SDC_FILE) FORCE
-	$(call stamp,ECO_SETUP_MARGIN HOLD_MARGIN HOLD_CELLS ECO_SLEW_MARGIN EXTRACTION TRIM_HOLD_CELLS BUDGETS_ON_WIRES SLVT_RECOVERY_SLACK)
+$(STAMP_DIR)/eco.md5: $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/common.tcl $(SCRIPTS_DIR)/extraction.tcl $(SCRIPTS_DIR)/extract_def.tcl $(SESSION_SCRIPTS) $(SDC_FILE) $(PARTITION_BUDGET_SDC) FORCE
+	$(call stamp,ECO_SETUP_MARGIN HOLD_MARGIN HOLD_CELLS ECO_SLEW_MARGIN EXTRACTION TRIM_HOLD_CELLS BUDGETS_ON_WIRES SLVT_RECOVERY_SLACK PARTITION_INPUT_FLOOR)
 
 $(STAMP_DIR)/final.md5: $(SCRIPTS_DIR)/final.tcl $(SCRIPTS_DIR)/common.tcl $(SCRIPTS_DIR)/extraction.tcl $(SCRIPTS_DIR)/extract_def.tcl $(SESSION_SCRIPTS) $(SDC_FILE) FORCE
 	$(call stamp,CLOCK_SKEW_LIMIT SRAM_LEAD_LIMIT EXTRACTION BUDGETS_ON_WIRES)
@@ -264,8 +274,14 @@ $(RESULT_DIR)/9_detail_route.odb: $(RESULT_DIR)/8_global_route.odb $(STAMP_DIR)/
 	$(call layout_stage,$(SCRIPTS_DIR)/detail_route.tcl,$<,9_detail_route)
 
 # The routed database is repaired on extracted wires, as an ECO of its own.
+# At a level with partitions, the ECO sizes the top's drivers of partition
+# inputs from the partition's mean clock arrival at SS, which its routed
+# layout gives.
 $(RESULT_DIR)/9_1_eco.odb: $(RESULT_DIR)/9_detail_route.odb $(STAMP_DIR)/eco.md5
-	$(call layout_stage,$(SCRIPTS_DIR)/eco.tcl,$<,9_1_eco)
+	$(foreach p,$(PARTITIONS),$(MAKE) --no-print-directory LEVEL=$(p) model_reference &&) true
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	PARTITION_MEAN_ARRIVAL="$(if $(PARTITIONS),$$(sed -n 's/^MEAN ARRIVAL slow //p' $(PARTITION_ARRIVAL_LOG)))" \
+	  INPUT=$< OUTPUT=$@ $(PLACE_ROUTE) $(SCRIPTS_DIR)/eco.tcl 2>&1 | tee $(LOG_DIR)/9_1_eco.log
 
 # The last stage fills the rows and writes the hand-off database, DEF,
 # netlist, parasitics and constraints.

@@ -96,6 +96,85 @@ if {$::env(TRIM_HOLD_CELLS)} {
 # under the cap of 28%.
 repair_timing -recover_power 100 -setup_margin $::env(ECO_SETUP_MARGIN)
 
+# ----------------------------------------------------------------------------
+# Drive of partition inputs
+# ----------------------------------------------------------------------------
+# A partition's timing view takes a setup arc at each input that grows with
+# the transition at the pin, which the top's gate and wire set. Where the
+# arc at SS leaves less than PARTITION_INPUT_FLOOR ps of the partition's
+# input budget, counted from its mean clock arrival, the buffer or inverter
+# that drives the pin takes its next larger size, for up to three rounds.
+# The timer's own repairs see only the top's share of that budget.
+proc partition_setup_arc {pin} {
+    set arcs {}
+    foreach edge {rise fall} {
+        with_output_to_variable text {report_checks -path_delay max -${edge}_to $pin -digits 3}
+        if {[regexp -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+library setup time$} $text -> value]} {
+            lappend arcs [expr {-$value}]
+        }
+    }
+    return [expr {[llength $arcs] ? [tcl::mathfunc::max {*}$arcs] : ""}]
+}
+
+proc next_size {master} {
+    set pattern {^(INV|BUF)x(p?)([0-9]+)(f?)(_ASAP7_75t_[A-Z]+)$}
+    if {![regexp $pattern [$master getName] -> kind fraction size fast tail]} {
+        return ""
+    }
+    set drive [expr {$fraction eq "p" ? 0.0 : $size}]
+    set best  ""
+    foreach library [[ord::get_db] getLibs] {
+        foreach candidate [$library getMasters] {
+            if {[regexp $pattern [$candidate getName] -> other_kind other_fraction other_size other_fast other_tail]
+                && $other_kind eq $kind && $other_tail eq $tail && $other_fraction eq "" && $other_size > $drive
+                && ($best eq "" || $other_size < [lindex $best 0])} {
+                set best [list $other_size $candidate]
+            }
+        }
+    }
+    return [lindex $best 1]
+}
+
+if {$::env(PARTITION_MEAN_ARRIVAL) ne ""} {
+    set budget_file [open $::env(PARTITION_BUDGET_SDC)]
+    set budget_text [read $budget_file]
+    close $budget_file
+    if {![regexp {create_clock\s.*-period\s+([0-9.]+)} $budget_text -> period]
+        || ![regexp {set_clock_uncertainty\s+-setup\s+([0-9.]+)} $budget_text -> uncertainty]
+        || ![regexp {\nset spine_input_max\s+([0-9.]+)} $budget_text -> input_max]} {
+        error "no period, uncertainty or input budget in $::env(PARTITION_BUDGET_SDC)"
+    }
+    set arc_limit [expr {$period - $uncertainty - $input_max - $::env(PARTITION_MEAN_ARRIVAL) - $::env(PARTITION_INPUT_FLOOR)}]
+    set inputs    [get_pins -quiet [lmap name {req[*] rst_n cfg_valid cfg_table[*] cfg_address[*] cfg_data[*]} {
+                      string cat "g_pipe[*].u_partition/" $name}]]
+
+    for {set round 1} {$round <= 3} {incr round} {
+        set short   0
+        set resized 0
+        foreach pin $inputs {
+            set arc [partition_setup_arc $pin]
+            if {$arc eq "" || $arc <= $arc_limit} {
+                continue
+            }
+            incr short
+            set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+            if {$driver eq ""} {
+                continue
+            }
+            set inst   [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+            set larger [expr {$inst eq "NULL" || [$inst isDoNotTouch] ? "" : [next_size [$inst getMaster]]}]
+            if {$larger ne ""} {
+                $inst swapMaster $larger
+                incr resized
+            }
+        }
+        puts [format "Partition inputs, round %d: %d setup arcs over %.1f ps, %d drivers resized" $round $short $arc_limit $resized]
+        if {!$resized} {
+            break
+        }
+    }
+}
+
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -473,6 +473,19 @@ These leave the partition 300 ps from a spine input to its first register,
 400 ps from its last register to ``rsp`` and 340 ps to ``cfg_done``, after
 the 20 ps setup uncertainty.
 
+The partition's timing views are held to these budgets on the routed top
+(``make LEVEL=carlow_lpm check_model_budgets``). At SS and at FF, each in a
+session of its own corner, the view's setup and hold arcs at every spine
+input and its clock-to-output arcs at every spine output are read with the
+transitions and loads of each of the eight placements, and counted from the
+partition's mean clock arrival at that corner. Each must leave its budget
+whole. The partition's constraints drive the inputs with a BUFx2, about
+18 ps of transition at the pin, while the spine's gates and wires give up to
+154 ps at SS, and the setup arcs of the deepest inputs grow with the
+transition. The top's ECO therefore sizes up the driver of each partition
+input whose setup arc leaves less than 5 ps of the input budget at SS (the
+record "Top run 15: the partition's timing views and its budgets").
+
 8. Power
 ========
 

@@ -73,6 +73,7 @@ ci row changes the test command alone and has no layout figures.
    ``carlow_lpm_13_port_skew.rst``            final         -5.1    -12.2    +3.9   -         0        2,670  17,454  87.8%        b7d5db6
    ``carlow_lpm_13_port_skew.rst``            final         +7.0    0        +11.7  4         0        2,662  17,288  87.8%        d65afea
    ``carlow_lpm_14_make_signoff.rst``         sign-off      +8.0    0        +11.7  4         0        2,662  17,288  87.8%        d65afea
+   ``carlow_lpm_15_model_budgets.rst``        final         +7.0    0        +11.7  -         0        -      -       -            c0ba538
    ``carlow_lpm_07_flat_timing.rst``          flat          -32.4   -3,314   +1.9   -         -        -      -       -            f736b85
    ``carlow_lpm_07_flat_timing.rst``          flat          -13.2   -176.9   +12.3  -         -        -      -       -            697d413
    ``carlow_lpm_12_signoff.rst``              flat          +2.9    0        +6.7   -         -        -      -       -            72e8a3c

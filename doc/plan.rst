@@ -667,8 +667,8 @@ check is run on that run's mutant copy with its own top.
    ==============  ===========================================================  ==========================================================================
    Mutant          Change                                                       Outcome
    ==============  ===========================================================  ==========================================================================
-   Partition 5     Clock pin of the word copy of queue entry 3 in column 1       Caught by ``lpm_partition_tb`` (late input arrival)
-                   inverted
+   Partition 5     Clock pin of the word copy of queue entry 3 in column 1       Caught by ``lpm_partition_tb`` (late input arrival). Survives the top's
+                   inverted                                                      bench, which counts alone at a release and changes no pin with it
    Partition 94    Token term of the clock gate enable of stage 7 stuck at 1     Survives the benches, caught by the quiet gate check in
                                                                                  ``lpm_partition_quiet_tb``
    Partition 103   Valid term of the clock gate enable of stage 9 stuck at 1     Survives the benches, caught by the quiet gate check in
@@ -686,6 +686,20 @@ check is run on that run's mutant copy with its own top.
    Top 109         Reset term of the stage 6 gate enable of pipe 7 inverted      Survives the bench, caught by the quiet gate check in
                                                                                  ``carlow_lpm_quiet_tb``
    ==============  ===========================================================  ==========================================================================
+
+Partition mutant 5 clocks the word copy of queue entry 3 in column 1 on
+the falling edge of ``clk``. The copy then takes ``cfg_data`` half a cycle
+before the entry's own edge and holds it from there. Nothing reads an entry
+on the edge that loads it, because the earliest reader is a register token
+one edge later. When ``cfg_data`` changes before the falling edge, as it
+does from the top's column registers, the copy takes the same word as
+without the mutant and no pin of the partition changes. The partition's
+bench changes its inputs 400 ps after the rising edge, the latest arrival of
+the input budget, so the copy keeps the previous cycle's random value. The
+read-back of bank 3, which sits in column 1 and is written from entry 3,
+then differs. At a release only the top's bench counts for the partition's
+mutants, so mutant 5 survives there as one of the four misses that the bar
+allows.
 
 Mutants 25 and 103 of the top change the execution of a ``CFG_READ`` in
 partitions 1 and 3. The decoder answers a configuration beat on any pipe but

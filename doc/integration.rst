@@ -19,11 +19,12 @@ specification, and the implementation in the CARLOW-LPM implementation
 specification.
 
 These notes give what the chip needs to place, clock, power, reset and test
-the block, and the views that are handed over. Both levels are signed off.
-Both passed their whole sign-off in one ``make signoff`` from a clean
-checkout of commit d65afea (record "Top run 14: make signoff whole from a
-clean checkout"). Unless a figure names another source, it comes from that
-run, and positions come from the top's final DEF of that build.
+the block, and the views that are handed over. They describe release 1.0,
+commit c0ba538, whose two levels are signed off. Both passed their whole
+sign-off with the release bars in one ``make signoff`` from a clean checkout
+of that commit (record "Top run 16: release 1.0"). Unless a figure names
+another source, it comes from that run, and positions come from the top's
+final DEF of that build.
 
 2. Outline and pins
 ===================
@@ -223,9 +224,9 @@ analysis.
 --------------------
 
 On the line-rate workload of the block's bench (``workload``) the block
-takes 1,048.6 mW at TT, 128.6 mW in each partition. At the 0.70 V of the
+takes 1,047.0 mW at TT, 128.4 mW in each partition. At the 0.70 V of the
 drop analysis that is 1.50 A in each rail, 5.9 mA per bump on average, and
-0.184 A for each partition. These figures are estimates, because the SRAM
+0.183 A for each partition. These figures are estimates, because the SRAM
 macro has a typical view only and its power is what that view and the
 specification's 3 mW per macro give, and because the activity comes from a
 simulation without cell delays, which leaves out glitch power.
@@ -241,9 +242,9 @@ pins, and the drops add.
    ==================================  =====  ================  ================
    Level                               Share  ``VDD``           ``VSS``
    ==================================  =====  ================  ================
-   ``carlow_lpm``, bumps to pins       2.0%   1.64%, 11.5 mV    1.76%, 12.3 mV
-   ``lpm_partition``, pins to cells    1.0%   0.54%, 3.78 mV    0.52%, 3.65 mV
-   Sum                                 3.0%   2.18%             2.28%
+   ``carlow_lpm``, bumps to pins       2.0%   1.63%, 11.4 mV    1.76%, 12.3 mV
+   ``lpm_partition``, pins to cells    1.0%   0.54%, 3.77 mV    0.52%, 3.63 mV
+   Sum                                 3.0%   2.17%             2.28%
    ==================================  =====  ================  ================
 
 The project's check of the split adds the worst rail of each level and reads
@@ -338,7 +339,17 @@ views of each level into ``build/handoff/LEVEL``, where ``LEVEL`` is
 
 The partition's Liberty views are its timing model, made from its own
 constraints without their driving cells, and its port budgets are derived
-in section 7.3 of the implementation specification. The kit has no layout
+in section 7.3 of the implementation specification.
+``make LEVEL=carlow_lpm check_model_budgets`` reads the views of SS and FF
+on the routed top, each in a session of its corner, and holds their arcs at
+every spine pin of the eight copies to those budgets, with the transitions
+and loads of each placement. On the build of release 1.0 the least margin is
+5.1 ps, at the setup of ``cfg_data[71]`` of pipe 2 at SS, and the least at
+FF is 18.5 ps, at the hold of ``rsp[93]`` of pipe 7. The partition's
+constraints drive its inputs with a ``BUFx2_ASAP7_75t_L``, about 18 ps of
+transition at the pin, while the spine gives up to 154 ps at SS, so a
+level that places the partition must size its drivers until the views
+leave their budgets whole, as the top's ECO does. The kit has no layout
 for the SRAM macro ``fakeram_256x128``, so the partition's GDS holds it as
 an empty cell of that name, which the chip's assembly replaces with the
 memory's layout.
@@ -346,9 +357,10 @@ memory's layout.
 9. Checks
 =========
 
-Both levels passed the whole sign-off, and the project's own checks of scan
-shift, reset, flat timing, the clock report and the drop split passed on the
-same build. The items below were not checked, or were checked only in part.
+Both levels passed the whole sign-off with the release bars, and the
+project's own checks of scan shift, reset, shares, floorplan, port budgets,
+the timing views against the budgets, flat timing, the clock report and the
+drop split passed on the same build. The items below were not checked, or were checked only in part.
 
 .. table:: Items not checked
 

@@ -74,10 +74,13 @@ ci row changes the test command alone and has no layout figures.
    ``carlow_lpm_13_port_skew.rst``            final         +7.0    0        +11.7  4         0        2,662  17,288  87.8%        d65afea
    ``carlow_lpm_14_make_signoff.rst``         sign-off      +8.0    0        +11.7  4         0        2,662  17,288  87.8%        d65afea
    ``carlow_lpm_15_model_budgets.rst``        final         +7.0    0        +11.7  -         0        -      -       -            c0ba538
+   ``carlow_lpm_16_release.rst``              sign-off      +8.0    0        +11.7  -         0        2,662  17,288  87.8%        c0ba538
    ``carlow_lpm_07_flat_timing.rst``          flat          -32.4   -3,314   +1.9   -         -        -      -       -            f736b85
    ``carlow_lpm_07_flat_timing.rst``          flat          -13.2   -176.9   +12.3  -         -        -      -       -            697d413
    ``carlow_lpm_12_signoff.rst``              flat          +2.9    0        +6.7   -         -        -      -       -            72e8a3c
    ``carlow_lpm_14_make_signoff.rst``         flat          +4.6    0        +11.7  -         -        -      -       -            d65afea
+   ``carlow_lpm_16_release.rst``              flat          +4.6    0        +11.7  -         -        -      -       -            c0ba538
    ``mutants_2.rst``                          RTL bench     -       -        -      -         -        -      -       -            f9eb1ee
+   ``mutants_3.rst``                          RTL bench     -       -        -      -         -        -      -       -            71dda29
    ``ci_time.rst``                            ci            -       -        -      -         -        -      -       -            7c34523
    =========================================  ============  ======  =======  =====  ========  =======  =====  ======  ===========  =======

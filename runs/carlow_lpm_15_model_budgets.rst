@@ -30,16 +30,16 @@ margins of each check over the eight copies are given below.
 
 .. table:: Least margin of the views on the build of d65afea, in ps
 
-   ==============  ======  ==========================  ======  ==========================
-   Check           SS      Pin                         FF      Pin
-   ==============  ======  ==========================  ======  ==========================
-   Inputs, setup   -0.5    pipe 5, ``cfg_data[71]``    99.0    pipe 1, ``cfg_data[96]``
-   Inputs, hold    71.7    pipe 0, ``cfg_data[0]``     35.0    pipe 0, ``cfg_data[0]``
-   rsp, setup      148.2   pipe 6, ``rsp[19]``         277.2   pipe 6, ``rsp[19]``
-   rsp, hold       88.9    pipe 3, ``rsp[18]``         18.5    pipe 7, ``rsp[93]``
-   cfg_done, setup 144.9   pipe 1                      249.1   pipe 2
-   cfg_done, hold  122.5   pipe 6                      33.7    pipe 6
-   ==============  ======  ==========================  ======  ==========================
+   ================  ======  ==========================  ======  ==========================
+   Check             SS      Pin                         FF      Pin
+   ================  ======  ==========================  ======  ==========================
+   Inputs, setup     -0.5    pipe 5, ``cfg_data[71]``    99.0    pipe 1, ``cfg_data[96]``
+   Inputs, hold      71.7    pipe 0, ``cfg_data[0]``     35.0    pipe 0, ``cfg_data[0]``
+   rsp, setup        148.2   pipe 6, ``rsp[19]``         277.2   pipe 6, ``rsp[19]``
+   rsp, hold         88.9    pipe 3, ``rsp[18]``         18.5    pipe 7, ``rsp[93]``
+   cfg_done, setup   144.9   pipe 1                      249.1   pipe 2
+   cfg_done, hold    122.5   pipe 6                      33.7    pipe 6
+   ================  ======  ==========================  ======  ==========================
 
 The failing lines were::
 

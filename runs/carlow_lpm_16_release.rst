@@ -188,15 +188,14 @@ given below.
 
 .. table:: Completion criteria
 
-   ==================================================  ======  ===================================================
-   Criterion                                           State   Evidence
-   ==================================================  ======  ===================================================
-   Sign-off of the partition and the top               Met     Section 2, with the release bars
-   Flat timing on extracted wires, setup at SS, hold   Met     Section 4, both modes, SS and FF
-   at SS and FF
-   Clock report per partition instance and SRAM group  Met     Section 4 and the clock latency table
-   The four hand-off items                             Met     Section 6 and the model budget check of section 5
-   ==================================================  ======  ===================================================
+   ==================================================================  ======  ================================================
+   Criterion                                                           State   Evidence
+   ==================================================================  ======  ================================================
+   Sign-off of the partition and the top                               Met     Section 2, with the release bars
+   Flat timing on extracted wires, setup at SS, hold at SS and FF      Met     Section 4, both modes
+   Clock report per partition instance and SRAM group                  Met     Section 4 and the clock latency table
+   Both GDS, the partition's timing model and budgets, latency table   Met     Sections 5 and 6
+   ==================================================================  ======  ================================================
 
 8. Not checked
 ==============

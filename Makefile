@@ -482,4 +482,5 @@ clean:
 # Test command
 # ----------------------------------------------------------------------------
 include scripts/checks.mk
+include eco/eco.mk
 include tests/ci.mk

@@ -14,7 +14,7 @@ ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
 ECO_COPIED      := rtl tb model
 ECO_SOURCE_DONE := $(ECO_SOURCE_DIR)/patched
 
-$(ECO_DIR)/stamps/source.md5: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*') FORCE
+$(ECO_DIR)/stamps/source.md5: $(ECO_PATCHES) $(sort $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*')) FORCE
 	$(call stamp)
 
 $(ECO_SOURCE_DONE): $(ECO_DIR)/stamps/source.md5

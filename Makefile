@@ -10,10 +10,15 @@ SHELL        := bash
 LEVEL        ?= lpm_partition
 NUM_THREADS  ?= 4
 
+# A variant of a level is built from the level's scripts in a folder of its
+# own, with the settings of flow/LEVEL/VARIANT.mk. The top's release 1.1 is
+# the variant release_1_1, a functional change on release 1.0's database.
+VARIANT      ?=
+
 BUILD_DIR    ?= build
 LEVEL_DIR    := flow/$(LEVEL)
 SCRIPTS_DIR  := flow/scripts
-RESULT_DIR   := $(BUILD_DIR)/$(LEVEL)
+RESULT_DIR   := $(BUILD_DIR)/$(LEVEL)$(if $(VARIANT),_$(VARIANT))
 STAMP_DIR    := $(RESULT_DIR)/stamps
 LOG_DIR      := $(RESULT_DIR)/logs
 REPORT_DIR   := $(RESULT_DIR)/reports
@@ -129,6 +134,9 @@ export LEVEL NUM_THREADS DESIGN_TOP RTL_FILES PLATFORM_DIR TECH_LEF CELL_LEFS MA
 # Level
 # ----------------------------------------------------------------------------
 include $(LEVEL_DIR)/config.mk
+ifneq ($(VARIANT),)
+include $(LEVEL_DIR)/$(VARIANT).mk
+endif
 
 ifneq ($(filter $(LEVEL),$(PARTITIONS)),)
 $(error $(LEVEL) lists itself among its partitions)
@@ -278,16 +286,17 @@ $(RESULT_DIR)/9_detail_route.odb: $(RESULT_DIR)/8_global_route.odb $(STAMP_DIR)/
 # inputs from the partition's mean clock arrival at SS, which its routed
 # layout gives.
 $(RESULT_DIR)/9_1_eco.odb: $(RESULT_DIR)/9_detail_route.odb $(STAMP_DIR)/eco.md5
-	$(foreach p,$(PARTITIONS),$(MAKE) --no-print-directory LEVEL=$(p) model_reference &&) true
+	$(foreach p,$(PARTITIONS),$(MAKE) --no-print-directory LEVEL=$(p) VARIANT= model_reference &&) true
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	PARTITION_MEAN_ARRIVAL="$(if $(PARTITIONS),$$(sed -n 's/^MEAN ARRIVAL slow //p' $(PARTITION_ARRIVAL_LOG)))" \
 	  INPUT=$< OUTPUT=$@ $(PLACE_ROUTE) $(SCRIPTS_DIR)/eco.tcl 2>&1 | tee $(LOG_DIR)/9_1_eco.log
 
 # The last stage fills the rows and writes the hand-off database, DEF,
 # netlist, parasitics and constraints.
-FINAL := $(RESULT_DIR)/final
+FINAL       := $(RESULT_DIR)/final
+FINAL_INPUT ?= $(RESULT_DIR)/9_1_eco.odb
 
-$(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef $(FINAL).sdc &: $(RESULT_DIR)/9_1_eco.odb $(STAMP_DIR)/final.md5
+$(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef $(FINAL).sdc &: $(FINAL_INPUT) $(STAMP_DIR)/final.md5
 	$(call layout_stage,$(SCRIPTS_DIR)/final.tcl,$<,final,$(FINAL).odb)
 
 # The GDS is streamed from the final DEF with the kit's cell layouts, and a
@@ -345,10 +354,10 @@ $(ABSTRACT_DIR)/$(DESIGN_TOP)_fast.lib: $(ABSTRACT_INPUTS)
 # their own.
 define partition_rule
 $(foreach v,.lef _slow.lib _typical.lib _fast.lib,$(call partition_view,$(1),$(v))) &: FORCE
-	$$(MAKE) LEVEL=$(1) abstract
+	$$(MAKE) LEVEL=$(1) VARIANT= abstract
 
 $(BUILD_DIR)/$(1)/final.gds: FORCE
-	$$(MAKE) LEVEL=$(1) gds
+	$$(MAKE) LEVEL=$(1) VARIANT= gds
 endef
 $(foreach p,$(PARTITIONS),$(eval $(call partition_rule,$(p))))
 

@@ -349,7 +349,7 @@ model_reference:
 	$(foreach corner,$(MODEL_CORNERS),$(call model_reference_session,$(corner)))
 
 check_model_budgets:
-	$(MAKE) --no-print-directory LEVEL=$(MODEL_PARTITION) model_reference
+	$(MAKE) --no-print-directory LEVEL=$(MODEL_PARTITION) VARIANT= model_reference
 	@$(call need_files,$(FINAL).odb $(FINAL).spef)
 	@mkdir -p $(CHECK_DIR) && rm -f $(MODEL_LOG)
 	$(foreach corner,$(MODEL_CORNERS),$(call model_budget_session,$(corner),,$(MODEL_LOG)))
@@ -357,7 +357,7 @@ check_model_budgets:
 	$(foreach corner,$(MODEL_CORNERS),grep -q '^MODEL BUDGET CHECK PASSED at $(corner)$$' $(MODEL_LOG) &&) true
 
 check_model_budgets_bad:
-	$(MAKE) --no-print-directory LEVEL=$(MODEL_PARTITION) model_reference
+	$(MAKE) --no-print-directory LEVEL=$(MODEL_PARTITION) VARIANT= model_reference
 	@mkdir -p $(CHECK_DIR) && rm -f $(CHECK_DIR)/model_budgets_bad.log
 	$(call model_budget_session,slow,spine_input_max=690,$(CHECK_DIR)/model_budgets_bad.log)
 	if grep -q '^MODEL BUDGET CHECK PASSED' $(CHECK_DIR)/model_budgets_bad.log; then \

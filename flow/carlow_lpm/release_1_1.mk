@@ -22,3 +22,9 @@ CHANGED_REGISTERS := u_config_decoder.data_flag_q
 # Final stage
 # ----------------------------------------------------------------------------
 FINAL_INPUT       := $(RESULT_DIR)/10_functional_change.odb
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# The change keeps every scan flop and its chain order.
+SCAN_CHAINS       := $(RELEASE_DIR)/scan_chains.tsv

@@ -47,9 +47,12 @@ def drop_figure(path, name):
 def main():
     parser = argparse.ArgumentParser(description="IR-drop split between the levels")
     parser.add_argument("reports", nargs="+", help="NAME=REPORT for each level")
+    parser.add_argument("--configuration", action="append", default=[],
+                        help="NAME=CONFIGURATION, where a level's report is that of another configuration of it")
     arguments = parser.parse_args()
 
     given   = dict(entry.split("=", 1) for entry in arguments.reports if "=" in entry)
+    configs = dict(entry.split("=", 1) for entry in arguments.configuration if "=" in entry)
     failed  = 0
     missing = 0
     total   = 0.0
@@ -57,7 +60,7 @@ def main():
         try:
             if name not in given:
                 raise ValueError(f"no report is given for {name}")
-            value = drop_figure(given[name], name)
+            value = drop_figure(given[name], configs.get(name, name))
         except (OSError, ValueError, json.JSONDecodeError) as error:
             print(f"FAIL  {name:<14} {error}")
             missing += 1

@@ -114,12 +114,16 @@ check_shares:
 # IR-drop split
 # ----------------------------------------------------------------------------
 # The sign-off reports of both levels, as a whole sign-off run leaves them.
-IR_LEVELS      := lpm_partition carlow_lpm
-IR_REPORTS     ?= $(foreach level,$(IR_LEVELS),$(level)=$(BUILD_DIR)/signoff/$(level)/report.json)
+# A level's report may be that of another of its configurations, such as
+# the top's release variant, named by IR_CONFIGURATIONS as LEVEL=NAME.
+IR_LEVELS         := lpm_partition carlow_lpm
+IR_REPORTS        ?= $(foreach level,$(IR_LEVELS),$(level)=$(BUILD_DIR)/signoff/$(level)/report.json)
+IR_CONFIGURATIONS ?=
 
 check_ir:
 	@mkdir -p $(BUILD_DIR)/signoff
-	python3 scripts/check_ir.py $(IR_REPORTS) 2>&1 | tee $(BUILD_DIR)/signoff/check_ir.log
+	python3 scripts/check_ir.py $(IR_REPORTS) $(addprefix --configuration ,$(IR_CONFIGURATIONS)) \
+	  2>&1 | tee $(BUILD_DIR)/signoff/check_ir.log
 
 # ----------------------------------------------------------------------------
 # Flat timing and clock report
@@ -369,33 +373,42 @@ check_model_budgets_bad:
 # ----------------------------------------------------------------------------
 # Sign-off of both levels
 # ----------------------------------------------------------------------------
-# Builds both levels to GDS with the partition's views, runs the sign-off
-# command whole on each level and then every project check. The partition
-# runs first, since the top's power and levels checks read its whole run.
-# A failing level or check does not stop the rest, and the target fails if
-# any failed. SIGNOFF_FLAGS=--record writes the runs' figures into runs/.
-# The IR split reads the two reports that the whole runs leave.
-SIGNOFF_LEVELS := lpm_partition carlow_lpm
-LEVEL_CHECKS   := check_scan check_reset check_shares check_floorplan
-TOP_CHECKS     := check_budgets check_model_budgets check_flat_timing check_clock_report
-SIGNOFF_FLAGS  ?=
+# Builds release 1.0's two levels to GDS with the partition's views, holds
+# them to release 1.0's sums, and builds the top's release variant from the
+# top's final database. The sign-off command then runs whole on the
+# partition and on the release's top, and every project check follows. The
+# partition runs first, since the top's power and levels checks read its
+# whole run. The floorplan and the placed port budgets are checked on
+# release 1.0's top, whose placement the release keeps. A failing level or
+# check does not stop the rest, and the target fails if any failed.
+# SIGNOFF_FLAGS=--record writes the runs' figures into runs/. The IR split
+# reads the two reports that the whole runs leave.
+RELEASE_VARIANT    := release_1_1
+SIGNOFF_CONFIGS    := lpm_partition carlow_lpm_eco
+PARTITION_CHECKS   := check_scan check_reset check_shares check_floorplan
+PLACED_TOP_CHECKS  := check_floorplan check_budgets
+RELEASE_TOP_CHECKS := check_scan check_reset check_shares check_model_budgets check_flat_timing check_clock_report
+SIGNOFF_FLAGS      ?=
 
 .PHONY: signoff
 
 signoff:
 	$(MAKE) LEVEL=carlow_lpm gds
-	for level in $(SIGNOFF_LEVELS); do $(MAKE) LEVEL=$$level def; done
+	$(MAKE) LEVEL=carlow_lpm VARIANT=$(RELEASE_VARIANT) gds
+	for level in lpm_partition carlow_lpm; do $(MAKE) LEVEL=$$level def; done
 	@mkdir -p $(BUILD_DIR)/signoff
 	status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --out $(BUILD_DIR)/signoff/$$level -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	    2>&1 | tee $(BUILD_DIR)/signoff/$$level.log || status=1; \
+	$(MAKE) check_release_start || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml --out $(BUILD_DIR)/signoff/$$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	    2>&1 | tee $(BUILD_DIR)/signoff/$$config.log || status=1; \
 	done; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  $(MAKE) -k LEVEL=$$level $(LEVEL_CHECKS) || status=1; \
-	done; \
-	$(MAKE) -k LEVEL=carlow_lpm $(TOP_CHECKS) || status=1; \
-	$(MAKE) check_ir || status=1; \
+	$(MAKE) -k LEVEL=lpm_partition $(PARTITION_CHECKS) || status=1; \
+	$(MAKE) -k LEVEL=carlow_lpm $(PLACED_TOP_CHECKS) || status=1; \
+	$(MAKE) -k LEVEL=carlow_lpm VARIANT=$(RELEASE_VARIANT) $(RELEASE_TOP_CHECKS) || status=1; \
+	$(MAKE) check_ir IR_CONFIGURATIONS=carlow_lpm=carlow_lpm_eco \
+	  IR_REPORTS="lpm_partition=$(BUILD_DIR)/signoff/lpm_partition/report.json carlow_lpm=$(BUILD_DIR)/signoff/carlow_lpm_eco/report.json" \
+	  || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

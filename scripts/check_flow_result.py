@@ -2,11 +2,13 @@
 # ============================================================================
 # check_flow_result.py  Router violations and slack against the pending list
 # ============================================================================
-"""Usage: check_flow_result.py LEVEL LOG_DIR PENDING
+"""Usage: check_flow_result.py LEVEL LOG_DIR PENDING [ROUTE_STAGE]
 
 Reads the router's violation count and the final stage's slacks from a
 level's logs, and fails on any violation or negative slack that the pending
-list does not name under LEVEL:routing or LEVEL:slack."""
+list does not name under LEVEL:routing or LEVEL:slack. The count is read
+from the log of ROUTE_STAGE, the last stage that routes, 9_1_eco unless
+another is given."""
 
 import fnmatch
 import re
@@ -43,9 +45,10 @@ def listed(keys, wanted):
 # Check
 # ----------------------------------------------------------------------------
 level, log_dir, pending = sys.argv[1:4]
+route_stage = sys.argv[4] if len(sys.argv) > 4 else "9_1_eco"
 keys = pending_keys(pending)
 
-violations = int(last_match(f"{log_dir}/9_1_eco.log", r"Router violations (\d+)"))
+violations = int(last_match(f"{log_dir}/{route_stage}.log", r"Router violations (\d+)"))
 setup      = float(last_match(f"{log_dir}/final.log", r"Setup slack at slow\s+(-?[\d.]+) ps"))
 hold_fast  = float(last_match(f"{log_dir}/final.log", r"Hold slack at fast\s+(-?[\d.]+) ps"))
 hold_slow  = float(last_match(f"{log_dir}/final.log", r"Hold slack at slow\s+(-?[\d.]+) ps"))

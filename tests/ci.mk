@@ -22,6 +22,7 @@ LEVELS         := lpm_partition carlow_lpm
 # given below never add up to more than a lane's. Real prerequisites stand
 # for the files that one part reads from another.
 FUNCTION_TOP_CORES       := 6
+CHANGE_CORES             := 4
 FUNCTION_PARTITION_CORES := 4
 FLOW_CORES               := 4
 EARLY_CORES              := 3
@@ -36,14 +37,18 @@ CI_PARTS := ci-tools ci-lock ci-model \
             ci-equivalence-partition ci-equivalence-top \
             ci-early-partition ci-early-top \
             ci-floorplan-partition ci-floorplan-top ci-floorplan-bad \
-            ci-bumps ci-bumps-bad ci-checks-bad ci-budgets-bad
+            ci-bumps ci-bumps-bad ci-checks-bad ci-budgets-bad \
+            ci-change
 
-.PHONY: ci ci-parts ci-lane ci-function-row ci-short-checks ci-product-checks ci-logs ci-times \
+.PHONY: ci ci-parts ci-lane ci-lane-top ci-function-row ci-short-checks ci-product-checks ci-logs ci-times \
         ci-function ci-flow ci-equivalence ci-early ci-floorplan \
         $(CI_PARTS) $(addsuffix -steps,$(CI_PARTS))
 
-# Lane 1, 6 cores: the top's function checks
-ci-parts: ci-function-top ci-lane
+# Lane 1, 6 cores: the top's function checks, then the release 1.1
+# functional change on the top that the flow built, 4 cores.
+ci-parts: ci-lane-top ci-lane
+
+ci-lane-top: ci-function-top .WAIT ci-change
 
 # Lane 2, 9 cores. First stage: flow 4, function row 4, short checks 1.
 # Second stage: early checks 3 and 3, product checks 2, budgets 1.
@@ -63,7 +68,7 @@ ci-flow-top: ci-flow-partition
 
 ci-equivalence-partition ci-early-partition ci-floorplan-partition ci-checks-bad: ci-flow-partition
 
-ci-route ci-equivalence-top ci-early-top ci-floorplan-top ci-bumps ci-bumps-bad ci-budgets-bad: ci-flow-top
+ci-route ci-equivalence-top ci-early-top ci-floorplan-top ci-bumps ci-bumps-bad ci-budgets-bad ci-change: ci-flow-top
 
 # Both levels of a part
 ci-function:    ci-function-partition ci-function-top
@@ -225,6 +230,31 @@ ci-equivalence-partition-steps:
 
 ci-equivalence-top-steps:
 	$(MAKE) LEVEL=carlow_lpm NUM_THREADS=$(EQUIVALENCE_CORES) equivalence $(call built,carlow_lpm/final.v)
+
+# ----------------------------------------------------------------------------
+# Release 1.1 functional change
+# ----------------------------------------------------------------------------
+# The change runs on the top's final database as this run built it, through
+# routing and the final stage. Its router violations and slacks are held to
+# the pending list, and its netlist must equal the patched RTL and differ
+# from release 1.0's. The release sums check must pass a matching sum and
+# fail an altered one, on a stand-in file of its case. A run with this
+# thread count gives another database than release 1.0's, so the sums of
+# release 1.0 are checked by make signoff alone.
+CHANGE_BUILT      := carlow_lpm/final.odb carlow_lpm/final.spef lpm_partition/final.gds \
+                     $(addprefix lpm_partition/abstract/lpm_partition,.lef _slow.lib _typical.lib _fast.lib)
+RELEASE_START_CASE := tests/cases/check_release_start
+
+ci-change-steps:
+	$(MAKE) LEVEL=carlow_lpm VARIANT=release_1_1 NUM_THREADS=$(CHANGE_CORES) final $(call built,$(CHANGE_BUILT))
+	python3 scripts/check_flow_result.py carlow_lpm $(BUILD_DIR)/carlow_lpm_release_1_1/logs signoff/pending 10_functional_change
+	$(MAKE) LEVEL=carlow_lpm VARIANT=release_1_1 NUM_THREADS=$(CHANGE_CORES) equivalence \
+	  $(call built,carlow_lpm_release_1_1/final.v)
+	$(MAKE) LEVEL=carlow_lpm VARIANT=release_1_1 NUM_THREADS=$(CHANGE_CORES) equivalence_release_1_0_bad
+	$(MAKE) check_release_start RELEASE_SUMS=$(RELEASE_START_CASE)/matching.md5 RELEASE_BUILD_DIR=$(RELEASE_START_CASE)/tree
+	if $(MAKE) check_release_start RELEASE_SUMS=$(RELEASE_START_CASE)/altered.md5 RELEASE_BUILD_DIR=$(RELEASE_START_CASE)/tree; then \
+	  echo "the release sums check passed an altered sum"; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Constraints and taps on each level's placed DEF

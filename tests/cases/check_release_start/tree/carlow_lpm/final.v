@@ -1,0 +1,2 @@
+module carlow_lpm;
+endmodule

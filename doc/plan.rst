@@ -718,3 +718,59 @@ clear. No later stage and not the result stage reads an index whose found
 bit is clear, so the change reaches no pin under any table, the internal
 case included. This was worked out from the RTL, and the internal case
 shows it in simulation. It stays a survivor.
+
+12. Changes after release
+=========================
+
+12.1 Method
+-----------
+
+A change after release leaves release 1.0's RTL, model, benches and scripts
+as they are, so that make rebuilds release 1.0's databases from the same
+files. Its RTL, model and bench changes are patches in ``eco/``, which make
+applies to a copy of the sources in the build folder. The change is a make
+variant of the level, built from the level's own scripts in a folder of its
+own, whose settings stand in ``flow/LEVEL/VARIANT.mk``.
+
+Neither level holds spare cells, so a change can't be made in the metal
+layers alone. The functional change stage instead patches the changed
+registers' fan-in cones into the released routed database, as listed below.
+
+.. table:: Steps of the functional change stage
+
+   ====  ==========================================================================================
+   Step  Action
+   ====  ==========================================================================================
+   1     Synthesize the patched RTL with the level's synthesis script
+   2     Take each changed register's fan-in cone from that netlist, back to registers and ports
+   3     Remove the released database's fill, and lock every placed cell
+   4     Add the cone's gates under new names, joined to the nets of the registers and ports
+   5     Connect each changed register's D pin to its new cone
+   6     Remove the gates of the old cone that then drive nothing
+   7     Legalize the new cells with every start cell locked
+   8     Remove the wires of each net whose pins changed, and route those nets again
+   9     Extract the wires, and repair only endpoints with negative slack, without margin
+   10    Hand the database to the final stage, which fills the rows and writes the views
+   ====  ==========================================================================================
+
+Registers are matched by their RTL names, since synthesis appends a type to
+each name that may differ between two netlists. The top keeps its partition
+crossings from repair, and a cone that reads the spine's request registers
+joins those nets. They are released for the connection and kept again.
+
+12.2 Release 1.1
+----------------
+
+Release 1.1 changes the decoder's data flag, so that a ``CFG_WRITE``
+answered ``BUSY`` keeps the loaded low half (the interface specification,
+section 7.2). It is the top's variant ``release_1_1``, with the changed
+register ``u_config_decoder.data_flag_q``. The partition is not changed,
+and the variant reads release 1.0's partition views and GDS.
+
+The new cone reads the credit counts, the read quiet counter and the
+request's table and address bits, which decide ``BUSY``. Its netlist holds
+28 gates, against 11 in release 1.0's cone, most of which also serve the
+decoder's verdict and credits and stay. The change has a sign-off
+configuration of its own, with the top's limits, a frozen table whose start
+is release 1.0's final layout, equivalence against the netlist of the
+patched RTL, and goals on the cells and nets that it may touch.

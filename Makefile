@@ -7,6 +7,11 @@ SHELL        := bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
+# A dry run (make -n) still runs every recipe line that calls make, and the
+# lines marked +. DRY_RUN is n in one, so that such lines can leave out
+# what a dry run must not do.
+DRY_RUN      := $(findstring n,$(firstword -$(MAKEFLAGS)))
+
 LEVEL        ?= lpm_partition
 NUM_THREADS  ?= 4
 
@@ -163,10 +168,18 @@ PARTITION_ARRIVAL_LOG := $(BUILD_DIR)/$(firstword $(PARTITIONS))/checks/model_re
 # build/ outlives the checkout, so a stage is redone when the content of its
 # inputs changes, not their dates. Each stamp holds the sums of the stage's
 # files and the values of its settings, and is rewritten only when they differ.
+#
+# The stamps decide which stages a run redoes, so their rules are marked +
+# and run in a dry run too. A dry run rewrites a stamp whose content
+# changed and writes no new one. It can't know what a stage would write, so
+# it sums the files as they stand and passes over a stamp whose file is not
+# yet built.
 define stamp
-	@mkdir -p $(@D)
-	@{ md5sum $(filter-out FORCE,$^); $(foreach v,$(1),echo '$(v) = $($(v))';) } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+	@$(if $(DRY_RUN),for file in $@ $(filter-out FORCE,$^); do test -e $$file || exit 0; done; )\
+	content=$$({ md5sum $(filter-out FORCE,$^); $(foreach v,$(1),echo '$(v) = $($(v))';) }); \
+	if [ "$$content" != "$$(cat $@ 2>/dev/null)" ]; then \
+	  mkdir -p $(@D) && printf '%s\n' "$$content" > $@ && echo "$(@F) changed"; \
+	fi
 endef
 
 FORCE:
@@ -177,50 +190,50 @@ SESSION_SCRIPTS := $(SCRIPTS_DIR)/load.tcl $(wildcard $(LEVEL_DIR)/session.tcl)
 # A partition's views enter the stamps by their content, since the top's
 # make writes them anew, with new dates, each time it runs.
 $(STAMP_DIR)/synth.md5: $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk $(filter $(BUILD_DIR)/%,$(MACRO_LIBS)) FORCE
-	$(call stamp,DESIGN_TOP RTL_FILES RESET_INPUTS SYNTH_LIBS MACRO_LIBS DONT_USE)
+	+$(call stamp,DESIGN_TOP RTL_FILES RESET_INPUTS SYNTH_LIBS MACRO_LIBS DONT_USE)
 
 $(STAMP_DIR)/floorplan.md5: $(LEVEL_DIR)/floorplan.tcl $(SESSION_SCRIPTS) $(SDC_FILE) \
                             $(filter $(BUILD_DIR)/%,$(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS)) FORCE
-	$(call stamp,SLOW_LIBS FAST_LIBS MACRO_LEFS)
+	+$(call stamp,SLOW_LIBS FAST_LIBS MACRO_LEFS)
 
 $(STAMP_DIR)/pdn.md5: $(LEVEL_DIR)/pdn.tcl $(SESSION_SCRIPTS) FORCE
-	$(call stamp)
+	+$(call stamp)
 
 $(STAMP_DIR)/scan.md5: $(SCRIPTS_DIR)/scan_swap.tcl $(SESSION_SCRIPTS) FORCE
-	$(call stamp)
+	+$(call stamp)
 
 $(STAMP_DIR)/global_place.md5: $(SCRIPTS_DIR)/global_place.tcl $(SESSION_SCRIPTS) $(SDC_FILE) FORCE
-	$(call stamp,PLACE_DENSITY)
+	+$(call stamp,PLACE_DENSITY)
 
 $(STAMP_DIR)/scan_stitch.md5: $(SCRIPTS_DIR)/scan_stitch.tcl $(SCRIPTS_DIR)/common.tcl $(SESSION_SCRIPTS) $(SDC_FILE) FORCE
-	$(call stamp,SCAN_CHAIN_LENGTH RESET_INPUTS)
+	+$(call stamp,SCAN_CHAIN_LENGTH RESET_INPUTS)
 
 $(STAMP_DIR)/detail_place.md5: $(SCRIPTS_DIR)/detail_place.tcl $(SCRIPTS_DIR)/common.tcl $(SESSION_SCRIPTS) $(SDC_FILE) FORCE
-	$(call stamp)
+	+$(call stamp)
 
 $(STAMP_DIR)/clock_tree.md5: $(CLOCK_TREE_SCRIPT) $(SCRIPTS_DIR)/common.tcl $(SESSION_SCRIPTS) $(SDC_FILE) FORCE
-	$(call stamp,CLOCK_MAX_SKEW CLOCK_SKEW_LIMIT SRAM_LEAD_LIMIT SETUP_MARGIN HOLD_MARGIN HOLD_CELLS CLOCK_INSERTION_LIMIT CLOCK_WINDOW CLOCK_REQUEST_LEAD)
+	+$(call stamp,CLOCK_MAX_SKEW CLOCK_SKEW_LIMIT SRAM_LEAD_LIMIT SETUP_MARGIN HOLD_MARGIN HOLD_CELLS CLOCK_INSERTION_LIMIT CLOCK_WINDOW CLOCK_REQUEST_LEAD)
 
 $(STAMP_DIR)/global_route.md5: $(SCRIPTS_DIR)/global_route.tcl $(SCRIPTS_DIR)/common.tcl $(SESSION_SCRIPTS) $(SDC_FILE) $(ROUTE_SETTINGS) FORCE
-	$(call stamp,SETUP_MARGIN HOLD_MARGIN HOLD_CELLS CLOCK_SKEW_LIMIT SRAM_LEAD_LIMIT ALLOW_CONGESTION)
+	+$(call stamp,SETUP_MARGIN HOLD_MARGIN HOLD_CELLS CLOCK_SKEW_LIMIT SRAM_LEAD_LIMIT ALLOW_CONGESTION)
 
 $(STAMP_DIR)/detail_route.md5: $(SCRIPTS_DIR)/detail_route.tcl $(SESSION_SCRIPTS) $(SDC_FILE) FORCE
-	$(call stamp)
+	+$(call stamp)
 
 $(STAMP_DIR)/eco.md5: $(SCRIPTS_DIR)/eco.tcl $(SCRIPTS_DIR)/common.tcl $(SCRIPTS_DIR)/extraction.tcl $(SCRIPTS_DIR)/extract_def.tcl $(SESSION_SCRIPTS) $(SDC_FILE) $(PARTITION_BUDGET_SDC) FORCE
-	$(call stamp,ECO_SETUP_MARGIN HOLD_MARGIN HOLD_CELLS ECO_SLEW_MARGIN EXTRACTION TRIM_HOLD_CELLS BUDGETS_ON_WIRES SLVT_RECOVERY_SLACK PARTITION_INPUT_FLOOR)
+	+$(call stamp,ECO_SETUP_MARGIN HOLD_MARGIN HOLD_CELLS ECO_SLEW_MARGIN EXTRACTION TRIM_HOLD_CELLS BUDGETS_ON_WIRES SLVT_RECOVERY_SLACK PARTITION_INPUT_FLOOR)
 
 $(STAMP_DIR)/final.md5: $(SCRIPTS_DIR)/final.tcl $(SCRIPTS_DIR)/common.tcl $(SCRIPTS_DIR)/extraction.tcl $(SCRIPTS_DIR)/extract_def.tcl $(SESSION_SCRIPTS) $(SDC_FILE) FORCE
-	$(call stamp,CLOCK_SKEW_LIMIT SRAM_LEAD_LIMIT EXTRACTION BUDGETS_ON_WIRES)
+	+$(call stamp,CLOCK_SKEW_LIMIT SRAM_LEAD_LIMIT EXTRACTION BUDGETS_ON_WIRES)
 
 $(STAMP_DIR)/gds.md5: $(SCRIPTS_DIR)/stream_gds.py FORCE
-	$(call stamp,TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS KIT_MACROS)
+	+$(call stamp,TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS KIT_MACROS)
 
 $(STAMP_DIR)/abstract.md5: $(SCRIPTS_DIR)/abstract.tcl $(SDC_FILE) FORCE
-	$(call stamp,ABSTRACT_STAGE)
+	+$(call stamp,ABSTRACT_STAGE)
 
 $(STAMP_DIR)/def.md5: $(SCRIPTS_DIR)/write_def.tcl FORCE
-	$(call stamp)
+	+$(call stamp)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -241,7 +254,7 @@ $(RESULT_DIR)/1_synth.v: $(STAMP_DIR)/synth.md5
 # The layout follows the netlist's content, so an RTL change that synthesis
 # drops, such as a simulation check, leaves the layout as it is.
 $(STAMP_DIR)/netlist.md5: $(RESULT_DIR)/1_synth.v FORCE
-	$(call stamp)
+	+$(call stamp)
 
 $(RESULT_DIR)/2_floorplan.odb: $(STAMP_DIR)/netlist.md5 $(STAMP_DIR)/floorplan.md5
 	$(call layout_stage,$(LEVEL_DIR)/floorplan.tcl,$(RESULT_DIR)/1_synth.v,2_floorplan)

@@ -15,7 +15,7 @@ ECO_COPIED      := rtl tb model
 ECO_SOURCE_DONE := $(ECO_SOURCE_DIR)/patched
 
 $(ECO_DIR)/stamps/source.md5: $(ECO_PATCHES) $(sort $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*')) FORCE
-	$(call stamp)
+	+$(call stamp)
 
 $(ECO_SOURCE_DONE): $(ECO_DIR)/stamps/source.md5
 	rm -rf $(ECO_SOURCE_DIR)

@@ -93,8 +93,6 @@ utc_time = $$(date -u -d @$(1) +%FT%TZ)
 # allow, one part at a time, and records nothing. Its errors are ignored,
 # since a step that expects a check's make to fail runs that make as a dry
 # run too, which passes.
-DRY_RUN      := $(findstring n,$(firstword -$(MAKEFLAGS)))
-
 ifeq ($(DRY_RUN),n)
 ci:
 	$(MAKE) --no-print-directory ci-tools

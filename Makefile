@@ -241,6 +241,13 @@ $(STAMP_DIR)/def.md5: $(SCRIPTS_DIR)/write_def.tcl FORCE
 # One layout session per stage: it reads the previous database (INPUT) and
 # writes its own (OUTPUT), with a log in logs/. A rule with several targets
 # names its database, since $@ is whichever target was asked for.
+#
+# The targets of a session that writes several files are grouped. In a dry
+# run GNU make 4.4 reads a group's dates anew once its recipe is printed,
+# and would then show none of the stages behind it, so a dry run takes such
+# targets one by one and may print their session more than once.
+GROUPED := $(if $(DRY_RUN),:,&:)
+
 define layout_stage
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	INPUT=$(2) OUTPUT=$(or $(4),$@) $(PLACE_ROUTE) $(1) 2>&1 | tee $(LOG_DIR)/$(3).log
@@ -271,10 +278,10 @@ $(RESULT_DIR)/5_1_global_place.odb: $(RESULT_DIR)/4_scan.odb $(STAMP_DIR)/global
 # The chain file lists every chain's flops in order, for the shift simulation.
 SCAN_CHAINS_FILE := $(RESULT_DIR)/scan_chains.tsv
 
-$(RESULT_DIR)/5_2_scan_stitch.odb $(SCAN_CHAINS_FILE) &: $(RESULT_DIR)/5_1_global_place.odb $(STAMP_DIR)/scan_stitch.md5
+$(RESULT_DIR)/5_2_scan_stitch.odb $(SCAN_CHAINS_FILE) $(GROUPED) $(RESULT_DIR)/5_1_global_place.odb $(STAMP_DIR)/scan_stitch.md5
 	$(call layout_stage,$(SCRIPTS_DIR)/scan_stitch.tcl,$<,5_2_scan_stitch,$(RESULT_DIR)/5_2_scan_stitch.odb)
 
-$(RESULT_DIR)/6_detail_place.odb $(RESULT_DIR)/6_detail_place.v &: $(RESULT_DIR)/5_2_scan_stitch.odb $(STAMP_DIR)/detail_place.md5
+$(RESULT_DIR)/6_detail_place.odb $(RESULT_DIR)/6_detail_place.v $(GROUPED) $(RESULT_DIR)/5_2_scan_stitch.odb $(STAMP_DIR)/detail_place.md5
 	$(call layout_stage,$(SCRIPTS_DIR)/detail_place.tcl,$<,6_detail_place,$(RESULT_DIR)/6_detail_place.odb)
 
 $(RESULT_DIR)/7_clock_tree.odb: $(RESULT_DIR)/6_detail_place.odb $(STAMP_DIR)/clock_tree.md5
@@ -300,7 +307,7 @@ $(RESULT_DIR)/9_1_eco.odb: $(RESULT_DIR)/9_detail_route.odb $(STAMP_DIR)/eco.md5
 # netlist, parasitics and constraints.
 FINAL := $(RESULT_DIR)/final
 
-$(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef $(FINAL).sdc &: $(RESULT_DIR)/9_1_eco.odb $(STAMP_DIR)/final.md5
+$(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef $(FINAL).sdc $(GROUPED) $(RESULT_DIR)/9_1_eco.odb $(STAMP_DIR)/final.md5
 	$(call layout_stage,$(SCRIPTS_DIR)/final.tcl,$<,final,$(FINAL).odb)
 
 # The GDS is streamed from the final DEF with the kit's cell layouts, and a
@@ -345,7 +352,7 @@ endef
 
 ABSTRACT_INPUTS := $(RESULT_DIR)/$(ABSTRACT_STAGE).odb $(ABSTRACT_DIR)/model.sdc
 
-$(ABSTRACT_DIR)/$(DESIGN_TOP).lef $(ABSTRACT_DIR)/$(DESIGN_TOP)_slow.lib &: $(ABSTRACT_INPUTS)
+$(ABSTRACT_DIR)/$(DESIGN_TOP).lef $(ABSTRACT_DIR)/$(DESIGN_TOP)_slow.lib $(GROUPED) $(ABSTRACT_INPUTS)
 	$(call abstract_session,slow,LEF_OUTPUT=$(ABSTRACT_DIR)/$(DESIGN_TOP).lef)
 
 $(ABSTRACT_DIR)/$(DESIGN_TOP)_typical.lib: $(ABSTRACT_INPUTS)

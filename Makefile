@@ -169,6 +169,11 @@ PARTITION_ARRIVAL_LOG := $(BUILD_DIR)/$(firstword $(PARTITIONS))/checks/model_re
 # inputs changes, not their dates. Each stamp holds the sums of the stage's
 # files and the values of its settings, and is rewritten only when they differ.
 #
+# Paths in the build folder are written as under build/, its default name,
+# so that the same content in a build folder of another name gives the
+# same stamps and starts no stage again.
+BUILD_PATTERN := $(shell printf '%s' '$(BUILD_DIR)' | sed 's/[][\.*^$$|]/\\&/g')
+
 # The stamps decide which stages a run redoes, so their rules are marked +
 # and run in a dry run too. A dry run rewrites a stamp whose content
 # changed and writes no new one. It can't know what a stage would write, so
@@ -176,7 +181,8 @@ PARTITION_ARRIVAL_LOG := $(BUILD_DIR)/$(firstword $(PARTITIONS))/checks/model_re
 # yet built.
 define stamp
 	@$(if $(DRY_RUN),for file in $@ $(filter-out FORCE,$^); do test -e $$file || exit 0; done; )\
-	content=$$({ md5sum $(filter-out FORCE,$^); $(foreach v,$(1),echo '$(v) = $($(v))';) }); \
+	content=$$({ md5sum $(filter-out FORCE,$^); $(foreach v,$(1),echo '$(v) = $($(v))';) } | \
+	  sed 's| $(BUILD_PATTERN)/| build/|g'); \
 	if [ "$$content" != "$$(cat $@ 2>/dev/null)" ]; then \
 	  mkdir -p $(@D) && printf '%s\n' "$$content" > $@ && echo "$(@F) changed"; \
 	fi

@@ -221,12 +221,18 @@ define faulty_copy
 endef
 
 # Expects the command ($(1)) to fail and its log ($(2)) to hold a line
-# that starts with the text ($(3)).
+# that starts with the text ($(3)). In a dry run a check's make is a dry
+# run too, which can't fail, so the command alone is given, and it writes
+# no log.
+ifeq ($(DRY_RUN),n)
+expect_failure = $(1)
+else
 define expect_failure
 	if $(1) > $(2) 2>&1; then echo "the check passed the faulty input of $(2)"; exit 1; fi
 	grep -q '^$(3)' $(2) || { echo "the check failed without its FAIL line, see $(2)"; exit 1; }
 	@echo "failed on the faulty input, as it must: $(2)"
 endef
+endif
 
 SCAN_CASES     := $(wildcard tests/cases/check_scan/*.edit)
 RESET_CASES    := $(wildcard tests/cases/check_reset/*.edit)
@@ -372,31 +378,41 @@ check_model_budgets_bad:
 # Builds both levels to GDS with the partition's views, runs the sign-off
 # command whole on each level and then every project check. The partition
 # runs first, since the top's power and levels checks read its whole run.
-# A failing level or check does not stop the rest, and the target fails if
-# any failed. SIGNOFF_FLAGS=--record writes the runs' figures into runs/.
-# The IR split reads the two reports that the whole runs leave.
+# A failing level or check does not stop the rest. It is listed in
+# failed_steps.txt, and the target fails if any is listed.
+# SIGNOFF_FLAGS=--record writes the runs' figures into runs/. The IR split
+# reads the two reports that the whole runs leave.
+#
+# A dry run (make -n signoff) prints the sign-off command and makes the
+# builds and checks as dry runs of their own. Each sign-off run therefore
+# stands on a recipe line without make, which a dry run only prints.
 SIGNOFF_LEVELS := lpm_partition carlow_lpm
 LEVEL_CHECKS   := check_scan check_reset check_shares check_floorplan
 TOP_CHECKS     := check_budgets check_model_budgets check_flat_timing check_clock_report
 SIGNOFF_FLAGS  ?=
+SIGNOFF_FAILED := $(BUILD_DIR)/signoff/failed_steps.txt
+
+# Step ($(1)) whose failure is listed and does not stop the rest
+keep_going = $(if $(DRY_RUN),,|| echo '$(1)' >> $(SIGNOFF_FAILED))
+
+define signoff_level
+$(SIGNOFF) run signoff/$(1).toml --out $(BUILD_DIR)/signoff/$(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+  2>&1 | tee $(BUILD_DIR)/signoff/$(1).log $(call keep_going,sign-off of $(1))
+
+endef
 
 .PHONY: signoff
 
 signoff:
 	$(MAKE) LEVEL=carlow_lpm gds
 	for level in $(SIGNOFF_LEVELS); do $(MAKE) LEVEL=$$level def; done
-	@mkdir -p $(BUILD_DIR)/signoff
-	status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --out $(BUILD_DIR)/signoff/$$level -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	    2>&1 | tee $(BUILD_DIR)/signoff/$$level.log || status=1; \
-	done; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  $(MAKE) -k LEVEL=$$level $(LEVEL_CHECKS) || status=1; \
-	done; \
-	$(MAKE) -k LEVEL=carlow_lpm $(TOP_CHECKS) || status=1; \
-	$(MAKE) check_ir || status=1; \
-	exit $$status
+	@mkdir -p $(BUILD_DIR)/signoff && rm -f $(SIGNOFF_FAILED)
+	$(foreach level,$(SIGNOFF_LEVELS),$(call signoff_level,$(level)))
+	$(MAKE) -k LEVEL=lpm_partition $(LEVEL_CHECKS) $(call keep_going,checks of lpm_partition)
+	$(MAKE) -k LEVEL=carlow_lpm $(LEVEL_CHECKS) $(call keep_going,checks of carlow_lpm)
+	$(MAKE) -k LEVEL=carlow_lpm $(TOP_CHECKS) $(call keep_going,checks of the top)
+	$(MAKE) check_ir $(call keep_going,IR split)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed in:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -90,16 +90,15 @@ STEPS_FLAGS  := --no-print-directory -j1 -S
 utc_time = $$(date -u -d @$(1) +%FT%TZ)
 
 # A dry run (make -n ci) prints the parts' steps in an order that the lanes
-# allow, one part at a time, and records nothing. Its errors are ignored,
-# since a step that expects a check's make to fail runs that make as a dry
-# run too, which passes.
+# allow, one part at a time, and records nothing. A step that expects a
+# check's make to fail gives that make alone, as a dry run of its own.
 ifeq ($(DRY_RUN),n)
 ci:
 	$(MAKE) --no-print-directory ci-tools
 	$(MAKE) --no-print-directory -k -j1 ci-parts
 
 $(CI_PARTS):
-	-$(MAKE) $(STEPS_FLAGS) $@-steps
+	$(MAKE) $(STEPS_FLAGS) $@-steps
 else
 ci:
 	@rm -rf $(CI_RUN_DIR) && mkdir -p $(CI_LOGS)
@@ -276,9 +275,7 @@ ci-bumps-steps:
 
 ci-bumps-bad-steps:
 	@mkdir -p $(dir $(BUMPS_BAD_LOG))
-	if $(MAKE) LEVEL=carlow_lpm check_bumps BUMPS_COPY=$(BUMPS_BAD_CASE) > $(BUMPS_BAD_LOG) 2>&1; then \
-	  echo "the bumps check passed a moved bump"; exit 1; \
-	fi
+	$(call expect_failure,$(MAKE) LEVEL=carlow_lpm check_bumps BUMPS_COPY=$(BUMPS_BAD_CASE),$(BUMPS_BAD_LOG),FAIL  bumps)
 	grep -q "^FAIL  bumps  $(BUMPS_BAD_CASE) is not the grid's" $(BUMPS_BAD_LOG)
 
 # ----------------------------------------------------------------------------

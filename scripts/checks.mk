@@ -401,7 +401,7 @@ $(SIGNOFF) run signoff/$(1).toml --out $(BUILD_DIR)/signoff/$(1) -j $(SIGNOFF_JO
 
 endef
 
-.PHONY: signoff
+.PHONY: signoff signoff_log
 
 signoff:
 	$(MAKE) LEVEL=carlow_lpm gds
@@ -413,6 +413,38 @@ signoff:
 	$(MAKE) -k LEVEL=carlow_lpm $(TOP_CHECKS) $(call keep_going,checks of the top)
 	$(MAKE) check_ir $(call keep_going,IR split)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed in:"; cat $(SIGNOFF_FAILED); exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Sign-off with its log and exit status
+# ----------------------------------------------------------------------------
+# Runs the whole make signoff with the time (UTC) before each line of its
+# output, into make_signoff.log, and keeps its exit status with the commit,
+# the settings of the command line and the start and end times in
+# make_signoff.status, which is begun before the run, so that a run that
+# was stopped leaves it without an end and status. The target fails as
+# make signoff does. SIGNOFF_LOG_GOAL runs another goal in its place.
+SIGNOFF_LOG_GOAL ?= signoff
+SIGNOFF_LOG       = $(BUILD_DIR)/signoff/make_$(SIGNOFF_LOG_GOAL).log
+SIGNOFF_STATUS    = $(BUILD_DIR)/signoff/make_$(SIGNOFF_LOG_GOAL).status
+
+ifeq ($(DRY_RUN),n)
+signoff_log:
+	$(MAKE) --no-print-directory $(SIGNOFF_LOG_GOAL)
+else
+signoff_log:
+	@mkdir -p $(BUILD_DIR)/signoff
+	@printf '%-8s %s\n' command "make $(SIGNOFF_LOG_GOAL) $(MAKEOVERRIDES)" \
+	  commit "$$(git describe --always --dirty --abbrev=7)" start "$$(date -u +%FT%TZ)" > $(SIGNOFF_STATUS)
+	@echo "make $(SIGNOFF_LOG_GOAL) started, log $(SIGNOFF_LOG)"
+	@set +e; export TZ=UTC; \
+	$(MAKE) --no-print-directory $(SIGNOFF_LOG_GOAL) 2>&1 | \
+	  while IFS= read -r line || [ -n "$$line" ]; do printf '%(%T)T %s\n' -1 "$$line"; done > $(SIGNOFF_LOG); \
+	status=$${PIPESTATUS[0]}; set -e; \
+	echo "make $(SIGNOFF_LOG_GOAL) exit status $$status" >> $(SIGNOFF_LOG); \
+	printf '%-8s %s\n' end "$$(date -u +%FT%TZ)" status $$status >> $(SIGNOFF_STATUS); \
+	echo "make $(SIGNOFF_LOG_GOAL) ended with status $$status, log $(SIGNOFF_LOG)"; \
+	exit $$status
+endif
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -4,7 +4,9 @@
 # Reads the routed top at one corner with the partition's timing view of
 # that corner, takes the view's arcs at every pin of every partition copy,
 # with the slews and loads of that placement, and fails where an arc leaves
-# less than the port budget of the partition's constraints.
+# less than the port budget of the partition's constraints. Without the
+# partition's arrivals it prints the transitions at the copies' clock pins,
+# from which those arrivals are taken, and stops.
 
 foreach library $::env(CORNER_LIBS) {
     read_liberty $library
@@ -44,11 +46,6 @@ foreach {name value} [split $::env(BUDGET_OVERRIDE) " ="] {
 dict with budgets {}
 
 set corner $::env(CORNER)
-set mean   $::env(MEAN_ARRIVAL)
-if {![string is double -strict $mean]} {
-    puts "FAIL  no mean clock arrival of the partition at $corner"
-    exit 1
-}
 
 # ----------------------------------------------------------------------------
 # Timing session
@@ -63,6 +60,61 @@ set_case_analysis 0 [get_ports test_mode]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 read_spef $::env(PARASITICS)
+
+# ----------------------------------------------------------------------------
+# Clock pins
+# ----------------------------------------------------------------------------
+# Transitions in ps at each copy's clock pin, late and early
+set copy_cells [get_cells -quiet -filter "ref_name == lpm_partition"]
+if {![llength $copy_cells]} {
+    puts "FAIL  no partition copy in the design"
+    exit 1
+}
+foreach inst $copy_cells {
+    set pin   [get_pins [get_full_name $inst]/clk]
+    set slews [lmap property {slew_max_rise slew_min_rise slew_max_fall slew_min_fall} {get_property $pin $property}]
+    foreach slew $slews {
+        if {![string is double -strict $slew] || $slew <= 0.0 || $slew > 1e6} {
+            puts "FAIL  [get_full_name $inst] has no clock transition at its clock pin"
+            exit 1
+        }
+    }
+    puts [format "CLOCK PIN %s %s rise %.3f %.3f fall %.3f %.3f" $corner [get_full_name $inst] {*}$slews]
+}
+
+if {$::env(MODEL_REFERENCE) eq ""} {
+    exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Partition's arrivals
+# ----------------------------------------------------------------------------
+# The budgets of each copy count from the partition's mean arrival with the
+# transitions at that copy's clock pin. The arrival with an ideal edge is
+# given for comparison.
+if {![file readable $::env(MODEL_REFERENCE)]} {
+    puts "FAIL  no arrival file $::env(MODEL_REFERENCE)"
+    exit 1
+}
+set reference_file [open $::env(MODEL_REFERENCE)]
+set reference_text [read $reference_file]
+close $reference_file
+
+if {![regexp -line "^MEAN ARRIVAL $corner (\\S+)$" $reference_text -> ideal_mean] || ![string is double -strict $ideal_mean]} {
+    puts "FAIL  no mean clock arrival of the partition at $corner in $::env(MODEL_REFERENCE)"
+    exit 1
+}
+set arrivals {}
+foreach {line copy arrival} [regexp -all -inline -line "^COPY ARRIVAL $corner (\\S+) (\\S+) " $reference_text] {
+    dict set arrivals $copy $arrival
+}
+foreach inst $copy_cells {
+    set copy [get_full_name $inst]
+    if {![dict exists $arrivals $copy] || ![string is double -strict [dict get $arrivals $copy]]} {
+        puts "FAIL  no mean clock arrival of the partition for $copy at $corner in $::env(MODEL_REFERENCE)"
+        exit 1
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Arcs
@@ -115,8 +167,9 @@ set margins {}
 set untimed {}
 set copies  {}
 
-foreach inst [get_cells -filter "ref_name == lpm_partition"] {
+foreach inst $copy_cells {
     set copy  [get_full_name $inst]
+    set mean  [dict get $arrivals $copy]
     set late_clock  [get_property [get_pins $copy/clk] arrival_max_rise]
     set early_clock [get_property [get_pins $copy/clk] arrival_min_rise]
     if {![timed $late_clock $early_clock]} {
@@ -173,11 +226,6 @@ foreach inst [get_cells -filter "ref_name == lpm_partition"] {
     }
 }
 
-if {![llength $copies]} {
-    puts "FAIL  no partition copy in the design"
-    exit 1
-}
-
 # ----------------------------------------------------------------------------
 # Verdicts
 # ----------------------------------------------------------------------------
@@ -187,7 +235,9 @@ dict for {group pins} $untimed {
     set failed 1
 }
 
-puts [format "Mean clock arrival of the partition at %s: %.1f ps" $corner $mean]
+set copy_means [lsort -real [dict values $arrivals]]
+puts [format "Mean clock arrival of the partition at %s: %.1f to %.1f ps with the top's clock transitions, %.1f ps with an ideal edge" \
+          $corner [lindex $copy_means 0] [lindex $copy_means end] $ideal_mean]
 foreach check {"inputs setup" "inputs hold" "response setup" "response hold" "return setup" "return hold"} {
     if {![dict exists $margins $check]} {
         puts "FAIL  $corner no pin found for $check"

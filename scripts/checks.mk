@@ -28,7 +28,7 @@ need_files = for file in $(1); do \
                test -r $$file || { echo "FAIL  inputs  $$file is missing"; exit 1; }; \
              done
 
-.PHONY: check_scan check_reset check_shares check_ir picture flat_sessions model_reference check_model_budgets check_model_budgets_bad \
+.PHONY: check_scan check_reset check_shares check_ir picture flat_sessions model_reference model_arrivals check_model_budgets check_model_budgets_bad \
         check_flat_timing check_clock_report \
         check_scan_bad check_reset_bad check_shares_bad check_ir_bad check_flat_bad checks_bad
 
@@ -326,26 +326,36 @@ check_budgets_bad:
 # session of that corner alone, and its arcs at every pin of every copy are
 # held to the budgets of the partition's constraints. The budgets count from
 # the partition's mean clock arrival, which a session of the routed
-# partition at the same corner gives. The bad run asks for an input budget
-# that the view can't meet.
-MODEL_CORNERS   := slow fast
-MODEL_PARTITION := $(firstword $(PARTITIONS))
-MODEL_ARRIVALS   = $(BUILD_DIR)/$(MODEL_PARTITION)/checks/model_reference
-MODEL_LOG        = $(CHECK_DIR)/model_budgets.log
+# partition at the same corner gives, once with an ideal edge at its clock
+# port and once with the transitions that each copy's clock pin sees in the
+# top. A first session of the top gives those transitions. The bad runs ask
+# for an input budget that the view can't meet, and give the partition's
+# arrival with an ideal edge alone.
+MODEL_CORNERS      := slow fast
+MODEL_PARTITION    := $(firstword $(PARTITIONS))
+MODEL_ARRIVALS      = $(BUILD_DIR)/$(MODEL_PARTITION)/checks/model_reference
+MODEL_PIN_LOG       = $(CHECK_DIR)/model_clock_pins
+MODEL_LOG           = $(CHECK_DIR)/model_budgets.log
+MODEL_CLOCK_PINS   ?=
+MODEL_BAD_ARRIVALS := tests/cases/check_model_budgets/ideal_edge_only.log
 
 define model_reference_session
 	INPUT=$(FINAL).odb PARASITICS=$(FINAL).spef MODEL_SDC=$(ABSTRACT_DIR)/model.sdc \
-	  CORNER=$(1) CORNER_LIBS="$(call corner_libs,$(1))" \
+	  CORNER=$(1) CORNER_LIBS="$(call corner_libs,$(1))" CLOCK_PINS=$(if $(MODEL_CLOCK_PINS),$(MODEL_CLOCK_PINS)_$(1).log) \
 	  timeout $(CHECK_TIMEOUT) $(PLACE_ROUTE) scripts/model_reference.tcl 2>&1 | tee $(CHECK_DIR)/model_reference_$(1).log
 	grep -q '^MEAN ARRIVAL $(1) ' $(CHECK_DIR)/model_reference_$(1).log
 
 endef
 
-define model_budget_session
-	INPUT=$(FINAL).odb PARASITICS=$(FINAL).spef BUDGET_SDC=$(BUDGET_SDC) BUDGET_OVERRIDE="$(2)" \
-	  CORNER=$(1) CORNER_LIBS="$(call corner_libs,$(1))" \
-	  MEAN_ARRIVAL="$$(sed -n 's/^MEAN ARRIVAL $(1) //p' $(MODEL_ARRIVALS)_$(1).log)" \
-	  timeout $(CHECK_TIMEOUT) $(PLACE_ROUTE) scripts/check_model_budgets.tcl >> $(3) 2>&1 || true
+# Corner ($(1)), budget override ($(2)), the partition's arrivals ($(3)):
+# one session of the top, which without arrivals gives the clock pins alone.
+model_budget_session = INPUT=$(FINAL).odb PARASITICS=$(FINAL).spef BUDGET_SDC=$(BUDGET_SDC) BUDGET_OVERRIDE="$(2)" \
+  CORNER=$(1) CORNER_LIBS="$(call corner_libs,$(1))" MODEL_REFERENCE=$(3) \
+  timeout $(CHECK_TIMEOUT) $(PLACE_ROUTE) scripts/check_model_budgets.tcl
+
+define model_clock_pin_session
+	$(call model_budget_session,$(1),,) 2>&1 | tee $(MODEL_PIN_LOG)_$(1).log
+	grep -q '^CLOCK PIN $(1) ' $(MODEL_PIN_LOG)_$(1).log
 
 endef
 
@@ -354,23 +364,27 @@ model_reference:
 	@mkdir -p $(CHECK_DIR)
 	$(foreach corner,$(MODEL_CORNERS),$(call model_reference_session,$(corner)))
 
-check_model_budgets:
-	$(MAKE) --no-print-directory LEVEL=$(MODEL_PARTITION) model_reference
+model_arrivals:
 	@$(call need_files,$(FINAL).odb $(FINAL).spef)
+	@mkdir -p $(CHECK_DIR)
+	$(foreach corner,$(MODEL_CORNERS),$(call model_clock_pin_session,$(corner)))
+	$(MAKE) --no-print-directory LEVEL=$(MODEL_PARTITION) model_reference MODEL_CLOCK_PINS=$(MODEL_PIN_LOG)
+
+check_model_budgets: model_arrivals
 	@mkdir -p $(CHECK_DIR) && rm -f $(MODEL_LOG)
-	$(foreach corner,$(MODEL_CORNERS),$(call model_budget_session,$(corner),,$(MODEL_LOG)))
+	$(foreach corner,$(MODEL_CORNERS),$(call model_budget_session,$(corner),,$(MODEL_ARRIVALS)_$(corner).log) >> $(MODEL_LOG) 2>&1 || true;)
 	grep -v '^read \|^generated-by' $(MODEL_LOG)
 	$(foreach corner,$(MODEL_CORNERS),grep -q '^MODEL BUDGET CHECK PASSED at $(corner)$$' $(MODEL_LOG) &&) true
 
-check_model_budgets_bad:
-	$(MAKE) --no-print-directory LEVEL=$(MODEL_PARTITION) model_reference
+check_model_budgets_bad: model_arrivals
 	@mkdir -p $(CHECK_DIR) && rm -f $(CHECK_DIR)/model_budgets_bad.log
-	$(call model_budget_session,slow,spine_input_max=690,$(CHECK_DIR)/model_budgets_bad.log)
+	$(call model_budget_session,slow,spine_input_max=690,$(MODEL_ARRIVALS)_slow.log) > $(CHECK_DIR)/model_budgets_bad.log 2>&1 || true
 	if grep -q '^MODEL BUDGET CHECK PASSED' $(CHECK_DIR)/model_budgets_bad.log; then \
 	  echo "the model budget check passed an input budget that the view can't meet"; exit 1; \
 	fi
 	grep -q '^FAIL  slow g_pipe\[0\]\.u_partition *inputs setup' $(CHECK_DIR)/model_budgets_bad.log
 	@echo "failed on the faulty input, as it must: $(CHECK_DIR)/model_budgets_bad.log"
+	$(call expect_failure,$(call model_budget_session,slow,,$(MODEL_BAD_ARRIVALS)),$(CHECK_DIR)/model_arrivals_bad.log,FAIL  no mean clock arrival of the partition for)
 
 # ----------------------------------------------------------------------------
 # Sign-off of both levels

@@ -29,6 +29,7 @@ need_files = for file in $(1); do \
              done
 
 .PHONY: check_scan check_reset check_shares check_ir picture flat_sessions model_reference model_arrivals check_model_budgets check_model_budgets_bad \
+        partition_drivers \
         check_flat_timing check_clock_report \
         check_scan_bad check_reset_bad check_shares_bad check_ir_bad check_flat_bad checks_bad
 
@@ -385,6 +386,21 @@ check_model_budgets_bad: model_arrivals
 	grep -q '^FAIL  slow g_pipe\[0\]\.u_partition *inputs setup' $(CHECK_DIR)/model_budgets_bad.log
 	@echo "failed on the faulty input, as it must: $(CHECK_DIR)/model_budgets_bad.log"
 	$(call expect_failure,$(call model_budget_session,slow,,$(MODEL_BAD_ARRIVALS)),$(CHECK_DIR)/model_arrivals_bad.log,FAIL  no mean clock arrival of the partition for)
+
+# ----------------------------------------------------------------------------
+# Drivers of partition inputs
+# ----------------------------------------------------------------------------
+# The driver of each partition input that the top's ECO sizes for, and the
+# partition pins that it reaches, from the level's netlist of CHECK_STAGE.
+# Each column's configuration broadcast drives both of its partitions.
+DRIVERS_LOG := $(CHECK_DIR)/partition_drivers.log
+
+partition_drivers:
+	@$(call need_files,$(CHECK_NETLIST) $(MACRO_LEFS))
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/partition_drivers.py --netlist $(CHECK_NETLIST) --partition $(MODEL_PARTITION) \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) > $(DRIVERS_LOG)
+	tail -n 1 $(DRIVERS_LOG)
 
 # ----------------------------------------------------------------------------
 # Sign-off of both levels

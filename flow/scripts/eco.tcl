@@ -104,7 +104,9 @@ repair_timing -recover_power 100 -setup_margin $::env(ECO_SETUP_MARGIN)
 # arc at SS leaves less than PARTITION_INPUT_FLOOR ps of the partition's
 # input budget, counted from its mean clock arrival, the buffer or inverter
 # that drives the pin takes its next larger size, for up to three rounds.
-# The timer's own repairs see only the top's share of that budget.
+# The timer's own repairs see only the top's share of that budget. A driver
+# that feeds both partitions of a column takes one size a round, and the
+# next round reads its arcs again.
 proc partition_setup_arc {pin} {
     set arcs {}
     foreach edge {rise fall} {
@@ -150,7 +152,7 @@ if {$::env(PARTITION_MEAN_ARRIVAL) ne ""} {
 
     for {set round 1} {$round <= 3} {incr round} {
         set short   0
-        set resized 0
+        set resized {}
         foreach pin $inputs {
             set arc [partition_setup_arc $pin]
             if {$arc eq "" || $arc <= $arc_limit} {
@@ -162,14 +164,18 @@ if {$::env(PARTITION_MEAN_ARRIVAL) ne ""} {
                 continue
             }
             set inst   [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+            if {$inst ne "NULL" && [$inst getName] in $resized} {
+                continue
+            }
             set larger [expr {$inst eq "NULL" || [$inst isDoNotTouch] ? "" : [next_size [$inst getMaster]]}]
             if {$larger ne ""} {
                 $inst swapMaster $larger
-                incr resized
+                lappend resized [$inst getName]
             }
         }
-        puts [format "Partition inputs, round %d: %d setup arcs over %.1f ps, %d drivers resized" $round $short $arc_limit $resized]
-        if {!$resized} {
+        puts [format "Partition inputs, round %d: %d setup arcs over %.1f ps, %d drivers resized" \
+                  $round $short $arc_limit [llength $resized]]
+        if {![llength $resized]} {
             break
         }
     }

@@ -478,13 +478,17 @@ The partition's timing views are held to these budgets on the routed top
 session of its own corner, the view's setup and hold arcs at every spine
 input and its clock-to-output arcs at every spine output are read with the
 transitions and loads of each of the eight placements, and counted from the
-partition's mean clock arrival at that corner. Each must leave its budget
+partition's mean clock arrival at that corner, taken with the transition
+that the copy's clock pin sees in the top. Each must leave its budget
 whole. The partition's constraints drive the inputs with a BUFx2, about
 18 ps of transition at the pin, while the spine's gates and wires give up to
 154 ps at SS, and the setup arcs of the deepest inputs grow with the
 transition. The top's ECO therefore sizes up the driver of each partition
 input whose setup arc leaves less than 5 ps of the input budget at SS (the
-record "Top run 15: the partition's timing views and its budgets").
+record "Top run 15: the partition's timing views and its budgets"), one
+size a round for a driver that feeds both partitions of a column. The ECO
+counts from the mean arrival with an ideal clock edge, which lies 2.9 ps
+earlier at SS than the check's.
 
 8. Power
 ========

@@ -23,7 +23,9 @@ partition's views, and every other row of the top rests on its placed views.
 The flat row times the top and its eight partitions as one design, on the
 final netlists and SPEFs of both levels. The RTL bench row records the
 sign-off's bench, coverage and mutant checks on the RTL, with no layout. The
-ci row changes the test command alone and has no layout figures.
+ci row changes the test command alone and has no layout figures, and the
+make row the make rules and the project's checks on the build of release
+1.0.
 
 .. table:: Runs
 
@@ -83,4 +85,5 @@ ci row changes the test command alone and has no layout figures.
    ``mutants_2.rst``                          RTL bench     -       -        -      -         -        -      -       -            f9eb1ee
    ``mutants_3.rst``                          RTL bench     -       -        -      -         -        -      -       -            71dda29
    ``ci_time.rst``                            ci            -       -        -      -         -        -      -       -            7c34523
+   ``carlow_lpm_17_make_checks.rst``          make          -       -        -      -         -        -      -       -            3efcbfa
    =========================================  ============  ======  =======  =====  ========  =======  =====  ======  ===========  =======

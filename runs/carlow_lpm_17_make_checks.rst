@@ -7,10 +7,10 @@ Top run 17: exit status, build folders, dry runs, drivers and clock edge
 ========================================================================
 
 Five faults of the make rules and the project's checks were found after
-release 1.0, and each was traced on a copy of that release's build. No
-stage was run on the design except the two ECO stages of section 4, and
-every database compared there is byte for byte that of the release. The
-design, its constraints and the flow's settings are unchanged.
+release 1.0, and each was traced on a copy of that release's build. The
+only stages run on the design were the ECO stages and those behind them in
+section 4, whose products match the release's. The design, its
+constraints and the flow's settings are unchanged.
 
 1. Exit status of make signoff
 ==============================
@@ -133,14 +133,29 @@ routed database, gave the release's lines and the four resized drivers::
 
 All four are shared, and each was sized once, since the other partition's
 arc was within the limit after the first size. A driver now takes one size
-a round, and the next round reads its arcs again. The top's ECO stage was
-run again with the changed script, at 3 threads on a copy of the release's
-build, in 196 s. Its database is byte for byte the release's, and its log
-and parasitics differ only in paths, thread count, run times and the date.
-The partition's ECO does not size partition inputs, and ran again on the
-same copy with the same result. The changed script changes both levels'
-ECO stamps, so the next make of a build of release 1.0 runs both ECO
-stages, both final stages, the partition's views and both GDS again.
+a round, and the next round reads its arcs again.
+
+The changed script changes both levels' ECO stamps, so the next make of a
+build of release 1.0 runs both ECO stages, both final stages, the
+partition's views and both GDS again. That make was run on a copy of the
+release's build at 3 threads, and took 4.1 minutes for the partition's
+ECO, 1.0 for its final stage, views and GDS, 3.3 for the top's ECO and 2.0
+for its final stage and GDS. Its products against the release's are given
+below. The logs differ only in paths, thread count and run times.
+
+.. table:: Products of the make after the ECO script's change
+
+   =========================================  =========================================
+   Product                                    Against release 1.0
+   =========================================  =========================================
+   ECO and final databases, both levels       byte for byte the same
+   Final DEF, netlist and SDC, both levels    byte for byte the same
+   Partition's LEF and three Liberty views    byte for byte the same
+   Partition's SPEF                           byte for byte the same
+   Top's SPEF                                 the same but for its date line
+   GDS, both levels                           the same but for the dates of the library
+                                              and its cells
+   =========================================  =========================================
 
 5. Clock edge of the model budget check
 =======================================

@@ -235,29 +235,49 @@ whether it was taken.
 7.2 Decoder outcomes
 --------------------
 
+The decoder holds one low half at a time. ``CFG_DATA`` loads it, and a later
+``CFG_DATA`` replaces it. A ``CFG_WRITE`` answered ``OK`` or ``REJECTED``
+consumes it, while a ``CFG_WRITE`` answered ``BUSY`` keeps it. A write refused
+with ``BUSY`` can therefore be repeated with its ``CFG_WRITE`` beat alone, and
+may also be repeated with both beats. The repeated ``CFG_WRITE`` supplies the
+high half, the table and the address again, because the decoder keeps nothing
+of the refused beat. A reset clears the low half (section 8).
+
 The decoder answers each configuration beat on pipe 0 as shown below, checking
-the rows from top to bottom. A later ``CFG_DATA`` replaces an earlier one, and
-every ``CFG_WRITE`` consumes the loaded low half whatever its outcome, so a
-refused write is repeated with both beats.
+the rows from top to bottom. The last column gives the loaded low half after
+the beat.
 
 .. table:: Decoder outcomes on pipe 0
 
-   =============  ============================================================================  ============
-   Beat           Condition                                                                     Status
-   =============  ============================================================================  ============
-   ``CFG_DATA``   always                                                                        ``OK``
-   ``CFG_WRITE``  no ``CFG_DATA`` since the last ``CFG_WRITE`` or reset                         ``REJECTED``
-   ``CFG_WRITE``  address does not exist (section 5.1)                                          ``REJECTED``
-   ``CFG_WRITE``  some partition has no queue credit                                            ``BUSY``
-   ``CFG_WRITE``  map write while a credit is out, or within 36 cycles of a taken ``CFG_READ``  ``BUSY``
-   ``CFG_WRITE``  otherwise, taken and broadcast                                                ``OK``
-   ``CFG_READ``   address does not exist                                                        ``REJECTED``
-   ``CFG_READ``   otherwise, read in partition 0                                                ``OK``
-   =============  ============================================================================  ============
+   =============  ============================================================================  ============  ==========================
+   Beat           Condition                                                                     Status        Low half after the beat
+   =============  ============================================================================  ============  ==========================
+   ``CFG_DATA``   always                                                                        ``OK``        the beat's own
+   ``CFG_WRITE``  no low half loaded                                                            ``REJECTED``  none
+   ``CFG_WRITE``  address does not exist (section 5.1)                                          ``REJECTED``  consumed
+   ``CFG_WRITE``  some partition has no queue credit                                            ``BUSY``      kept
+   ``CFG_WRITE``  map write while a credit is out, or within 36 cycles of a taken ``CFG_READ``  ``BUSY``      kept
+   ``CFG_WRITE``  otherwise, taken and broadcast                                                ``OK``        consumed
+   ``CFG_READ``   address does not exist                                                        ``REJECTED``  unchanged
+   ``CFG_READ``   otherwise, read in partition 0                                                ``OK``        unchanged
+   =============  ============================================================================  ============  ==========================
 
 A configuration beat on any other pipe, and a request of an unused type on any
 pipe, is answered ``REJECTED`` and changes nothing. A lookup on pipe 0 is served
-like a lookup on any other pipe.
+like a lookup on any other pipe and leaves the low half as it is.
+
+This rule holds from release 1.1. Release 1.0 differs only after ``BUSY``, as
+the table below shows. Software that repeats every refused write with both
+beats runs unchanged on both releases.
+
+.. table:: Low half after BUSY by release
+
+   =======  ==========================  ==============================================================
+   Release  Low half after ``BUSY``     ``CFG_WRITE`` beat alone after ``BUSY``
+   =======  ==========================  ==============================================================
+   1.0      consumed                    ``REJECTED``, so the refused write is repeated with both beats
+   1.1      kept                        Answered by the table above, with the kept low half
+   =======  ==========================  ==============================================================
 
 7.3 Write queue and credits
 ---------------------------
@@ -310,10 +330,10 @@ listed below.
    Lookup on pipe ``p`` in column ``c`` at line rate  A lookup captured ``7 + c`` or more cycles after the ``CFG_WRITE`` sees the new word, when every seven consecutive slots of the pipe hold one without a lookup and writes come at most one in 14 cycles
    ``CFG_READ`` after ``CFG_WRITE`` on pipe 0         The read returns the new word, even on the next cycle
    Map write under traffic                            Takes effect in each partition when its token enters, for all stages at once; a lookup in flight whose next bank changed owner returns ``TABLE_ERROR``, and no lookup returns a word from a bank it did not read
-   Write with every queue full                        ``BUSY``, the write is dropped
+   Write with every queue full                        ``BUSY``, the write is dropped and the low half kept (section 7.2)
    Pipe at 100 % lookup load                          Its partition injects no token, so its queue fills and later writes are ``BUSY`` until the pipe has idle slots
    Write to an unowned bank                           Written in stage 0's access cycle; readable by ``CFG_READ`` and usable once a map write assigns the bank
-   Write or read of a missing address                 ``REJECTED``, nothing changes
+   Write or read of a missing address                 ``REJECTED``, no table changes, and a write consumes the low half (section 7.2)
    Two lookups on one bank in one cycle               Cannot occur, since each bank has one owner and each stage reads one node per cycle
    =================================================  ================================================================================================================================================================================================================
 
@@ -349,7 +369,8 @@ gets no response, ``rsp`` is all zero until the first response after reset, and
 requests on ``req`` are ignored until the block leaves reset. Reset empties every
 write queue and restores four credits per partition, so a write taken shortly
 before a reset may have completed in some partitions and not others and must be
-repeated. The stage-to-bank map and the root pointer return to their reset
+repeated. Reset also clears the decoder's low half, so a write answered
+``BUSY`` before the reset is repeated with both beats. The stage-to-bank map and the root pointer return to their reset
 values (section 5.3), and the SRAM contents are kept. Software rewrites the two
 registers after every reset.
 

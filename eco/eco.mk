@@ -8,10 +8,12 @@
 # ----------------------------------------------------------------------------
 # Patched sources
 # ----------------------------------------------------------------------------
+# The case files are copied too, since the patched bench and model read
+# them from the copy, each at its own path.
 ECO_DIR         := $(BUILD_DIR)/eco
 ECO_SOURCE_DIR  := $(ECO_DIR)/source
 ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
-ECO_COPIED      := rtl tb model
+ECO_COPIED      := rtl tb model tests/cases
 ECO_SOURCE_DONE := $(ECO_SOURCE_DIR)/patched
 
 $(ECO_DIR)/stamps/source.md5: $(ECO_PATCHES) $(sort $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*')) FORCE
@@ -20,7 +22,7 @@ $(ECO_DIR)/stamps/source.md5: $(ECO_PATCHES) $(sort $(shell find $(ECO_COPIED) -
 $(ECO_SOURCE_DONE): $(ECO_DIR)/stamps/source.md5
 	rm -rf $(ECO_SOURCE_DIR)
 	mkdir -p $(ECO_SOURCE_DIR)
-	cp -r $(ECO_COPIED) $(ECO_SOURCE_DIR)/
+	cp -r --parents $(ECO_COPIED) $(ECO_SOURCE_DIR)/
 	find $(ECO_SOURCE_DIR) -name __pycache__ -prune -exec rm -rf {} +
 	for patch in $(ECO_PATCHES); do \
 	  patch -p1 --forward --no-backup-if-mismatch -d $(ECO_SOURCE_DIR) < $$patch; \

@@ -13,15 +13,17 @@ LEVELS         := lpm_partition carlow_lpm
 # Parts, lanes and cores
 # ----------------------------------------------------------------------------
 # The parts run in two lanes side by side on the machine's 15 cores. The
-# top's function checks hold six cores for the whole run, and the other
-# lane holds nine. Its first stage runs three rows of parts side by side:
-# the flow of both levels, the partition's function checks followed by the
-# faulty inputs of the project checks, and the short checks. Its second
-# stage, on the flow's products, starts when all of these have ended. The
-# parts after a .WAIT start when those before it have ended, and the cores
-# given below never add up to more than a lane's. Real prerequisites stand
-# for the files that one part reads from another.
+# top's function checks, followed by those of the release 1.1 ECO, hold six
+# cores for the whole run, and the other lane holds nine. Its first stage
+# runs three rows of parts side by side: the flow of both levels, the
+# partition's function checks followed by the faulty inputs of the project
+# checks, and the short checks. Its second stage, on the flow's products,
+# starts when all of these have ended. The parts after a .WAIT start when
+# those before it have ended, and the cores given below never add up to more
+# than a lane's. Real prerequisites stand for the files that one part reads
+# from another.
 FUNCTION_TOP_CORES       := 6
+FUNCTION_ECO_CORES       := 6
 FUNCTION_PARTITION_CORES := 4
 FLOW_CORES               := 4
 EARLY_CORES              := 3
@@ -30,7 +32,7 @@ CHECK_CORES              := 2
 BUDGET_CORES             := 1
 
 CI_PARTS := ci-tools ci-lock ci-model \
-            ci-function-partition ci-function-top \
+            ci-function-partition ci-function-top ci-function-eco \
             ci-flow-partition ci-flow-top \
             ci-route ci-route-bad \
             ci-equivalence-partition ci-equivalence-top \
@@ -38,12 +40,14 @@ CI_PARTS := ci-tools ci-lock ci-model \
             ci-floorplan-partition ci-floorplan-top ci-floorplan-bad \
             ci-bumps ci-bumps-bad ci-checks-bad ci-budgets-bad
 
-.PHONY: ci ci-parts ci-lane ci-function-row ci-short-checks ci-product-checks ci-logs ci-times \
+.PHONY: ci ci-parts ci-lane ci-function-lane ci-function-row ci-short-checks ci-product-checks ci-logs ci-times \
         ci-function ci-flow ci-equivalence ci-early ci-floorplan \
         $(CI_PARTS) $(addsuffix -steps,$(CI_PARTS))
 
-# Lane 1, 6 cores: the top's function checks
-ci-parts: ci-function-top ci-lane
+# Lane 1, 6 cores: the top's function checks, then the ECO's
+ci-parts: ci-function-lane ci-lane
+
+ci-function-lane: ci-function-top .WAIT ci-function-eco
 
 # Lane 2, 9 cores. First stage: flow 4, function row 4, short checks 1.
 # Second stage: early checks 3 and 3, product checks 2, budgets 1.
@@ -66,7 +70,7 @@ ci-equivalence-partition ci-early-partition ci-floorplan-partition ci-checks-bad
 ci-route ci-equivalence-top ci-early-top ci-floorplan-top ci-bumps ci-bumps-bad ci-budgets-bad: ci-flow-top
 
 # Both levels of a part
-ci-function:    ci-function-partition ci-function-top
+ci-function:    ci-function-partition ci-function-top ci-function-eco
 ci-flow:        ci-flow-top
 ci-equivalence: ci-equivalence-partition ci-equivalence-top
 ci-early:       ci-early-partition ci-early-top
@@ -184,6 +188,21 @@ ci-function-top-steps:
 	$(SIGNOFF) run signoff/carlow_lpm.toml --only $(FUNCTION_CHECKS) \
 	  --out $(CI_SIGNOFF_DIR)/ci_carlow_lpm_function -j $(FUNCTION_TOP_CORES)
 	$(MAKE) LEVEL=carlow_lpm enable_checks
+
+# The release 1.1 decoder ECO on its patched copy: design rules, bench and
+# coverage, its new checks on release 1.0's RTL, which must fail, and the
+# patched model's self-test with its faulty cases. Its mutants are left to
+# the ECO's whole sign-off, since they take about as long as the top's and
+# would lengthen the run by that much. The top's mutants run on release
+# 1.0's RTL, which differs from the ECO's only in the decoder's low half.
+FUNCTION_ECO_CHECKS := lock,design,bench,coverage
+
+ci-function-eco-steps:
+	$(MAKE) eco_sources
+	$(SIGNOFF) run signoff/carlow_lpm_eco.toml --only $(FUNCTION_ECO_CHECKS) \
+	  --out $(CI_SIGNOFF_DIR)/ci_carlow_lpm_eco_function -j $(FUNCTION_ECO_CORES)
+	$(MAKE) eco_function_bad
+	$(MAKE) eco_model eco_model_bad
 
 # ----------------------------------------------------------------------------
 # Flow at full size, both levels

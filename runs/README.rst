@@ -22,8 +22,9 @@ the table names. The final row of top run 3 is a scratch build on the routed
 partition's views, and every other row of the top rests on its placed views.
 The flat row times the top and its eight partitions as one design, on the
 final netlists and SPEFs of both levels. The RTL bench row records the
-sign-off's bench, coverage and mutant checks on the RTL, with no layout. The
-ci row changes the test command alone and has no layout figures.
+sign-off's bench, coverage and mutant checks on the RTL, with no layout, and
+the ECO's row those checks on the patched copy of the release 1.1 decoder
+change. The ci row changes the test command alone and has no layout figures.
 
 .. table:: Runs
 
@@ -82,5 +83,6 @@ ci row changes the test command alone and has no layout figures.
    ``carlow_lpm_16_release.rst``              flat          +4.6    0        +11.7  -         -        -      -       -            c0ba538
    ``mutants_2.rst``                          RTL bench     -       -        -      -         -        -      -       -            f9eb1ee
    ``mutants_3.rst``                          RTL bench     -       -        -      -         -        -      -       -            71dda29
+   ``eco_function.rst``                       RTL bench     -       -        -      -         -        -      -       -            298cff3
    ``ci_time.rst``                            ci            -       -        -      -         -        -      -       -            7c34523
    =========================================  ============  ======  =======  =====  ========  =======  =====  ======  ===========  =======

@@ -140,7 +140,7 @@
  from .memory import Memory, UnknownWord
  from .routes import BruteForce, Route
  
-@@ -89,11 +90,20 @@
+@@ -89,11 +90,21 @@
      failures = []
      keys = [vrf << 32 | destination for vrf, destination in KEYS.parse(texts[f"keys_{case.name}.hex"])]
      memory = Memory()
@@ -159,10 +159,11 @@
 +                failures.append(f"{label} config table {table} address {address:03x}: {STATUS_NAMES[status]}")
 +                continue
 +            memory.write(*write)
++
          routes = [Route.from_fields(*entry) for entry in ROUTES.parse(texts[f"routes_{case.name}{suffix}.hex"])]
          brute_force = BruteForce(routes)
  
-@@ -130,6 +140,137 @@
+@@ -130,6 +141,137 @@
  
  
  # ----------------------------------------------------------------------------
@@ -300,7 +301,7 @@
  # Bad inputs that the checks must report
  # ----------------------------------------------------------------------------
  
-@@ -159,7 +300,7 @@
+@@ -159,7 +301,7 @@
  # Self-test
  # ----------------------------------------------------------------------------
  
@@ -309,7 +310,7 @@
      passed = failed = 0
  
      def attempt(check, *arguments):
-@@ -182,7 +323,7 @@
+@@ -182,7 +324,7 @@
              passed += 1
  
      cases = all_cases()
@@ -318,7 +319,7 @@
          cases[0] = corrupt_case(cases[0])
  
      # Walk against brute force and hand-stated responses
-@@ -195,6 +336,11 @@
+@@ -195,6 +337,11 @@
          failures = attempt(check_files, case, directory)
          report(f"files {case.name}", failures, f"{directory}")
  
@@ -330,7 +331,7 @@
      # Bad inputs must be reported
      def expect_failures(name, check, *arguments):
          try:
-@@ -207,6 +353,7 @@
+@@ -207,6 +354,7 @@
      expect_failures("bad input: corrupted node image", check_case, corrupt_case(main_case()))
      reference = main_case()
      expect_failures("bad input: corrupted expected file", check_texts, reference, corrupt_text(reference))

@@ -24,7 +24,9 @@ The flat row times the top and its eight partitions as one design, on the
 final netlists and SPEFs of both levels. The RTL bench row records the
 sign-off's bench, coverage and mutant checks on the RTL, with no layout, and
 the ECO's row those checks on the patched copy of the release 1.1 decoder
-change. The ci row changes the test command alone and has no layout figures.
+change. The ci row changes the test command alone and has no layout figures,
+and the make row the make rules and the project's checks on the build of
+release 1.0.
 
 .. table:: Runs
 
@@ -85,4 +87,5 @@ change. The ci row changes the test command alone and has no layout figures.
    ``mutants_3.rst``                          RTL bench     -       -        -      -         -        -      -       -            71dda29
    ``eco_function.rst``                       RTL bench     -       -        -      -         -        -      -       -            298cff3
    ``ci_time.rst``                            ci            -       -        -      -         -        -      -       -            7c34523
+   ``carlow_lpm_17_make_checks.rst``          make          -       -        -      -         -        -      -       -            3efcbfa
    =========================================  ============  ======  =======  =====  ========  =======  =====  ======  ===========  =======

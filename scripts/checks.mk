@@ -28,7 +28,8 @@ need_files = for file in $(1); do \
                test -r $$file || { echo "FAIL  inputs  $$file is missing"; exit 1; }; \
              done
 
-.PHONY: check_scan check_reset check_shares check_ir picture flat_sessions model_reference check_model_budgets check_model_budgets_bad \
+.PHONY: check_scan check_reset check_shares check_ir picture flat_sessions model_reference model_arrivals check_model_budgets check_model_budgets_bad \
+        partition_drivers \
         check_flat_timing check_clock_report \
         check_scan_bad check_reset_bad check_shares_bad check_ir_bad check_flat_bad checks_bad
 
@@ -221,12 +222,18 @@ define faulty_copy
 endef
 
 # Expects the command ($(1)) to fail and its log ($(2)) to hold a line
-# that starts with the text ($(3)).
+# that starts with the text ($(3)). In a dry run a check's make is a dry
+# run too, which can't fail, so the command alone is given, and it writes
+# no log.
+ifeq ($(DRY_RUN),n)
+expect_failure = $(1)
+else
 define expect_failure
 	if $(1) > $(2) 2>&1; then echo "the check passed the faulty input of $(2)"; exit 1; fi
 	grep -q '^$(3)' $(2) || { echo "the check failed without its FAIL line, see $(2)"; exit 1; }
 	@echo "failed on the faulty input, as it must: $(2)"
 endef
+endif
 
 SCAN_CASES     := $(wildcard tests/cases/check_scan/*.edit)
 RESET_CASES    := $(wildcard tests/cases/check_reset/*.edit)
@@ -320,26 +327,36 @@ check_budgets_bad:
 # session of that corner alone, and its arcs at every pin of every copy are
 # held to the budgets of the partition's constraints. The budgets count from
 # the partition's mean clock arrival, which a session of the routed
-# partition at the same corner gives. The bad run asks for an input budget
-# that the view can't meet.
-MODEL_CORNERS   := slow fast
-MODEL_PARTITION := $(firstword $(PARTITIONS))
-MODEL_ARRIVALS   = $(BUILD_DIR)/$(MODEL_PARTITION)/checks/model_reference
-MODEL_LOG        = $(CHECK_DIR)/model_budgets.log
+# partition at the same corner gives, once with an ideal edge at its clock
+# port and once with the transitions that each copy's clock pin sees in the
+# top. A first session of the top gives those transitions. The bad runs ask
+# for an input budget that the view can't meet, and give the partition's
+# arrival with an ideal edge alone.
+MODEL_CORNERS      := slow fast
+MODEL_PARTITION    := $(firstword $(PARTITIONS))
+MODEL_ARRIVALS      = $(BUILD_DIR)/$(MODEL_PARTITION)/checks/model_reference
+MODEL_PIN_LOG       = $(CHECK_DIR)/model_clock_pins
+MODEL_LOG           = $(CHECK_DIR)/model_budgets.log
+MODEL_CLOCK_PINS   ?=
+MODEL_BAD_ARRIVALS := tests/cases/check_model_budgets/ideal_edge_only.log
 
 define model_reference_session
 	INPUT=$(FINAL).odb PARASITICS=$(FINAL).spef MODEL_SDC=$(ABSTRACT_DIR)/model.sdc \
-	  CORNER=$(1) CORNER_LIBS="$(call corner_libs,$(1))" \
+	  CORNER=$(1) CORNER_LIBS="$(call corner_libs,$(1))" CLOCK_PINS=$(if $(MODEL_CLOCK_PINS),$(MODEL_CLOCK_PINS)_$(1).log) \
 	  timeout $(CHECK_TIMEOUT) $(PLACE_ROUTE) scripts/model_reference.tcl 2>&1 | tee $(CHECK_DIR)/model_reference_$(1).log
 	grep -q '^MEAN ARRIVAL $(1) ' $(CHECK_DIR)/model_reference_$(1).log
 
 endef
 
-define model_budget_session
-	INPUT=$(FINAL).odb PARASITICS=$(FINAL).spef BUDGET_SDC=$(BUDGET_SDC) BUDGET_OVERRIDE="$(2)" \
-	  CORNER=$(1) CORNER_LIBS="$(call corner_libs,$(1))" \
-	  MEAN_ARRIVAL="$$(sed -n 's/^MEAN ARRIVAL $(1) //p' $(MODEL_ARRIVALS)_$(1).log)" \
-	  timeout $(CHECK_TIMEOUT) $(PLACE_ROUTE) scripts/check_model_budgets.tcl >> $(3) 2>&1 || true
+# Corner ($(1)), budget override ($(2)), the partition's arrivals ($(3)):
+# one session of the top, which without arrivals gives the clock pins alone.
+model_budget_session = INPUT=$(FINAL).odb PARASITICS=$(FINAL).spef BUDGET_SDC=$(BUDGET_SDC) BUDGET_OVERRIDE="$(2)" \
+  CORNER=$(1) CORNER_LIBS="$(call corner_libs,$(1))" MODEL_REFERENCE=$(3) \
+  timeout $(CHECK_TIMEOUT) $(PLACE_ROUTE) scripts/check_model_budgets.tcl
+
+define model_clock_pin_session
+	$(call model_budget_session,$(1),,) 2>&1 | tee $(MODEL_PIN_LOG)_$(1).log
+	grep -q '^CLOCK PIN $(1) ' $(MODEL_PIN_LOG)_$(1).log
 
 endef
 
@@ -348,23 +365,42 @@ model_reference:
 	@mkdir -p $(CHECK_DIR)
 	$(foreach corner,$(MODEL_CORNERS),$(call model_reference_session,$(corner)))
 
-check_model_budgets:
-	$(MAKE) --no-print-directory LEVEL=$(MODEL_PARTITION) model_reference
+model_arrivals:
 	@$(call need_files,$(FINAL).odb $(FINAL).spef)
+	@mkdir -p $(CHECK_DIR)
+	$(foreach corner,$(MODEL_CORNERS),$(call model_clock_pin_session,$(corner)))
+	$(MAKE) --no-print-directory LEVEL=$(MODEL_PARTITION) model_reference MODEL_CLOCK_PINS=$(MODEL_PIN_LOG)
+
+check_model_budgets: model_arrivals
 	@mkdir -p $(CHECK_DIR) && rm -f $(MODEL_LOG)
-	$(foreach corner,$(MODEL_CORNERS),$(call model_budget_session,$(corner),,$(MODEL_LOG)))
+	$(foreach corner,$(MODEL_CORNERS),$(call model_budget_session,$(corner),,$(MODEL_ARRIVALS)_$(corner).log) >> $(MODEL_LOG) 2>&1 || true;)
 	grep -v '^read \|^generated-by' $(MODEL_LOG)
 	$(foreach corner,$(MODEL_CORNERS),grep -q '^MODEL BUDGET CHECK PASSED at $(corner)$$' $(MODEL_LOG) &&) true
 
-check_model_budgets_bad:
-	$(MAKE) --no-print-directory LEVEL=$(MODEL_PARTITION) model_reference
+check_model_budgets_bad: model_arrivals
 	@mkdir -p $(CHECK_DIR) && rm -f $(CHECK_DIR)/model_budgets_bad.log
-	$(call model_budget_session,slow,spine_input_max=690,$(CHECK_DIR)/model_budgets_bad.log)
+	$(call model_budget_session,slow,spine_input_max=690,$(MODEL_ARRIVALS)_slow.log) > $(CHECK_DIR)/model_budgets_bad.log 2>&1 || true
 	if grep -q '^MODEL BUDGET CHECK PASSED' $(CHECK_DIR)/model_budgets_bad.log; then \
 	  echo "the model budget check passed an input budget that the view can't meet"; exit 1; \
 	fi
 	grep -q '^FAIL  slow g_pipe\[0\]\.u_partition *inputs setup' $(CHECK_DIR)/model_budgets_bad.log
 	@echo "failed on the faulty input, as it must: $(CHECK_DIR)/model_budgets_bad.log"
+	$(call expect_failure,$(call model_budget_session,slow,,$(MODEL_BAD_ARRIVALS)),$(CHECK_DIR)/model_arrivals_bad.log,FAIL  no mean clock arrival of the partition for)
+
+# ----------------------------------------------------------------------------
+# Drivers of partition inputs
+# ----------------------------------------------------------------------------
+# The driver of each partition input that the top's ECO sizes for, and the
+# partition pins that it reaches, from the level's netlist of CHECK_STAGE.
+# Each column's configuration broadcast drives both of its partitions.
+DRIVERS_LOG := $(CHECK_DIR)/partition_drivers.log
+
+partition_drivers:
+	@$(call need_files,$(CHECK_NETLIST) $(MACRO_LEFS))
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/partition_drivers.py --netlist $(CHECK_NETLIST) --partition $(MODEL_PARTITION) \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) > $(DRIVERS_LOG)
+	tail -n 1 $(DRIVERS_LOG)
 
 # ----------------------------------------------------------------------------
 # Sign-off of both levels
@@ -372,31 +408,73 @@ check_model_budgets_bad:
 # Builds both levels to GDS with the partition's views, runs the sign-off
 # command whole on each level and then every project check. The partition
 # runs first, since the top's power and levels checks read its whole run.
-# A failing level or check does not stop the rest, and the target fails if
-# any failed. SIGNOFF_FLAGS=--record writes the runs' figures into runs/.
-# The IR split reads the two reports that the whole runs leave.
+# A failing level or check does not stop the rest. It is listed in
+# failed_steps.txt, and the target fails if any is listed.
+# SIGNOFF_FLAGS=--record writes the runs' figures into runs/. The IR split
+# reads the two reports that the whole runs leave.
+#
+# A dry run (make -n signoff) prints the sign-off command and makes the
+# builds and checks as dry runs of their own. Each sign-off run therefore
+# stands on a recipe line without make, which a dry run only prints.
 SIGNOFF_LEVELS := lpm_partition carlow_lpm
 LEVEL_CHECKS   := check_scan check_reset check_shares check_floorplan
 TOP_CHECKS     := check_budgets check_model_budgets check_flat_timing check_clock_report
 SIGNOFF_FLAGS  ?=
+SIGNOFF_FAILED := $(BUILD_DIR)/signoff/failed_steps.txt
 
-.PHONY: signoff
+# Step ($(1)) whose failure is listed and does not stop the rest
+keep_going = $(if $(DRY_RUN),,|| echo '$(1)' >> $(SIGNOFF_FAILED))
+
+define signoff_level
+$(SIGNOFF) run signoff/$(1).toml --out $(BUILD_DIR)/signoff/$(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+  2>&1 | tee $(BUILD_DIR)/signoff/$(1).log $(call keep_going,sign-off of $(1))
+
+endef
+
+.PHONY: signoff signoff_log
 
 signoff:
 	$(MAKE) LEVEL=carlow_lpm gds
 	for level in $(SIGNOFF_LEVELS); do $(MAKE) LEVEL=$$level def; done
+	@mkdir -p $(BUILD_DIR)/signoff && rm -f $(SIGNOFF_FAILED)
+	$(foreach level,$(SIGNOFF_LEVELS),$(call signoff_level,$(level)))
+	$(MAKE) -k LEVEL=lpm_partition $(LEVEL_CHECKS) $(call keep_going,checks of lpm_partition)
+	$(MAKE) -k LEVEL=carlow_lpm $(LEVEL_CHECKS) $(call keep_going,checks of carlow_lpm)
+	$(MAKE) -k LEVEL=carlow_lpm $(TOP_CHECKS) $(call keep_going,checks of the top)
+	$(MAKE) check_ir $(call keep_going,IR split)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed in:"; cat $(SIGNOFF_FAILED); exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Sign-off with its log and exit status
+# ----------------------------------------------------------------------------
+# Runs the whole make signoff with the time (UTC) before each line of its
+# output, into make_signoff.log, and keeps its exit status with the commit,
+# the settings of the command line and the start and end times in
+# make_signoff.status, which is begun before the run, so that a run that
+# was stopped leaves it without an end and status. The target fails as
+# make signoff does. SIGNOFF_LOG_GOAL runs another goal in its place.
+SIGNOFF_LOG_GOAL ?= signoff
+SIGNOFF_LOG       = $(BUILD_DIR)/signoff/make_$(SIGNOFF_LOG_GOAL).log
+SIGNOFF_STATUS    = $(BUILD_DIR)/signoff/make_$(SIGNOFF_LOG_GOAL).status
+
+ifeq ($(DRY_RUN),n)
+signoff_log:
+	$(MAKE) --no-print-directory $(SIGNOFF_LOG_GOAL)
+else
+signoff_log:
 	@mkdir -p $(BUILD_DIR)/signoff
-	status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --out $(BUILD_DIR)/signoff/$$level -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	    2>&1 | tee $(BUILD_DIR)/signoff/$$level.log || status=1; \
-	done; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  $(MAKE) -k LEVEL=$$level $(LEVEL_CHECKS) || status=1; \
-	done; \
-	$(MAKE) -k LEVEL=carlow_lpm $(TOP_CHECKS) || status=1; \
-	$(MAKE) check_ir || status=1; \
+	@printf '%-8s %s\n' command "make $(SIGNOFF_LOG_GOAL) $(MAKEOVERRIDES)" \
+	  commit "$$(git describe --always --dirty --abbrev=7)" start "$$(date -u +%FT%TZ)" > $(SIGNOFF_STATUS)
+	@echo "make $(SIGNOFF_LOG_GOAL) started, log $(SIGNOFF_LOG)"
+	@set +e; export TZ=UTC; \
+	$(MAKE) --no-print-directory $(SIGNOFF_LOG_GOAL) 2>&1 | \
+	  while IFS= read -r line || [ -n "$$line" ]; do printf '%(%T)T %s\n' -1 "$$line"; done > $(SIGNOFF_LOG); \
+	status=$${PIPESTATUS[0]}; set -e; \
+	echo "make $(SIGNOFF_LOG_GOAL) exit status $$status" >> $(SIGNOFF_LOG); \
+	printf '%-8s %s\n' end "$$(date -u +%FT%TZ)" status $$status >> $(SIGNOFF_STATUS); \
+	echo "make $(SIGNOFF_LOG_GOAL) ended with status $$status, log $(SIGNOFF_LOG)"; \
 	exit $$status
+endif
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -39,7 +39,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/eco/source/tests/cases"
     ],
     "seconds": 10,
     "plusargs": [
@@ -52,7 +52,9 @@
       "+test=reset +seed=2",
       "+test=fullload",
       "+test=workload",
-      "+test=banks"
+      "+test=banks",
+      "+test=retry +seed=1",
+      "+test=retry +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -405,44 +405,70 @@ signoff:
 # level's make builds its views by the flow's own rules, so that nothing built
 # is built again, and copies them there. None of them is committed.
 #
-# The flow extracts one RC corner, from the kit's only set of extraction
-# rules, and every timing corner reads it, so each level has one SPEF, named
-# after that corner. The constraints of each mode are written on the final
-# wires, where each port budget takes its register of reference by name.
-HANDOFF_DIR       := $(BUILD_DIR)/handoff
-HANDOFF_LEVELS    := lpm_partition carlow_lpm
-HANDOFF_LEVEL_DIR := $(HANDOFF_DIR)/$(LEVEL)
-HANDOFF_MODES     := func shift
-HANDOFF_CORNERS   := slow typical fast
-HANDOFF_RC_CORNER := nominal
+# The views come from the level's final database and its products in
+# HANDOFF_SOURCE_DIR, which is the level's build folder unless an ECO's
+# database lies elsewhere, and from its abstract in HANDOFF_ABSTRACT_DIR.
+HANDOFF_DIR          := $(BUILD_DIR)/handoff
+HANDOFF_LEVELS       := lpm_partition carlow_lpm
+HANDOFF_LEVEL_DIR    := $(HANDOFF_DIR)/$(LEVEL)
+HANDOFF_SOURCE_DIR   ?= $(RESULT_DIR)
+HANDOFF_ABSTRACT_DIR ?= $(HANDOFF_SOURCE_DIR)/abstract
+HANDOFF_FINAL        := $(HANDOFF_SOURCE_DIR)/final
+HANDOFF_MODES        := func shift
+HANDOFF_CORNERS      := slow typical fast
 
-HANDOFF_VIEWS     := $(addprefix $(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP), .gds .lef .v _$(HANDOFF_RC_CORNER).spef \
-                       $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+# The parasitics are sign-off's own, one SPEF for each corner, taken from the
+# level's sign-off run, which must have read the same final DEF. The flow's
+# own extraction differs from sign-off's at the partition, and a missing or
+# older run fails the views.
+HANDOFF_SIGNOFF_DIR  ?= $(BUILD_DIR)/signoff/$(DESIGN_TOP)
+
+# Sign-off's name of each corner ($(1)): SS, TT or FF.
+signoff_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+
+# The constraints are written for each mode and corner, each in a session of
+# that corner alone on that corner's parasitics, as sign-off reads them, so
+# that every port budget names sign-off's register of reference at that
+# corner.
+HANDOFF_VIEWS        := $(addprefix $(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP), .gds .lef .v \
+                          $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+                          $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).sdc)))
 
 define copy_view
 	@mkdir -p $(@D)
 	cp $< $@
 endef
 
-$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP).gds: $(FINAL).gds
+$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP).gds: $(HANDOFF_FINAL).gds
 	$(copy_view)
 
-$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP).lef: $(ABSTRACT_DIR)/$(DESIGN_TOP).lef
+$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP).lef: $(HANDOFF_ABSTRACT_DIR)/$(DESIGN_TOP).lef
 	$(copy_view)
 
-$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP)_%.lib: $(ABSTRACT_DIR)/$(DESIGN_TOP)_%.lib
+$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP)_%.lib: $(HANDOFF_ABSTRACT_DIR)/$(DESIGN_TOP)_%.lib
 	$(copy_view)
 
-$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP).v: $(FINAL).v
+$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP).v: $(HANDOFF_FINAL).v
 	$(copy_view)
 
-$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP)_$(HANDOFF_RC_CORNER).spef: $(FINAL).spef
-	$(copy_view)
+# The copy is rewritten only when sign-off's SPEF differs from it.
+$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP)_%.spef: FORCE
+	@mkdir -p $(@D)
+	python3 scripts/handoff_parasitics.py --report $(HANDOFF_SIGNOFF_DIR)/report.json --layout $(HANDOFF_FINAL).def \
+	  --corner $(call signoff_corner,$*) --spef $(HANDOFF_SIGNOFF_DIR)/parasitics/$(call signoff_corner,$*).spef \
+	  --design $(DESIGN_TOP) --output $@
 
-$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP)_%.sdc: constraints/$(LEVEL)/%.sdc $(FINAL).odb $(FINAL).spef $(SCRIPTS_DIR)/write_sdc.tcl
-	@mkdir -p $(@D) $(LOG_DIR)
-	INPUT=$(FINAL).odb OUTPUT=$@ MODE_SDC=$< \
-	  $(PLACE_ROUTE) $(SCRIPTS_DIR)/write_sdc.tcl 2>&1 | tee $(LOG_DIR)/handoff_$*_sdc.log
+# Mode ($(1)) and corner ($(2)): the constraints written on the final wires,
+# in OpenROAD on the final DEF, as sign-off reads the layout.
+define handoff_sdc_rule
+$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP)_$(1)_$(2).sdc: constraints/$(LEVEL)/$(1).sdc $(HANDOFF_FINAL).def \
+    $(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP)_$(2).spef $(SCRIPTS_DIR)/write_sdc.tcl
+	@mkdir -p $$(@D) $(LOG_DIR)
+	INPUT=$(HANDOFF_FINAL).def OUTPUT=$$@ MODE_SDC=$$< PARASITICS=$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP)_$(2).spef \
+	  CORNER_LIBS="$(call corner_libs,$(2))" \
+	  $(OPENROAD) -threads $(NUM_THREADS) $(SCRIPTS_DIR)/write_sdc.tcl 2>&1 | tee $(LOG_DIR)/handoff_$(1)_$(2)_sdc.log
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
 
 # The top's GDS must hold each partition's layout, placed once for each
 # instance in the top's netlist, with the bounding box, instances and shapes
@@ -457,7 +483,7 @@ define check_merged_gds
 	  passed = same and placed == wanted; \
 	  print("%s  handoff  %s placed %d times in %s for %d instances, %s cell as in %s" % ("PASS" if passed else "FAIL", name, placed, sys.argv[1], wanted, "the same" if same else "not the same", sys.argv[2])); \
 	  sys.exit(0 if passed else 1)' \
-	  $(1) $(2) $(3) $$(grep -c '^ *$(3) ' $(FINAL).v)
+	  $(1) $(2) $(3) $$(grep -c '^ *$(3) ' $(HANDOFF_FINAL).v)
 endef
 
 # The clock latency table of the top, from the flat clock report of the func
@@ -469,8 +495,9 @@ CLOCK_LATENCY_RUN   := $(CLOCK_LATENCY_DIR)/run.txt
 CLOCK_LATENCY_CSV   := $(HANDOFF_LEVEL_DIR)/clock_latency.csv
 CLOCK_LATENCY_RST   := $(HANDOFF_LEVEL_DIR)/clock_latency.rst
 
-$(CLOCK_LATENCY_SINKS) $(CLOCK_LATENCY_RUN) &: $(FINAL).gds scripts/clock_latency.tcl scripts/clock_report.tcl scripts/flat_timing.tcl
+$(CLOCK_LATENCY_SINKS) $(CLOCK_LATENCY_RUN) &: $(HANDOFF_FINAL).gds scripts/clock_latency.tcl scripts/clock_report.tcl scripts/flat_timing.tcl
 	$(MAKE) --no-print-directory LEVEL=$(LEVEL) check_clock_report FLAT_MODES=func \
+	  FLAT_TOP_NETLIST=$(HANDOFF_FINAL).v FLAT_TOP_SPEF=$(HANDOFF_FINAL).spef \
 	  FLAT_DIR=$(CLOCK_LATENCY_DIR) FLAT_CLOCK_SCRIPT=scripts/clock_latency.tcl
 	echo "$$(git describe --always --dirty --abbrev=7) $$(date -u +%Y-%m-%d)" > $(CLOCK_LATENCY_RUN)
 
@@ -487,10 +514,19 @@ $(CLOCK_LATENCY_CSV) $(CLOCK_LATENCY_RST) &: $(CLOCK_LATENCY_SINKS) $(CLOCK_LATE
 .PHONY: handoff handoff_views clock_latency_doc
 
 # One level's views, each present and not empty. The top's clock latency
-# table comes with them.
+# table comes with them. Files of an earlier hand-off that are no view of
+# this one, such as a single SPEF for every corner, are removed.
+HANDOFF_KEPT := $(HANDOFF_VIEWS) $(if $(PARTITIONS),$(CLOCK_LATENCY_CSV) $(CLOCK_LATENCY_RST))
+
 handoff_views: $(HANDOFF_VIEWS) $(if $(PARTITIONS),$(CLOCK_LATENCY_CSV))
 	@for view in $^ $(if $(PARTITIONS),$(CLOCK_LATENCY_RST)); do \
 	  test -s $$view || { echo "FAIL  handoff  $$view is missing or empty"; exit 1; }; \
+	done
+	@for file in $(HANDOFF_LEVEL_DIR)/*; do \
+	  case " $(HANDOFF_KEPT) " in \
+	    *" $$file "*) ;; \
+	    *) if [ -f $$file ]; then rm $$file; echo "removed $$file, which is no view of this hand-off"; fi ;; \
+	  esac; \
 	done
 	$(foreach p,$(PARTITIONS),$(call check_merged_gds,$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP).gds,$(HANDOFF_DIR)/$(p)/$(p).gds,$(p)))
 	@echo "PASS  handoff  $(words $^) views of $(DESIGN_TOP) in $(HANDOFF_LEVEL_DIR)"

@@ -532,14 +532,84 @@ handoff_views: $(HANDOFF_VIEWS) $(if $(PARTITIONS),$(CLOCK_LATENCY_CSV))
 	@echo "PASS  handoff  $(words $^) views of $(DESIGN_TOP) in $(HANDOFF_LEVEL_DIR)"
 
 # Both levels, the partition first, since the top's views take its GDS.
+# Each level's views are then timed against its sign-off run.
 handoff:
 	for level in $(HANDOFF_LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level handoff_views; done
 	@find $(HANDOFF_DIR) -mindepth 2 -maxdepth 2 -type f -printf '%12s  %p\n' | sort -k2
+	status=0; \
+	for level in $(HANDOFF_LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level check_handoff_timing || status=1; done; \
+	exit $$status
 
 # The table's reST copy in doc/, which doc/integration.rst includes.
 clock_latency_doc:
 	@$(call need_files,$(HANDOFF_DIR)/carlow_lpm/clock_latency.rst)
 	cp $(HANDOFF_DIR)/carlow_lpm/clock_latency.rst doc/clock_latency.rst
+
+# ----------------------------------------------------------------------------
+# Hand-off views against sign-off
+# ----------------------------------------------------------------------------
+# The level's hand-off netlist, SPEF and SDC of each mode and corner are read
+# in an sta session of that corner with the corner's Liberty, and at the top
+# the partition's hand-off view. Every endpoint's worst setup and hold slack
+# is compared with sign-off's session of the same mode and corner, and each
+# port group and the registers' paths pass when every endpoint lies within
+# the tolerance. Both timers read the same netlist, wires and constraints,
+# so their slacks agree to the rounding of their tables, 1 fs in sign-off's.
+# The tolerance of 0.1 ps is far above that and a tenth of the 1 ps step of
+# the port budgets. A register of reference 1 ps from sign-off's moves every
+# port slack by about as much, so it fails.
+HANDOFF_CHECK_MODES   ?= $(HANDOFF_MODES)
+HANDOFF_CHECK_CORNERS ?= $(HANDOFF_CORNERS)
+HANDOFF_CHECK_SDC_DIR ?= $(HANDOFF_LEVEL_DIR)
+HANDOFF_CHECK_DIR     ?= $(CHECK_DIR)/handoff_timing
+HANDOFF_CHECK_LOG      = $(HANDOFF_CHECK_DIR)/handoff_timing.log
+HANDOFF_TOLERANCE     := 0.1
+
+# Mode ($(1)) and corner ($(2)): one session and its comparison.
+define handoff_timing_session
+HANDOFF_MODE=$(1) HANDOFF_CORNER=$(call signoff_corner,$(2)) HANDOFF_TOP=$(DESIGN_TOP) \
+  HANDOFF_LIBS="$(call kit_libs,$(call signoff_corner,$(2)),$(FLAVOURS)) $(KIT_MACRO_LIBS) \
+                $(foreach p,$(PARTITIONS),$(HANDOFF_DIR)/$(p)/$(p)_$(2).lib)" \
+  HANDOFF_NETLIST=$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP).v HANDOFF_SPEF=$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP)_$(2).spef \
+  HANDOFF_SDC=$(HANDOFF_CHECK_SDC_DIR)/$(DESIGN_TOP)_$(1)_$(2).sdc \
+  HANDOFF_SLACKS=$(HANDOFF_CHECK_DIR)/$(1)_$(2).tsv HANDOFF_THREADS=$(CHECK_THREADS) \
+  timeout $(CHECK_TIMEOUT) sta -no_splash -exit scripts/handoff_timing.tcl > $(HANDOFF_CHECK_DIR)/$(1)_$(2).log 2>&1 || true
+python3 scripts/check_handoff_timing.py --name $(DESIGN_TOP)/$(1)/$(call signoff_corner,$(2)) \
+  --log $(HANDOFF_CHECK_DIR)/$(1)_$(2).log --slacks $(HANDOFF_CHECK_DIR)/$(1)_$(2).tsv \
+  --signoff $(HANDOFF_SIGNOFF_DIR)/timing/$(1)/$(call signoff_corner,$(2))/sta.tsv \
+  --tolerance $(HANDOFF_TOLERANCE) >> $(HANDOFF_CHECK_LOG) 2>&1 || true
+
+endef
+
+HANDOFF_CHECK_RUNS = $(foreach m,$(HANDOFF_CHECK_MODES),$(foreach c,$(HANDOFF_CHECK_CORNERS),$(m)_$(c)))
+
+.PHONY: check_handoff_timing check_handoff_timing_bad
+
+check_handoff_timing:
+	@rm -rf $(HANDOFF_CHECK_DIR) && mkdir -p $(HANDOFF_CHECK_DIR)
+	$(foreach m,$(HANDOFF_CHECK_MODES),$(foreach c,$(HANDOFF_CHECK_CORNERS),$(call handoff_timing_session,$(m),$(c))))
+	cat $(HANDOFF_CHECK_LOG)
+	@test $$(grep -c '^HANDOFF TIMING PASSED' $(HANDOFF_CHECK_LOG)) -eq $(words $(HANDOFF_CHECK_RUNS)) \
+	  || { echo "FAIL  handoff  $(DESIGN_TOP)'s views differ from sign-off in some session, see $(HANDOFF_CHECK_LOG)"; exit 1; }
+	@! grep -q '^FAIL' $(HANDOFF_CHECK_LOG)
+
+# The top's SDC of func at slow with every port budget counted from a
+# request register, which the clock tree puts 14 ps ahead of the
+# mean arrival. The check must fail the port groups of that session.
+HANDOFF_BAD_CASE := tests/cases/check_handoff_timing/request_reference.sed
+HANDOFF_BAD_DIR   = $(BUILD_DIR)/carlow_lpm/checks/handoff_timing_bad
+HANDOFF_BAD_SDC   = $(HANDOFF_BAD_DIR)/carlow_lpm_func_slow.sdc
+
+check_handoff_timing_bad:
+	@$(call need_files,$(HANDOFF_BAD_CASE) $(HANDOFF_DIR)/carlow_lpm/carlow_lpm_func_slow.sdc)
+	@rm -rf $(HANDOFF_BAD_DIR) && mkdir -p $(HANDOFF_BAD_DIR)
+	sed -f $(HANDOFF_BAD_CASE) $(HANDOFF_DIR)/carlow_lpm/carlow_lpm_func_slow.sdc > $(HANDOFF_BAD_SDC)
+	! cmp -s $(HANDOFF_DIR)/carlow_lpm/carlow_lpm_func_slow.sdc $(HANDOFF_BAD_SDC)
+	$(call expect_failure,$(MAKE) --no-print-directory LEVEL=carlow_lpm check_handoff_timing \
+	  HANDOFF_CHECK_MODES=func HANDOFF_CHECK_CORNERS=slow HANDOFF_CHECK_SDC_DIR=$(HANDOFF_BAD_DIR) \
+	  HANDOFF_CHECK_DIR=$(HANDOFF_BAD_DIR)/run,$(HANDOFF_BAD_DIR).log,FAIL  carlow_lpm/func/SS/rsp/setup)
+	grep -q '^FAIL  carlow_lpm/func/SS/req/setup' $(HANDOFF_BAD_DIR).log
+	grep -q '^PASS  carlow_lpm/func/SS/registers/setup' $(HANDOFF_BAD_DIR).log
 
 # ----------------------------------------------------------------------------
 # Clock latency table on faulty inputs

@@ -23,7 +23,9 @@ partition's views, and every other row of the top rests on its placed views.
 The flat row times the top and its eight partitions as one design, on the
 final netlists and SPEFs of both levels. The RTL bench row records the
 sign-off's bench, coverage and mutant checks on the RTL, with no layout. The
-ci row changes the test command alone and has no layout figures.
+ci row changes the test command alone and has no layout figures. The
+hand-off row times the hand-off views of release 1.0's layout, which give
+sign-off's slacks.
 
 .. table:: Runs
 
@@ -75,6 +77,7 @@ ci row changes the test command alone and has no layout figures.
    ``carlow_lpm_14_make_signoff.rst``         sign-off      +8.0    0        +11.7  4         0        2,662  17,288  87.8%        d65afea
    ``carlow_lpm_15_model_budgets.rst``        final         +7.0    0        +11.7  -         0        -      -       -            c0ba538
    ``carlow_lpm_16_release.rst``              sign-off      +8.0    0        +11.7  -         0        2,662  17,288  87.8%        c0ba538
+   ``carlow_lpm_17_handoff_timing.rst``       hand-off      +8.0    0        +11.7  -         -        -      -       -            66403a9
    ``carlow_lpm_07_flat_timing.rst``          flat          -32.4   -3,314   +1.9   -         -        -      -       -            f736b85
    ``carlow_lpm_07_flat_timing.rst``          flat          -13.2   -176.9   +12.3  -         -        -      -       -            697d413
    ``carlow_lpm_12_signoff.rst``              flat          +2.9    0        +6.7   -         -        -      -       -            72e8a3c

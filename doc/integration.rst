@@ -134,6 +134,23 @@ timed in the ``shift`` mode. ``rst_n`` has no budget. It is asynchronous, and
 its wire from the pin to the first synchronizer flop is bounded to 720 ps in
 both modes.
 
+In the constraints the mean arrival is taken as the arrival of the one
+register that lies nearest it, which every input and output delay names as
+its reference pin. That register differs from corner to corner, so the
+hand-off constraints come in one file for each corner (section 8), and each
+corner must be timed with its own file. The registers of both modes at the
+top are listed below, with their arrival as sign-off reads it.
+
+.. table:: Register of reference of the top
+
+   ======  ==================================================================  ===========
+   Corner  Clock pin                                                           Arrival, ps
+   ======  ==================================================================  ===========
+   SS      ``g_spine[7].u_spine_pipe.response_q[77]$_SDFF_PP0_/CLK``           451.5
+   TT      ``g_spine[1].u_spine_pipe.partition_request_q[39]$_SDFF_PP0_/CLK``  363.0
+   FF      ``g_spine[3].u_spine_pipe.partition_request_q[77]$_SDFF_PP0_/CLK``  315.7
+   ======  ==================================================================  ===========
+
 The budgets were timed with every input driven by the kit's
 ``BUFx2_ASAP7_75t_L`` and a load of 5 fF on every output, with 5% on-chip
 variation on cells and wires. The worst port slacks of the top's sign-off
@@ -331,11 +348,53 @@ views of each level into ``build/handoff/LEVEL``, where ``LEVEL`` is
    Liberty              Timing at slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast
                         (FF, 0.77 V, 0 C)
    Netlist              Final Verilog netlist
-   SPEF                 Extracted wires of the final layout, from the kit's one set of rules
-                        (``nominal``), which the slow, typical and fast corners all read
-   SDC                  Constraints of the ``func`` and the ``shift`` mode
+   SPEF                 Extracted wires of the final layout as sign-off extracted and timed them,
+                        one file for each corner (``LEVEL_CORNER.spef``)
+   SDC                  Constraints of the ``func`` and the ``shift`` mode, one file for each mode
+                        and corner (``LEVEL_MODE_CORNER.sdc``)
    Clock latency table  CSV of the top's clock latencies, top only
    ===================  ========================================================================
+
+The SPEF of each corner is copied from the level's sign-off run, and
+``make handoff`` fails where that run is missing or read another final DEF.
+The kit has one set of extraction rules, so the three files hold the same
+wires. The constraints of each mode and corner are written by OpenROAD on
+the final DEF and that corner's SPEF, one corner a session, as sign-off reads
+them, so that each file names sign-off's register of reference at its
+corner. ``make handoff`` then reads each level's netlist, SPEF and SDC, and
+at the top the partition's Liberty view, in OpenSTA in one session for each
+mode and corner, and holds every endpoint's worst setup and hold slack to
+sign-off's within 0.1 ps (``make LEVEL=... check_handoff_timing``). On the
+build of release 1.0 the ``func`` views of both levels and the ``shift``
+views of the top agree with sign-off within 0.001 ps at SS, TT and FF (top
+run 17). For each group of the partition's ports, the least slack among the
+endpoints whose worst path starts or ends at the group is listed below, in
+ps, as the views give it.
+
+.. table:: Port slack of the partition's views
+
+   ===============  ===========  ==========  ===========  ==========
+   Ports            Setup at SS  Hold at SS  Setup at FF  Hold at FF
+   ===============  ===========  ==========  ===========  ==========
+   ``req``          +26.66       +61.65      +137.26      +27.81
+   ``cfg_valid``    +10.55       +89.10      +118.47      +53.71
+   ``cfg_table``    +15.32       +82.27      +128.57      +39.49
+   ``cfg_address``  +5.72        +73.86      +106.82      +34.08
+   ``cfg_data``     +7.74        +50.69      +88.84       +28.07
+   ``rst_n``        +26.87       +67.15      +146.10      +33.92
+   ``rsp``          +101.86      +143.48     +249.04      +43.11
+   ``cfg_done``     +80.65       +161.43     +220.05      +55.11
+   ``scan_in``      +2.52        +47.53      +91.15       +8.42
+   ``scan_out``     +29.70       +96.36      +91.89       +45.93
+   ===============  ===========  ==========  ===========  ==========
+
+In the ``shift`` mode the partition's views do not agree. OpenSTA and
+OpenROAD pass no rising clock edge through a clock gate cell whose ``SE``
+is held at 1, as ``test_mode`` holds every gate in that mode, so the
+registers behind the partition's clock gates get no path, and the written
+constraints take another register of reference than sign-off. Sign-off
+times those registers, and its ``shift`` slacks are the ones that hold. The
+miss is listed as ``handoff_shift`` in ``signoff/pending``.
 
 The partition's Liberty views are its timing model, made from its own
 constraints without their driving cells, and its port budgets are derived
@@ -377,6 +436,11 @@ drop split passed on the same build. The items below were not checked, or were c
    SRAM model            The macro's view is typical only. Its timing is derated by 10%, so the timing inside the partitions
                          rests on an estimate, and the power, current and drop figures of section 5 are estimates.
    Parasitic corners     One set of resistance and capacitance rules serves the slow and the fast corner.
+   Partition wires       The clock latency table, flat timing and the partition's Liberty views time the partition on
+                         the layout tool's extraction, not on sign-off's, which the SPEF carries. Inside the partition
+                         the two move endpoint slacks at SS by up to 36 ps.
+   Shift views           The partition's ``shift`` views leave the registers behind its clock gates untimed in OpenSTA
+                         (section 8).
    Equivalence           The final netlists were proved equal to the synthesized ones with ``scan_en`` and ``test_mode`` at 0,
                          without the scan outputs, which the scan shift simulation covers.
    Scan capture          No test patterns, and the capture mode is not timed.

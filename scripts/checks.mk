@@ -405,15 +405,16 @@ signoff:
 # level's make builds its views by the flow's own rules, so that nothing built
 # is built again, and copies them there. None of them is committed.
 #
-# The views come from the level's final database and its products in
-# HANDOFF_SOURCE_DIR, which is the level's build folder unless an ECO's
-# database lies elsewhere, and from its abstract in HANDOFF_ABSTRACT_DIR.
+# The views come from the level's final database HANDOFF_FINAL (.odb) and
+# its DEF, netlist, GDS and SPEF of the same name, in HANDOFF_SOURCE_DIR,
+# which is the level's build folder unless an ECO's database lies
+# elsewhere, and from its abstract in HANDOFF_ABSTRACT_DIR.
 HANDOFF_DIR          := $(BUILD_DIR)/handoff
 HANDOFF_LEVELS       := lpm_partition carlow_lpm
 HANDOFF_LEVEL_DIR    := $(HANDOFF_DIR)/$(LEVEL)
 HANDOFF_SOURCE_DIR   ?= $(RESULT_DIR)
+HANDOFF_FINAL        ?= $(HANDOFF_SOURCE_DIR)/final
 HANDOFF_ABSTRACT_DIR ?= $(HANDOFF_SOURCE_DIR)/abstract
-HANDOFF_FINAL        := $(HANDOFF_SOURCE_DIR)/final
 HANDOFF_MODES        := func shift
 HANDOFF_CORNERS      := slow typical fast
 

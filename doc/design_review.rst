@@ -74,9 +74,9 @@ in ``runs/``.
         hold
    F2   The exit status of release 1.0's ``make signoff`` was lost in the       ``make signoff_log`` keeps the log with times and writes the exit status    ``carlow_lpm_17_make_checks.rst``, release 1.1 run
         pipe that added times to its log                                        with the commit, start and end into ``make_signoff.status``                 ``carlow_lpm_18_release_1_1.rst``
-   F3   The top's hand-off SDC took another register of reference than         Each corner's constraints are written in a session of that corner alone     ``check_handoff_timing``, ``handoff_timing.rst``
+   F3   The top's hand-off SDC took another register of reference than         Each corner's constraints are written in a session of that corner alone     ``check_handoff_timing``, ``carlow_lpm_18_handoff_timing.rst``
         sign-off                                                                 on the final DEF
-   F4   The partition's hand-off SPEF came from the flow's extractor, not       The views carry the parasitics of each corner that sign-off extracted      ``check_handoff_timing``, ``handoff_timing.rst``
+   F4   The partition's hand-off SPEF came from the flow's extractor, not       The views carry the parasitics of each corner that sign-off extracted      ``check_handoff_timing``, ``carlow_lpm_18_handoff_timing.rst``
         from the extraction that sign-off timed                                 and timed
    F5   A make with another ``BUILD_DIR`` rebuilt from the floorplan            The content stamps write paths in the build folder as ``build/``           dry run on a copy under another name,
                                                                                                                                                             ``carlow_lpm_17_make_checks.rst``

@@ -26,7 +26,8 @@ sign-off's bench, coverage and mutant checks on the RTL, with no layout, and
 the ECO's row those checks on the patched copy of the release 1.1 decoder
 change. The ci row changes the test command alone and has no layout figures,
 and the make row the make rules and the project's checks on the build of
-release 1.0.
+release 1.0. The hand-off row times the hand-off views of release 1.0's
+layout, which give sign-off's slacks.
 
 .. table:: Runs
 
@@ -78,6 +79,7 @@ release 1.0.
    ``carlow_lpm_14_make_signoff.rst``         sign-off      +8.0    0        +11.7  4         0        2,662  17,288  87.8%        d65afea
    ``carlow_lpm_15_model_budgets.rst``        final         +7.0    0        +11.7  -         0        -      -       -            c0ba538
    ``carlow_lpm_16_release.rst``              sign-off      +8.0    0        +11.7  -         0        2,662  17,288  87.8%        c0ba538
+   ``carlow_lpm_18_handoff_timing.rst``       hand-off      +8.0    0        +11.7  -         -        -      -       -            66403a9
    ``carlow_lpm_07_flat_timing.rst``          flat          -32.4   -3,314   +1.9   -         -        -      -       -            f736b85
    ``carlow_lpm_07_flat_timing.rst``          flat          -13.2   -176.9   +12.3  -         -        -      -       -            697d413
    ``carlow_lpm_12_signoff.rst``              flat          +2.9    0        +6.7   -         -        -      -       -            72e8a3c

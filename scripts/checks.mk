@@ -497,44 +497,71 @@ endif
 # level's make builds its views by the flow's own rules, so that nothing built
 # is built again, and copies them there. None of them is committed.
 #
-# The flow extracts one RC corner, from the kit's only set of extraction
-# rules, and every timing corner reads it, so each level has one SPEF, named
-# after that corner. The constraints of each mode are written on the final
-# wires, where each port budget takes its register of reference by name.
-HANDOFF_DIR       := $(BUILD_DIR)/handoff
-HANDOFF_LEVELS    := lpm_partition carlow_lpm
-HANDOFF_LEVEL_DIR := $(HANDOFF_DIR)/$(LEVEL)
-HANDOFF_MODES     := func shift
-HANDOFF_CORNERS   := slow typical fast
-HANDOFF_RC_CORNER := nominal
+# The views come from the level's final database HANDOFF_FINAL (.odb) and
+# its DEF, netlist, GDS and SPEF of the same name, in HANDOFF_SOURCE_DIR,
+# which is the level's build folder unless an ECO's database lies
+# elsewhere, and from its abstract in HANDOFF_ABSTRACT_DIR.
+HANDOFF_DIR          := $(BUILD_DIR)/handoff
+HANDOFF_LEVELS       := lpm_partition carlow_lpm
+HANDOFF_LEVEL_DIR    := $(HANDOFF_DIR)/$(LEVEL)
+HANDOFF_SOURCE_DIR   ?= $(RESULT_DIR)
+HANDOFF_FINAL        ?= $(HANDOFF_SOURCE_DIR)/final
+HANDOFF_ABSTRACT_DIR ?= $(HANDOFF_SOURCE_DIR)/abstract
+HANDOFF_MODES        := func shift
+HANDOFF_CORNERS      := slow typical fast
 
-HANDOFF_VIEWS     := $(addprefix $(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP), .gds .lef .v _$(HANDOFF_RC_CORNER).spef \
-                       $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+# The parasitics are sign-off's own, one SPEF for each corner, taken from the
+# level's sign-off run, which must have read the same final DEF. The flow's
+# own extraction differs from sign-off's at the partition, and a missing or
+# older run fails the views.
+HANDOFF_SIGNOFF_DIR  ?= $(BUILD_DIR)/signoff/$(DESIGN_TOP)
+
+# Sign-off's name of each corner ($(1)): SS, TT or FF.
+signoff_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+
+# The constraints are written for each mode and corner, each in a session of
+# that corner alone on that corner's parasitics, as sign-off reads them, so
+# that every port budget names sign-off's register of reference at that
+# corner.
+HANDOFF_VIEWS        := $(addprefix $(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP), .gds .lef .v \
+                          $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+                          $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).sdc)))
 
 define copy_view
 	@mkdir -p $(@D)
 	cp $< $@
 endef
 
-$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP).gds: $(FINAL).gds
+$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP).gds: $(HANDOFF_FINAL).gds
 	$(copy_view)
 
-$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP).lef: $(ABSTRACT_DIR)/$(DESIGN_TOP).lef
+$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP).lef: $(HANDOFF_ABSTRACT_DIR)/$(DESIGN_TOP).lef
 	$(copy_view)
 
-$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP)_%.lib: $(ABSTRACT_DIR)/$(DESIGN_TOP)_%.lib
+$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP)_%.lib: $(HANDOFF_ABSTRACT_DIR)/$(DESIGN_TOP)_%.lib
 	$(copy_view)
 
-$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP).v: $(FINAL).v
+$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP).v: $(HANDOFF_FINAL).v
 	$(copy_view)
 
-$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP)_$(HANDOFF_RC_CORNER).spef: $(FINAL).spef
-	$(copy_view)
+# The copy is rewritten only when sign-off's SPEF differs from it.
+$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP)_%.spef: FORCE
+	@mkdir -p $(@D)
+	python3 scripts/handoff_parasitics.py --report $(HANDOFF_SIGNOFF_DIR)/report.json --layout $(HANDOFF_FINAL).def \
+	  --corner $(call signoff_corner,$*) --spef $(HANDOFF_SIGNOFF_DIR)/parasitics/$(call signoff_corner,$*).spef \
+	  --design $(DESIGN_TOP) --output $@
 
-$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP)_%.sdc: constraints/$(LEVEL)/%.sdc $(FINAL).odb $(FINAL).spef $(SCRIPTS_DIR)/write_sdc.tcl
-	@mkdir -p $(@D) $(LOG_DIR)
-	INPUT=$(FINAL).odb OUTPUT=$@ MODE_SDC=$< \
-	  $(PLACE_ROUTE) $(SCRIPTS_DIR)/write_sdc.tcl 2>&1 | tee $(LOG_DIR)/handoff_$*_sdc.log
+# Mode ($(1)) and corner ($(2)): the constraints written on the final wires,
+# in OpenROAD on the final DEF, as sign-off reads the layout.
+define handoff_sdc_rule
+$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP)_$(1)_$(2).sdc: constraints/$(LEVEL)/$(1).sdc $(HANDOFF_FINAL).def \
+    $(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP)_$(2).spef $(SCRIPTS_DIR)/write_sdc.tcl
+	@mkdir -p $$(@D) $(LOG_DIR)
+	INPUT=$(HANDOFF_FINAL).def OUTPUT=$$@ MODE_SDC=$$< PARASITICS=$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP)_$(2).spef \
+	  CORNER_LIBS="$(call corner_libs,$(2))" \
+	  $(OPENROAD) -threads $(NUM_THREADS) $(SCRIPTS_DIR)/write_sdc.tcl 2>&1 | tee $(LOG_DIR)/handoff_$(1)_$(2)_sdc.log
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
 
 # The top's GDS must hold each partition's layout, placed once for each
 # instance in the top's netlist, with the bounding box, instances and shapes
@@ -549,7 +576,7 @@ define check_merged_gds
 	  passed = same and placed == wanted; \
 	  print("%s  handoff  %s placed %d times in %s for %d instances, %s cell as in %s" % ("PASS" if passed else "FAIL", name, placed, sys.argv[1], wanted, "the same" if same else "not the same", sys.argv[2])); \
 	  sys.exit(0 if passed else 1)' \
-	  $(1) $(2) $(3) $$(grep -c '^ *$(3) ' $(FINAL).v)
+	  $(1) $(2) $(3) $$(grep -c '^ *$(3) ' $(HANDOFF_FINAL).v)
 endef
 
 # The clock latency table of the top, from the flat clock report of the func
@@ -561,8 +588,9 @@ CLOCK_LATENCY_RUN   := $(CLOCK_LATENCY_DIR)/run.txt
 CLOCK_LATENCY_CSV   := $(HANDOFF_LEVEL_DIR)/clock_latency.csv
 CLOCK_LATENCY_RST   := $(HANDOFF_LEVEL_DIR)/clock_latency.rst
 
-$(CLOCK_LATENCY_SINKS) $(CLOCK_LATENCY_RUN) &: $(FINAL).gds scripts/clock_latency.tcl scripts/clock_report.tcl scripts/flat_timing.tcl
+$(CLOCK_LATENCY_SINKS) $(CLOCK_LATENCY_RUN) &: $(HANDOFF_FINAL).gds scripts/clock_latency.tcl scripts/clock_report.tcl scripts/flat_timing.tcl
 	$(MAKE) --no-print-directory LEVEL=$(LEVEL) check_clock_report FLAT_MODES=func \
+	  FLAT_TOP_NETLIST=$(HANDOFF_FINAL).v FLAT_TOP_SPEF=$(HANDOFF_FINAL).spef \
 	  FLAT_DIR=$(CLOCK_LATENCY_DIR) FLAT_CLOCK_SCRIPT=scripts/clock_latency.tcl
 	echo "$$(git describe --always --dirty --abbrev=7) $$(date -u +%Y-%m-%d)" > $(CLOCK_LATENCY_RUN)
 
@@ -579,23 +607,102 @@ $(CLOCK_LATENCY_CSV) $(CLOCK_LATENCY_RST) &: $(CLOCK_LATENCY_SINKS) $(CLOCK_LATE
 .PHONY: handoff handoff_views clock_latency_doc
 
 # One level's views, each present and not empty. The top's clock latency
-# table comes with them.
+# table comes with them. Files of an earlier hand-off that are no view of
+# this one, such as a single SPEF for every corner, are removed.
+HANDOFF_KEPT := $(HANDOFF_VIEWS) $(if $(PARTITIONS),$(CLOCK_LATENCY_CSV) $(CLOCK_LATENCY_RST))
+
 handoff_views: $(HANDOFF_VIEWS) $(if $(PARTITIONS),$(CLOCK_LATENCY_CSV))
 	@for view in $^ $(if $(PARTITIONS),$(CLOCK_LATENCY_RST)); do \
 	  test -s $$view || { echo "FAIL  handoff  $$view is missing or empty"; exit 1; }; \
+	done
+	@for file in $(HANDOFF_LEVEL_DIR)/*; do \
+	  case " $(HANDOFF_KEPT) " in \
+	    *" $$file "*) ;; \
+	    *) if [ -f $$file ]; then rm $$file; echo "removed $$file, which is no view of this hand-off"; fi ;; \
+	  esac; \
 	done
 	$(foreach p,$(PARTITIONS),$(call check_merged_gds,$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP).gds,$(HANDOFF_DIR)/$(p)/$(p).gds,$(p)))
 	@echo "PASS  handoff  $(words $^) views of $(DESIGN_TOP) in $(HANDOFF_LEVEL_DIR)"
 
 # Both levels, the partition first, since the top's views take its GDS.
+# Each level's views are then timed against its sign-off run.
 handoff:
 	for level in $(HANDOFF_LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level handoff_views; done
 	@find $(HANDOFF_DIR) -mindepth 2 -maxdepth 2 -type f -printf '%12s  %p\n' | sort -k2
+	status=0; \
+	for level in $(HANDOFF_LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level check_handoff_timing || status=1; done; \
+	exit $$status
 
 # The table's reST copy in doc/, which doc/integration.rst includes.
 clock_latency_doc:
 	@$(call need_files,$(HANDOFF_DIR)/carlow_lpm/clock_latency.rst)
 	cp $(HANDOFF_DIR)/carlow_lpm/clock_latency.rst doc/clock_latency.rst
+
+# ----------------------------------------------------------------------------
+# Hand-off views against sign-off
+# ----------------------------------------------------------------------------
+# The level's hand-off netlist, SPEF and SDC of each mode and corner are read
+# in an sta session of that corner with the corner's Liberty, and at the top
+# the partition's hand-off view. Every endpoint's worst setup and hold slack
+# is compared with sign-off's session of the same mode and corner, and each
+# port group and the registers' paths pass when every endpoint lies within
+# the tolerance. Both timers read the same netlist, wires and constraints,
+# so their slacks agree to the rounding of their tables, 1 fs in sign-off's.
+# The tolerance of 0.1 ps is far above that and a tenth of the 1 ps step of
+# the port budgets. A register of reference 1 ps from sign-off's moves every
+# port slack by about as much, so it fails.
+HANDOFF_CHECK_MODES   ?= $(HANDOFF_MODES)
+HANDOFF_CHECK_CORNERS ?= $(HANDOFF_CORNERS)
+HANDOFF_CHECK_SDC_DIR ?= $(HANDOFF_LEVEL_DIR)
+HANDOFF_CHECK_DIR     ?= $(CHECK_DIR)/handoff_timing
+HANDOFF_CHECK_LOG      = $(HANDOFF_CHECK_DIR)/handoff_timing.log
+HANDOFF_TOLERANCE     := 0.1
+
+# Mode ($(1)) and corner ($(2)): one session and its comparison.
+define handoff_timing_session
+HANDOFF_MODE=$(1) HANDOFF_CORNER=$(call signoff_corner,$(2)) HANDOFF_TOP=$(DESIGN_TOP) \
+  HANDOFF_LIBS="$(call kit_libs,$(call signoff_corner,$(2)),$(FLAVOURS)) $(KIT_MACRO_LIBS) \
+                $(foreach p,$(PARTITIONS),$(HANDOFF_DIR)/$(p)/$(p)_$(2).lib)" \
+  HANDOFF_NETLIST=$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP).v HANDOFF_SPEF=$(HANDOFF_LEVEL_DIR)/$(DESIGN_TOP)_$(2).spef \
+  HANDOFF_SDC=$(HANDOFF_CHECK_SDC_DIR)/$(DESIGN_TOP)_$(1)_$(2).sdc \
+  HANDOFF_SLACKS=$(HANDOFF_CHECK_DIR)/$(1)_$(2).tsv HANDOFF_THREADS=$(CHECK_THREADS) \
+  timeout $(CHECK_TIMEOUT) sta -no_splash -exit scripts/handoff_timing.tcl > $(HANDOFF_CHECK_DIR)/$(1)_$(2).log 2>&1 || true
+python3 scripts/check_handoff_timing.py --name $(DESIGN_TOP)/$(1)/$(call signoff_corner,$(2)) \
+  --log $(HANDOFF_CHECK_DIR)/$(1)_$(2).log --slacks $(HANDOFF_CHECK_DIR)/$(1)_$(2).tsv \
+  --signoff $(HANDOFF_SIGNOFF_DIR)/timing/$(1)/$(call signoff_corner,$(2))/sta.tsv \
+  --tolerance $(HANDOFF_TOLERANCE) >> $(HANDOFF_CHECK_LOG) 2>&1 || true
+
+endef
+
+HANDOFF_CHECK_RUNS = $(foreach m,$(HANDOFF_CHECK_MODES),$(foreach c,$(HANDOFF_CHECK_CORNERS),$(m)_$(c)))
+
+.PHONY: check_handoff_timing check_handoff_timing_bad
+
+check_handoff_timing:
+	@rm -rf $(HANDOFF_CHECK_DIR) && mkdir -p $(HANDOFF_CHECK_DIR)
+	$(foreach m,$(HANDOFF_CHECK_MODES),$(foreach c,$(HANDOFF_CHECK_CORNERS),$(call handoff_timing_session,$(m),$(c))))
+	cat $(HANDOFF_CHECK_LOG)
+	@test $$(grep -c '^HANDOFF TIMING PASSED' $(HANDOFF_CHECK_LOG)) -eq $(words $(HANDOFF_CHECK_RUNS)) \
+	  || { echo "FAIL  handoff  $(DESIGN_TOP)'s views differ from sign-off in some session, see $(HANDOFF_CHECK_LOG)"; exit 1; }
+	@! grep -q '^FAIL' $(HANDOFF_CHECK_LOG)
+
+# The top's SDC of func at slow with every port budget counted from a
+# request register, which the clock tree puts 14 ps ahead of the
+# mean arrival. The check must fail the port groups of that session.
+HANDOFF_BAD_CASE := tests/cases/check_handoff_timing/request_reference.sed
+HANDOFF_BAD_DIR   = $(BUILD_DIR)/carlow_lpm/checks/handoff_timing_bad
+HANDOFF_BAD_SDC   = $(HANDOFF_BAD_DIR)/carlow_lpm_func_slow.sdc
+
+check_handoff_timing_bad:
+	@$(call need_files,$(HANDOFF_BAD_CASE) $(HANDOFF_DIR)/carlow_lpm/carlow_lpm_func_slow.sdc)
+	@rm -rf $(HANDOFF_BAD_DIR) && mkdir -p $(HANDOFF_BAD_DIR)
+	sed -f $(HANDOFF_BAD_CASE) $(HANDOFF_DIR)/carlow_lpm/carlow_lpm_func_slow.sdc > $(HANDOFF_BAD_SDC)
+	! cmp -s $(HANDOFF_DIR)/carlow_lpm/carlow_lpm_func_slow.sdc $(HANDOFF_BAD_SDC)
+	$(call expect_failure,$(MAKE) --no-print-directory LEVEL=carlow_lpm check_handoff_timing \
+	  HANDOFF_CHECK_MODES=func HANDOFF_CHECK_CORNERS=slow HANDOFF_CHECK_SDC_DIR=$(HANDOFF_BAD_DIR) \
+	  HANDOFF_CHECK_DIR=$(HANDOFF_BAD_DIR)/run,$(HANDOFF_BAD_DIR).log,FAIL  carlow_lpm/func/SS/rsp/setup)
+	grep -q '^FAIL  carlow_lpm/func/SS/req/setup' $(HANDOFF_BAD_DIR).log
+	grep -q '^PASS  carlow_lpm/func/SS/registers/setup' $(HANDOFF_BAD_DIR).log
 
 # ----------------------------------------------------------------------------
 # Clock latency table on faulty inputs

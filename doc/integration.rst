@@ -367,7 +367,7 @@ mode and corner, and holds every endpoint's worst setup and hold slack to
 sign-off's within 0.1 ps (``make LEVEL=... check_handoff_timing``). On the
 build of release 1.0 the ``func`` views of both levels and the ``shift``
 views of the top agree with sign-off within 0.001 ps at SS, TT and FF (top
-run 17). For each group of the partition's ports, the least slack among the
+run 18). For each group of the partition's ports, the least slack among the
 endpoints whose worst path starts or ends at the group is listed below, in
 ps, as the views give it.
 

@@ -625,12 +625,15 @@ handoff_views: $(HANDOFF_VIEWS) $(if $(PARTITIONS),$(CLOCK_LATENCY_CSV))
 	@echo "PASS  handoff  $(words $^) views of $(DESIGN_TOP) in $(HANDOFF_LEVEL_DIR)"
 
 # Both levels, the partition first, since the top's views take its GDS.
-# Each level's views are then timed against its sign-off run.
+# Each level's views are then timed against its sign-off run. The top's
+# views are those of its release variant.
+HANDOFF_VARIANT_carlow_lpm := $(RELEASE_VARIANT)
+
 handoff:
-	for level in $(HANDOFF_LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level handoff_views; done
+	$(foreach level,$(HANDOFF_LEVELS),$(MAKE) --no-print-directory LEVEL=$(level) VARIANT=$(HANDOFF_VARIANT_$(level)) handoff_views &&) true
 	@find $(HANDOFF_DIR) -mindepth 2 -maxdepth 2 -type f -printf '%12s  %p\n' | sort -k2
 	status=0; \
-	for level in $(HANDOFF_LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level check_handoff_timing || status=1; done; \
+	$(foreach level,$(HANDOFF_LEVELS),$(MAKE) --no-print-directory LEVEL=$(level) VARIANT=$(HANDOFF_VARIANT_$(level)) check_handoff_timing || status=1;) \
 	exit $$status
 
 # The table's reST copy in doc/, which doc/integration.rst includes.

@@ -28,3 +28,9 @@ FINAL_INPUT       := $(RESULT_DIR)/10_functional_change.odb
 # ----------------------------------------------------------------------------
 # The change keeps every scan flop and its chain order.
 SCAN_CHAINS       := $(RELEASE_DIR)/scan_chains.tsv
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+# The parasitics of the views are those of the ECO's sign-off run.
+HANDOFF_SIGNOFF_DIR := $(BUILD_DIR)/signoff/carlow_lpm_eco

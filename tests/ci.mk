@@ -268,9 +268,9 @@ ci-change-steps:
 	  $(call built,carlow_lpm_release_1_1/final.v)
 	$(MAKE) LEVEL=carlow_lpm VARIANT=release_1_1 NUM_THREADS=$(CHANGE_CORES) equivalence_release_1_0_bad
 	$(MAKE) check_release_start RELEASE_SUMS=$(RELEASE_START_CASE)/matching.md5 RELEASE_BUILD_DIR=$(RELEASE_START_CASE)/tree
-	if $(MAKE) check_release_start RELEASE_SUMS=$(RELEASE_START_CASE)/altered.md5 RELEASE_BUILD_DIR=$(RELEASE_START_CASE)/tree; then \
-	  echo "the release sums check passed an altered sum"; exit 1; \
-	fi
+	@mkdir -p $(CI_SIGNOFF_DIR)
+	$(call expect_failure,$(MAKE) --no-print-directory check_release_start RELEASE_SUMS=$(RELEASE_START_CASE)/altered.md5 \
+	  RELEASE_BUILD_DIR=$(RELEASE_START_CASE)/tree,$(CI_SIGNOFF_DIR)/ci_release_start_bad.log,FAIL  release  carlow_lpm/final.v differs)
 
 # ----------------------------------------------------------------------------
 # Constraints and taps on each level's placed DEF

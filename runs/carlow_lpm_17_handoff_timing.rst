@@ -178,8 +178,30 @@ hand-off, as the layout is the same.
 ==============
 
 The whole ``make handoff`` was not run, for the reason above, and the top
-was not handed over from an ECO's database. The clock latency table, the
-flat timing check and the partition's Liberty views still time the
-partition on the layout tool's extraction, which moves its endpoint slacks
-at SS by up to 36 ps against sign-off's, so none of them rests on the
-wires that the views now hand over. They were not rerun.
+was not handed over from an ECO's database, which was only traced with
+``make -n``. The faulty case needs a sign-off run, so the test command does
+not run it.
+
+The clock latency table, the flat timing check and the partition's Liberty
+views still time the partition on the layout tool's extraction, which moves
+its endpoint slacks at SS by up to 36 ps against sign-off's, so none of them
+rests on the wires that the views now hand over. The flat sessions of the
+func mode were run once more, in 18 minutes at one thread each, with every
+partition instance on sign-off's SPEF instead. Every line still passed, and
+the main figures are given below, in ps. The rules, the table and the
+partition's Liberty views were left as they are.
+
+.. table:: Flat timing on the partition's two extractions
+
+   ==================================  =============  ==========  =====
+   Figure                              Layout tool's  Sign-off's  Limit
+   ==================================  =============  ==========  =====
+   Setup at SS                         +4.6           +3.1        0
+   Hold at SS                          +32.0          +31.0       0
+   Hold at FF                          +11.7          +11.7       0
+   Latest insertion at SS              517.8          520.3       646
+   Skew over the block at SS           59.6           62.0        120
+   Skew over the block at FF           35.5           40.9        120
+   Skew inside a partition at SS       32.2           33.6        60
+   SRAM lead on the flops' mean at SS  8.6            6.9         10
+   ==================================  =============  ==========  =====

@@ -127,11 +127,13 @@ before and after are given below, in ps.
 The worst port slacks of the views are sign-off's. At the top they are
 +34.18 ps for ``req`` setup and +52.59 ps for ``rsp`` setup at SS, and
 +23.07 ps for ``req`` hold and +52.87 ps for ``rsp`` hold at FF. In the
-partition the least are +5.72 ps for ``cfg_address`` setup at SS and
-+8.42 ps for ``scan_in`` hold at FF::
+partition the least are +2.52 ps for ``scan_in`` setup at SS, +5.72 ps for
+``cfg_address`` setup among the spine inputs, and +8.42 ps for ``scan_in``
+hold at FF::
 
    PASS  carlow_lpm/func/SS/req/setup  +34.18 ps against sign-off's +34.18 ps, 514 endpoints, largest difference +0.001 ps (at most 0.100)
    PASS  carlow_lpm/func/FF/req/hold  +23.07 ps against sign-off's +23.07 ps, 768 endpoints, largest difference +0.001 ps (at most 0.100)
+   PASS  lpm_partition/func/SS/scan_in/setup  +2.52 ps against sign-off's +2.52 ps, 22 endpoints, largest difference +0.000 ps (at most 0.100)
    PASS  lpm_partition/func/SS/cfg_address/setup  +5.72 ps against sign-off's +5.72 ps, 58 endpoints, largest difference -0.001 ps (at most 0.100)
    PASS  lpm_partition/func/FF/scan_in/hold  +8.42 ps against sign-off's +8.42 ps, 22 endpoints, largest difference -0.001 ps (at most 0.100)
 

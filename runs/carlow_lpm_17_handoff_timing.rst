@@ -7,8 +7,8 @@ Top run 17: the hand-off views against sign-off
 ==================================================
 
 Chip integration times the block from its hand-off netlist, SPEF and SDC,
-so these must give the slacks that sign-off gave. A review of release 1.0
-found two faults. The top's constraints took another register of reference
+so these must give the slacks that sign-off gave. Release 1.0's hand-off
+had two faults. The top's constraints took another register of reference
 for the port budgets than sign-off, and the partition's SPEF came from the
 layout tool's own extraction, not from the extraction that sign-off timed.
 This run measured both on the build of release 1.0, fixed the hand-off

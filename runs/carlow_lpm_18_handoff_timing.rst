@@ -7,8 +7,8 @@ Top run 18: the hand-off views against sign-off
 ==================================================
 
 Chip integration times the block from its hand-off netlist, SPEF and SDC,
-so these must give the slacks that sign-off gave. A review of release 1.0
-found two faults. The top's constraints took another register of reference
+so these must give the slacks that sign-off gave. Release 1.0's hand-off
+had two faults. The top's constraints took another register of reference
 for the port budgets than sign-off, and the partition's SPEF came from the
 layout tool's own extraction, not from the extraction that sign-off timed.
 This run measured both on the build of release 1.0, fixed the hand-off
@@ -127,11 +127,13 @@ before and after are given below, in ps.
 The worst port slacks of the views are sign-off's. At the top they are
 +34.18 ps for ``req`` setup and +52.59 ps for ``rsp`` setup at SS, and
 +23.07 ps for ``req`` hold and +52.87 ps for ``rsp`` hold at FF. In the
-partition the least are +5.72 ps for ``cfg_address`` setup at SS and
-+8.42 ps for ``scan_in`` hold at FF::
+partition the least are +2.52 ps for ``scan_in`` setup at SS, +5.72 ps for
+``cfg_address`` setup among the spine inputs, and +8.42 ps for ``scan_in``
+hold at FF::
 
    PASS  carlow_lpm/func/SS/req/setup  +34.18 ps against sign-off's +34.18 ps, 514 endpoints, largest difference +0.001 ps (at most 0.100)
    PASS  carlow_lpm/func/FF/req/hold  +23.07 ps against sign-off's +23.07 ps, 768 endpoints, largest difference +0.001 ps (at most 0.100)
+   PASS  lpm_partition/func/SS/scan_in/setup  +2.52 ps against sign-off's +2.52 ps, 22 endpoints, largest difference +0.000 ps (at most 0.100)
    PASS  lpm_partition/func/SS/cfg_address/setup  +5.72 ps against sign-off's +5.72 ps, 58 endpoints, largest difference -0.001 ps (at most 0.100)
    PASS  lpm_partition/func/FF/scan_in/hold  +8.42 ps against sign-off's +8.42 ps, 22 endpoints, largest difference -0.001 ps (at most 0.100)
 
@@ -178,8 +180,30 @@ hand-off, as the layout is the same.
 ==============
 
 The whole ``make handoff`` was not run, for the reason above, and the top
-was not handed over from an ECO's database. The clock latency table, the
-flat timing check and the partition's Liberty views still time the
-partition on the layout tool's extraction, which moves its endpoint slacks
-at SS by up to 36 ps against sign-off's, so none of them rests on the
-wires that the views now hand over. They were not rerun.
+was not handed over from an ECO's database, which was only traced with
+``make -n``. The faulty case needs a sign-off run, so the test command does
+not run it.
+
+The clock latency table, the flat timing check and the partition's Liberty
+views still time the partition on the layout tool's extraction, which moves
+its endpoint slacks at SS by up to 36 ps against sign-off's, so none of them
+rests on the wires that the views now hand over. The flat sessions of the
+func mode were run once more, in 18 minutes at one thread each, with every
+partition instance on sign-off's SPEF instead. Every line still passed, and
+the main figures are given below, in ps. The rules, the table and the
+partition's Liberty views were left as they are.
+
+.. table:: Flat timing on the partition's two extractions
+
+   ==================================  =============  ==========  =====
+   Figure                              Layout tool's  Sign-off's  Limit
+   ==================================  =============  ==========  =====
+   Setup at SS                         +4.6           +3.1        0
+   Hold at SS                          +32.0          +31.0       0
+   Hold at FF                          +11.7          +11.7       0
+   Latest insertion at SS              517.8          520.3       646
+   Skew over the block at SS           59.6           62.0        120
+   Skew over the block at FF           35.5           40.9        120
+   Skew inside a partition at SS       32.2           33.6        60
+   SRAM lead on the flops' mean at SS  8.6            6.9         10
+   ==================================  =============  ==========  =====

@@ -19,12 +19,14 @@ specification, and the implementation in the CARLOW-LPM implementation
 specification.
 
 These notes give what the chip needs to place, clock, power, reset and test
-the block, and the views that are handed over. They describe release 1.0,
-commit c0ba538, whose two levels are signed off. Both passed their whole
+the block, and the views that are handed over. They describe release 1.1,
+commit 08f3248, whose two levels are signed off. Release 1.1 is release
+1.0, commit c0ba538, with one change to the configuration decoder, made as
+an ECO on the routed top (section 10). Both levels passed their whole
 sign-off with the release bars in one ``make signoff`` from a clean checkout
-of that commit (record "Top run 16: release 1.0"). Unless a figure names
-another source, it comes from that run, and positions come from the top's
-final DEF of that build.
+of commit 08f3248 (record "Top run 19: release 1.1"). Every figure in these
+notes comes from that run unless the text names another source, and
+positions come from the top's final DEF of that build.
 
 2. Outline and pins
 ===================
@@ -241,7 +243,7 @@ analysis.
 --------------------
 
 On the line-rate workload of the block's bench (``workload``) the block
-takes 1,047.0 mW at TT, 128.4 mW in each partition. At the 0.70 V of the
+takes 1,048.2 mW at TT, 128.4 mW in each partition. At the 0.70 V of the
 drop analysis that is 1.50 A in each rail, 5.9 mA per bump on average, and
 0.183 A for each partition. These figures are estimates, because the SRAM
 macro has a typical view only and its power is what that view and the
@@ -429,7 +431,7 @@ drop split passed on the same build. The items below were not checked, or were c
    Item                  What was left out
    ====================  ==========================================================================================================
    DRC windows           The deck ran on 92 of the partition's 460 windows and on 828 of the top's 4,140. The others were not drawn.
-   DRC stock markers     55,890 markers in the partition and 530,962 in the top lie in rules that stock blocks also break. They
+   DRC stock markers     55,890 markers in the partition and 529,064 in the top lie in rules that stock blocks also break. They
                          were not judged.
    LVS                   The kit has no LVS deck. Metal and vias were traced to the cells' pins, and no device was extracted. The
                          SRAM is taken as its LEF pins, and the top traces the partitions to their pins only.
@@ -449,3 +451,22 @@ drop split passed on the same build. The items below were not checked, or were c
    Crossings             Two entries of the top's crossing list, the scan inputs and the reserved response bits of the
                          partitions, are listed with a reason and were not verified.
    ====================  ==========================================================================================================
+
+10. Changes after release
+=========================
+
+Release 1.1 changes one rule of the configuration decoder. A ``CFG_WRITE``
+answered ``BUSY`` keeps the loaded low half, so that the refused write can
+be repeated with its ``CFG_WRITE`` beat alone (the interface specification,
+section 7.2). Software that repeats every refused write with both beats
+runs unchanged on both releases. Nothing else at the pins changes, and the
+port budgets, pin map, outline, clock tree and power grid are those of
+release 1.0.
+
+The change was made on release 1.0's routed top. The decoder's data flag
+took a new fan-in cone of 28 gates, one gate of the old cone was removed,
+and 85 nets were routed again, with every other cell where release 1.0
+placed it. The partition is release 1.0's, byte for byte. Neither level
+holds spare cells, so a change in the metal layers alone is not possible on
+this base. A later change is made the same way, as a new cone in a
+legalized and routed ECO, or by a new layout.

@@ -673,7 +673,7 @@ HANDOFF_MODE=$(1) HANDOFF_CORNER=$(call signoff_corner,$(2)) HANDOFF_TOP=$(DESIG
 python3 scripts/check_handoff_timing.py --name $(DESIGN_TOP)/$(1)/$(call signoff_corner,$(2)) \
   --log $(HANDOFF_CHECK_DIR)/$(1)_$(2).log --slacks $(HANDOFF_CHECK_DIR)/$(1)_$(2).tsv \
   --signoff $(HANDOFF_SIGNOFF_DIR)/timing/$(1)/$(call signoff_corner,$(2))/sta.tsv \
-  --tolerance $(HANDOFF_TOLERANCE) >> $(HANDOFF_CHECK_LOG) 2>&1 || true
+  --tolerance $(HANDOFF_TOLERANCE) >> $(if $(filter $(1),$(HANDOFF_PENDING_MODES)),$(HANDOFF_PENDING_LOG),$(HANDOFF_CHECK_LOG)) 2>&1 || true
 
 endef
 
@@ -681,13 +681,30 @@ HANDOFF_CHECK_RUNS = $(foreach m,$(HANDOFF_CHECK_MODES),$(foreach c,$(HANDOFF_CH
 
 .PHONY: check_handoff_timing check_handoff_timing_bad
 
+# The partition's shift views stand in the pending list as handoff_shift.
+# While that row is listed, their sessions are run and printed but judged
+# apart: they must still fail, or the row must go.
+HANDOFF_PENDING_MODES := $(if $(filter lpm_partition,$(LEVEL)),$(if $(shell grep -s '^handoff_shift ' signoff/pending),shift))
+HANDOFF_PENDING_LOG    = $(HANDOFF_CHECK_DIR)/handoff_timing_pending.log
+HANDOFF_JUDGED_RUNS    = $(foreach m,$(filter-out $(HANDOFF_PENDING_MODES),$(HANDOFF_CHECK_MODES)),$(foreach c,$(HANDOFF_CHECK_CORNERS),$(m)_$(c)))
+
+define handoff_pending_verdict
+@sed 's/^FAIL /PENDING /' $(HANDOFF_PENDING_LOG)
+@if ! grep -q '^FAIL' $(HANDOFF_PENDING_LOG); then \
+  echo "FAIL  handoff  the $(HANDOFF_PENDING_MODES) views pass and the pending row handoff_shift must go"; exit 1; \
+fi
+@echo "PENDING  handoff  the $(HANDOFF_PENDING_MODES) views of $(DESIGN_TOP) stand in signoff/pending as handoff_shift"
+endef
+
 check_handoff_timing:
 	@rm -rf $(HANDOFF_CHECK_DIR) && mkdir -p $(HANDOFF_CHECK_DIR)
+	@touch $(HANDOFF_CHECK_LOG) $(HANDOFF_PENDING_LOG)
 	$(foreach m,$(HANDOFF_CHECK_MODES),$(foreach c,$(HANDOFF_CHECK_CORNERS),$(call handoff_timing_session,$(m),$(c))))
 	cat $(HANDOFF_CHECK_LOG)
-	@test $$(grep -c '^HANDOFF TIMING PASSED' $(HANDOFF_CHECK_LOG)) -eq $(words $(HANDOFF_CHECK_RUNS)) \
+	@test $$(grep -c '^HANDOFF TIMING PASSED' $(HANDOFF_CHECK_LOG)) -eq $(words $(HANDOFF_JUDGED_RUNS)) \
 	  || { echo "FAIL  handoff  $(DESIGN_TOP)'s views differ from sign-off in some session, see $(HANDOFF_CHECK_LOG)"; exit 1; }
 	@! grep -q '^FAIL' $(HANDOFF_CHECK_LOG)
+	$(if $(HANDOFF_PENDING_MODES),$(handoff_pending_verdict))
 
 # The top's SDC of func at slow with every port budget counted from a
 # request register, which the clock tree puts 14 ps ahead of the

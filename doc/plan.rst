@@ -771,6 +771,12 @@ section 7.2). It is the top's variant ``release_1_1``, with the changed
 register ``u_config_decoder.data_flag_q``. The partition is not changed,
 and the variant reads release 1.0's partition views and GDS.
 
+The top's bench of release 1.1, a patch of its own, adds the run ``retry``
+with seeds 1 and 2, whose five checks send ``CFG_WRITE`` beats alone after
+``BUSY``, and a second window of the ``workload`` run in which every refused
+write is repeated by one beat. The model's patch adds a decoder outcome
+model and its self-test.
+
 The new cone reads the credit counts, the read quiet counter and the
 request's table and address bits, which decide ``BUSY``. Its netlist holds
 28 gates, against 11 in release 1.0's cone, most of which also serve the

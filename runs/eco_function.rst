@@ -63,12 +63,16 @@ one beat. The checks are listed below.
                                        alone; every pipe at 1,190 Mpps or more, no write lost, every word read back
    ======================  ==========  ===========================================================================
 
-``designs/carlow_lpm_eco.json`` names the patched copy's RTL, bench, model
-and case files and lists twelve runs, the ten of release 1.0 and ``retry``
-with seeds 1 and 2. ``eco_sources`` now copies ``tests/cases`` too, which the
-patched bench and model read from the copy. ``signoff/carlow_lpm_eco.toml``
-is a configuration for the function checks, with the top's limits, macros,
-crossings and test inputs. ``eco/eco.mk`` gains ``eco_sim``,
+``designs/carlow_lpm_eco.json`` lists twelve runs, the ten of release 1.0
+and ``retry`` with seeds 1 and 2. In these runs it named the patched copy's
+RTL, bench, model and case files. On merging, it took the unchanged RTL and
+bench files from the checkout and the decoder, the top's bench, the model
+and the case files from the copy, so that the partition's sign-off run and
+the ECO's read the same partition RTL, and the function checks were run
+again on it in the ECO's sign-off (top run 19). ``eco_sources`` now copies
+``tests/cases`` too, which the patched bench and model read from the copy.
+A first ``signoff/carlow_lpm_eco.toml`` held the function checks' settings
+and gave way to the ECO's whole sign-off configuration. ``eco/eco.mk`` gains ``eco_sim``,
 ``eco_function_bad``, ``eco_model`` and ``eco_model_bad``, and
 ``tests/ci.mk`` the part ``ci-function-eco``.
 

@@ -226,6 +226,52 @@ not checked. In an earlier run, the early sign-off started its layout
 export in an OpenROAD session with ``-threads 0``, which the cores given
 here do not bound.
 
-A dry run of ``make signoff``, unlike one of ``make ci``, runs the sign-off
-command for real on both levels. Its recipe line that loops over the levels
-also holds a make call, and make runs such a line even with ``-n``.
+A dry run of ``make signoff``, unlike one of ``make ci``, ran the sign-off
+command for real on both levels. Its recipe line that looped over the levels
+also held a make call, and make runs such a line even with ``-n``. Each
+sign-off run now has a recipe line of its own (top run 17).
+
+7. Release 1.1 parts
+====================
+
+Release 1.1 adds two parts. ``ci-function-eco`` runs the sign-off command's
+lock, design, bench and coverage checks on the ECO's patched copy, the new
+bench checks on release 1.0's RTL, which must fail, and the patched model's
+self-test with its two faulty cases. It runs in lane 1 after the top's
+function checks, on six cores. The ECO's mutants are left to its whole
+sign-off, since they would add about 1,500 s. ``ci-change`` runs the
+functional change on the top that the flow built, through routing and the
+final stage, checks its router violations and slacks, proves its netlist
+equal to the patched RTL and different from release 1.0's, and runs the
+release sums check on a matching and an altered sum. It follows the top's
+early sign-off in lane 2, on three cores.
+
+A clean run of the test command at commit ba59b10, started by ``.ci/run``
+with an empty ``HOME`` and at a lower priority beside a whole ``make
+signoff`` of release 1.1, passed in 1,682 s. Its parts took the times
+below.
+
+.. table:: Parts of the release 1.1 run
+
+   ============================  ========  ========  =======  ======
+   Part                          Start     End       Seconds  Result
+   ============================  ========  ========  =======  ======
+   ``ci-flow-partition``         13:48:21  13:54:40  379      PASS
+   ``ci-function-partition``     13:48:21  13:55:24  423      PASS
+   ``ci-function-top``           13:48:21  14:12:02  1,421    PASS
+   ``ci-checks-bad``             13:55:24  13:59:15  231      PASS
+   ``ci-flow-top``               13:54:40  14:05:09  629      PASS
+   ``ci-early-top``              14:05:09  14:10:28  319      PASS
+   ``ci-early-partition``        14:05:09  14:13:34  505      PASS
+   ``ci-budgets-bad``            14:05:09  14:07:34  145      PASS
+   ``ci-equivalence-partition``  14:05:48  14:07:10  82       PASS
+   ``ci-equivalence-top``        14:07:10  14:07:23  13       PASS
+   ``ci-change``                 14:10:28  14:12:23  115      PASS
+   ``ci-function-eco``           14:12:02  14:16:22  260      PASS
+   Whole run                     13:48:20  14:16:22  1,682    PASS
+   ============================  ========  ========  =======  ======
+
+The short parts, each under 40 s, are left out of the table. The top's
+function checks took 1,421 s against 1,092 s in the run of section 4, as
+the sign-off run beside them shared the cores, and the ECO's function
+checks then end the run. The run was not repeated on an idle machine.

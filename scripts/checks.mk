@@ -191,14 +191,14 @@ check_clock_report: flat_sessions
 # ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
-# The README's picture of the routed top with its signal wires, each
-# partition drawn from its own placed DEF. Only M6 and M7 are drawn, the
+# The README's picture of the release's routed top with its signal wires,
+# each partition drawn from its own placed DEF. Only M6 and M7 are drawn, the
 # layers of the buses over the partitions. At 800 pixels the spine's M2 to
 # M5 wires merge into one patch that hides its cells. KLayout does not stop
 # on the time-out's terminate signal while its script runs, so it is killed
 # 10 s later.
 PICTURE        ?= doc/images/carlow_lpm_routed.png
-PICTURE_TOP    := $(BUILD_DIR)/carlow_lpm/final.def
+PICTURE_TOP     = $(BUILD_DIR)/carlow_lpm_$(RELEASE_VARIANT)/final.def
 PICTURE_BLOCK  := $(BUILD_DIR)/lpm_partition/6_detail_place.def
 PICTURE_WIRES  := M6 M7
 PICTURE_LEFS    = $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef \

@@ -27,7 +27,8 @@ the ECO's row those checks on the patched copy of the release 1.1 decoder
 change. The ci row changes the test command alone and has no layout figures,
 and the make row the make rules and the project's checks on the build of
 release 1.0. The hand-off row times the hand-off views of release 1.0's
-layout, which give sign-off's slacks.
+layout, which give sign-off's slacks. The final row of top run 19 is the
+functional change of release 1.1 on release 1.0's routed top.
 
 .. table:: Runs
 
@@ -80,11 +81,14 @@ layout, which give sign-off's slacks.
    ``carlow_lpm_15_model_budgets.rst``        final         +7.0    0        +11.7  -         0        -      -       -            c0ba538
    ``carlow_lpm_16_release.rst``              sign-off      +8.0    0        +11.7  -         0        2,662  17,288  87.8%        c0ba538
    ``carlow_lpm_18_handoff_timing.rst``       hand-off      +8.0    0        +11.7  -         -        -      -       -            66403a9
+   ``carlow_lpm_19_release_1_1.rst``          final         +7.0    0        +11.7  -         0        2,665  17,315  87.8%        08f3248
+   ``carlow_lpm_19_release_1_1.rst``          sign-off      +8.0    0        +11.7  -         0        2,665  17,315  87.8%        08f3248
    ``carlow_lpm_07_flat_timing.rst``          flat          -32.4   -3,314   +1.9   -         -        -      -       -            f736b85
    ``carlow_lpm_07_flat_timing.rst``          flat          -13.2   -176.9   +12.3  -         -        -      -       -            697d413
    ``carlow_lpm_12_signoff.rst``              flat          +2.9    0        +6.7   -         -        -      -       -            72e8a3c
    ``carlow_lpm_14_make_signoff.rst``         flat          +4.6    0        +11.7  -         -        -      -       -            d65afea
    ``carlow_lpm_16_release.rst``              flat          +4.6    0        +11.7  -         -        -      -       -            c0ba538
+   ``carlow_lpm_19_release_1_1.rst``          flat          +4.6    0        +11.7  -         -        -      -       -            08f3248
    ``mutants_2.rst``                          RTL bench     -       -        -      -         -        -      -       -            f9eb1ee
    ``mutants_3.rst``                          RTL bench     -       -        -      -         -        -      -       -            71dda29
    ``eco_function.rst``                       RTL bench     -       -        -      -         -        -      -       -            298cff3

@@ -406,13 +406,13 @@ on the routed top, each in a session of its corner, and holds their arcs at
 every spine pin of the eight copies to those budgets, with the transitions
 and loads of each placement. The budgets count from the partition's mean
 clock arrival with the transition at each copy's clock pin. On the build of
-release 1.0 the least margin is 2.2 ps, at the setup of ``cfg_data[71]`` of
+release 1.1 the least margin is 2.2 ps, at the setup of ``cfg_data[71]`` of
 pipe 3 at SS, and the least at FF is 17.0 ps, at the hold of ``rsp[93]`` of
-pipe 7. The partition's
-constraints drive its inputs with a ``BUFx2_ASAP7_75t_L``, about 18 ps of
-transition at the pin, while the spine gives up to 154 ps at SS, so a
-level that places the partition must size its drivers until the views
-leave their budgets whole, as the top's ECO does. The kit has no layout
+pipe 7. The partition's constraints drive its inputs with a
+``BUFx2_ASAP7_75t_L``, about 18 ps of transition at the pin, while the
+spine gives up to 154 ps at SS, so a level that places the partition must
+size its drivers until the views leave their budgets whole, as the top's
+ECO does. The kit has no layout
 for the SRAM macro ``fakeram_256x128``, so the partition's GDS holds it as
 an empty cell of that name, which the chip's assembly replaces with the
 memory's layout.

@@ -150,8 +150,14 @@ top are listed below, with their arrival as sign-off reads it.
    ======  ==================================================================  ===========
    SS      ``g_spine[7].u_spine_pipe.response_q[77]$_SDFF_PP0_/CLK``           451.5
    TT      ``g_spine[1].u_spine_pipe.partition_request_q[39]$_SDFF_PP0_/CLK``  363.0
-   FF      ``g_spine[3].u_spine_pipe.partition_request_q[77]$_SDFF_PP0_/CLK``  315.7
+   FF      ``u_config_broadcast.data_q[266]$_SDFF_PP0_/CLK``                   315.7
    ======  ==================================================================  ===========
+
+At FF the mean arrival of release 1.1 lies 0.004 ps before that of release
+1.0, as the rerouted nets changed the capacitance of some clock wires, that
+of the wire to partition 0 by 0.6%, and the register nearest it is no longer release 1.0's
+``g_spine[3].u_spine_pipe.partition_request_q[77]``, whose arrival lies
+0.006 ps from the new one's.
 
 The budgets were timed with every input driven by the kit's
 ``BUFx2_ASAP7_75t_L`` and a load of 5 fF on every output, with 5% on-chip
@@ -164,9 +170,9 @@ are given below.
    Check             Corner  Slack, ps    Pin
    ================  ======  ===========  ============
    ``req`` setup     SS      +34.2        ``req[674]``
-   ``req`` hold      FF      +23.1        ``req[83]``
+   ``req`` hold      FF      +23.0        ``req[83]``
    ``rsp`` setup     SS      +52.6        ``rsp[438]``
-   ``rsp`` hold      FF      +52.9        ``rsp[382]``
+   ``rsp`` hold      FF      +53.0        ``rsp[382]``
    ================  ======  ===========  ============
 
 4. Clock
@@ -367,9 +373,11 @@ corner. ``make handoff`` then reads each level's netlist, SPEF and SDC, and
 at the top the partition's Liberty view, in OpenSTA in one session for each
 mode and corner, and holds every endpoint's worst setup and hold slack to
 sign-off's within 0.1 ps (``make LEVEL=... check_handoff_timing``). On the
-build of release 1.0 the ``func`` views of both levels and the ``shift``
-views of the top agree with sign-off within 0.001 ps at SS, TT and FF (top
-run 18). For each group of the partition's ports, the least slack among the
+build of release 1.1 the ``func`` views of both levels and the ``shift``
+views of the top agree with sign-off within 0.001 ps at SS, TT and FF, as
+they did on release 1.0's (top run 18). The top's views are those of the
+ECO's final database, and its SPEF those that the ECO's sign-off
+extracted. For each group of the partition's ports, the least slack among the
 endpoints whose worst path starts or ends at the group is listed below, in
 ps, as the views give it.
 

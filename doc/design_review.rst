@@ -67,23 +67,25 @@ in ``runs/``.
 
 .. table:: Release 1.0 review findings
 
-   ===  ======================================================================  ==========================================================================  ======================================================
-   No.  Finding                                                                 Fix                                                                         Covered by
-   ===  ======================================================================  ==========================================================================  ======================================================
-   F1   The README named a tag of release 1.0 that the repository does not      Releases are named by their commits, and no tag is claimed                  README, sections 1 and 3
-        hold
-   F2   The exit status of release 1.0's ``make signoff`` was lost in the       ``make signoff_log`` keeps the log with times and writes the exit status    ``carlow_lpm_17_make_checks.rst``, release 1.1 run
-        pipe that added times to its log                                        with the commit, start and end into ``make_signoff.status``                 ``carlow_lpm_18_release_1_1.rst``
-   F3   The top's hand-off SDC took another register of reference than         Each corner's constraints are written in a session of that corner alone     ``check_handoff_timing``, ``carlow_lpm_18_handoff_timing.rst``
-        sign-off                                                                 on the final DEF
-   F4   The partition's hand-off SPEF came from the flow's extractor, not       The views carry the parasitics of each corner that sign-off extracted      ``check_handoff_timing``, ``carlow_lpm_18_handoff_timing.rst``
-        from the extraction that sign-off timed                                 and timed
-   F5   A make with another ``BUILD_DIR`` rebuilt from the floorplan            The content stamps write paths in the build folder as ``build/``           dry run on a copy under another name,
-                                                                                                                                                            ``carlow_lpm_17_make_checks.rst``
-   F6   A driver shared by both partitions of a column could take two sizes     The top's ECO sizes each driver once a round. 503 drivers are shared, and   ``make partition_drivers`` and a replay of the ECO,
-        in one round of the top's ECO                                           release 1.0's result is unchanged                                           ``carlow_lpm_17_make_checks.rst``
-   F7   The model budget check left out the top's clock transition at ``clk``   The partition's mean arrival is counted with each copy's clock transition   ``check_model_budgets``, ``carlow_lpm_17_make_checks.rst``
-   F8   ``make -n signoff`` ran the sign-off command                            Each sign-off run has a recipe line without make                            ``make -n signoff`` under strace,
-                                                                                                                                                            ``carlow_lpm_17_make_checks.rst``
-   F9   The integration notes gave run 12's DRC marker count for the top        Every figure of the notes comes from the release run that they name        integration notes, release 1.1 run
-   ===  ======================================================================  ==========================================================================  ======================================================
+   ===  ==========================================================  ==========================================================  ============================================
+   No.  Finding                                                     Fix                                                         Covered by
+   ===  ==========================================================  ==========================================================  ============================================
+   F1   The README named a tag of release 1.0 that the repository   Releases are named by their commits, and no tag is claimed  README, section 1
+        does not hold
+   F2   The exit status of release 1.0's ``make signoff`` was lost  ``make signoff_log`` keeps the log with times and writes    top runs 17 and 19
+        in the pipe that added times to its log                     the exit status with the commit, start and end into
+                                                                    ``make_signoff.status``
+   F3   The top's hand-off SDC took another register of reference   Each corner's constraints are written in a session of that  ``check_handoff_timing``, top runs 18 and 19
+        than sign-off                                               corner alone on the final DEF
+   F4   The partition's hand-off SPEF came from the flow's          The views carry the parasitics of each corner that          ``check_handoff_timing``, top runs 18 and 19
+        extractor, not from the extraction that sign-off timed      sign-off extracted and timed
+   F5   A make with another ``BUILD_DIR`` rebuilt from the          The content stamps write paths in the build folder as       dry run on a copy under another name, top
+        floorplan                                                   ``build/``                                                  run 17
+   F6   A driver shared by both partitions of a column could take   The top's ECO sizes each driver once a round. 503 drivers   ``make partition_drivers`` and a replay of
+        two sizes in one round of the top's ECO                     are shared, and release 1.0's result is unchanged           the ECO, top run 17
+   F7   The model budget check left out the top's clock transition  The partition's mean arrival is counted with each copy's    ``check_model_budgets``, top runs 17 and 19
+        at ``clk``                                                  clock transition
+   F8   ``make -n signoff`` ran the sign-off command                Each sign-off run has a recipe line without make            ``make -n signoff`` under strace, top run 17
+   F9   The integration notes gave run 12's DRC marker count for    Every figure of the notes comes from the release run that   integration notes, top run 19
+        the top                                                     they name
+   ===  ==========================================================  ==========================================================  ============================================

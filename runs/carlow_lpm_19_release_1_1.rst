@@ -31,8 +31,10 @@ and their timing check ran beside it, at a lower priority, from 14:22 to
 Release 1.0 consumed the low half on every ``CFG_WRITE``, so software had to
 send a refused write again with both beats. The change alters the next
 state of one register, ``u_config_decoder.data_flag_q``, which now stays
-set when the write is answered ``BUSY``. Release 1.0's RTL, model, benches
-and scripts stay as they are. The RTL, model and bench changes are patches
+set when the write is answered ``BUSY``. Release 1.0's RTL, model and
+benches stay as they are, and the script changes made since rebuild its
+databases unchanged but for dates (section 3). The RTL, model and bench
+changes are patches
 in ``eco/``, which make applies to a copy of the sources, and the ECO is the
 top's make variant ``release_1_1`` (the plan, section 12).
 

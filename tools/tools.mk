@@ -58,6 +58,11 @@ define check_equivalence
 	cd $(realpath $(2)) && eqcheck --config job.yaml
 endef
 
+# A run of check_equivalence in the folder ($(1)) that found the designs
+# different: eqcheck's verdict line in its log. A run that ended without a
+# verdict does not match.
+equivalence_refuted = grep -q 'Verdict: NOT-EQUIVALENT' $(1)/check.log
+
 # ----------------------------------------------------------------------------
 # Presence
 # ----------------------------------------------------------------------------

@@ -274,4 +274,9 @@ below.
 The short parts, each under 40 s, are left out of the table. The top's
 function checks took 1,421 s against 1,092 s in the run of section 4, as
 the sign-off run beside them shared the cores, and the ECO's function
-checks then end the run. The run was not repeated on an idle machine.
+checks then end the run.
+
+A second clean run, at commit 63d2cb3 on an otherwise idle machine, passed
+in 1,493 s. Its top's function checks took 1,169 s, the ECO's function
+checks 273 s after them, and the functional change 131 s, which ended
+before the partition's early sign-off, the last part, at 1,493 s.

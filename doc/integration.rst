@@ -295,12 +295,15 @@ The block has full scan in 188 chains, each between its own ``scan_in`` and
 
 Chains shift in the ``shift`` mode at 200 MHz (5.0 ns), with ``scan_en`` and
 ``test_mode`` both at 1. ``test_mode`` holds every clock gate open, so every
-flop shifts on each edge. In functional operation both are held at 0. Each
-flop passes the chain on from its inverted output, so a chain inverts or
-not by the number of its flops. The order of the flops in each chain and
-the inversions at each position are written by the scan stitch into
-``build/LEVEL/scan_chains.tsv``. At each end a partition's chain passes two
-non-inverting buffers between the block's pin and the partition's pin.
+flop shifts on each edge. In functional operation both are held at 0. While
+either is 1 the responses, the registers, the write queues and the table
+contents are undefined, whatever ``req`` carries, so a reset and a new table
+load come before functional use. Each flop passes the chain on from its
+inverted output, so a chain inverts or not by the number of its flops. The
+order of the flops in each chain and the inversions at each position are
+written by the scan stitch into ``build/LEVEL/scan_chains.tsv``. At each end a
+partition's chain passes two non-inverting buffers between the block's pin and
+the partition's pin.
 
 The scan shift simulation shifted 64 bits through each of the 188 chains of
 the final netlists and found none wrong. In the ``shift`` mode sign-off

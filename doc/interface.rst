@@ -249,18 +249,18 @@ the beat.
 
 .. table:: Decoder outcomes on pipe 0
 
-   =============  ============================================================================  ============  ==========================
-   Beat           Condition                                                                     Status        Low half after the beat
-   =============  ============================================================================  ============  ==========================
-   ``CFG_DATA``   always                                                                        ``OK``        the beat's own
-   ``CFG_WRITE``  no low half loaded                                                            ``REJECTED``  none
-   ``CFG_WRITE``  address does not exist (section 5.1)                                          ``REJECTED``  consumed
-   ``CFG_WRITE``  some partition has no queue credit                                            ``BUSY``      kept
-   ``CFG_WRITE``  map write while a credit is out, or within 36 cycles of a taken ``CFG_READ``  ``BUSY``      kept
-   ``CFG_WRITE``  otherwise, taken and broadcast                                                ``OK``        consumed
-   ``CFG_READ``   address does not exist                                                        ``REJECTED``  unchanged
-   ``CFG_READ``   otherwise, read in partition 0                                                ``OK``        unchanged
-   =============  ============================================================================  ============  ==========================
+   =============  ======================================================================================  ============  ==========================
+   Beat           Condition                                                                               Status        Low half after the beat
+   =============  ======================================================================================  ============  ==========================
+   ``CFG_DATA``   always                                                                                  ``OK``        the beat's own
+   ``CFG_WRITE``  no low half loaded                                                                      ``REJECTED``  none
+   ``CFG_WRITE``  address does not exist (section 5.1)                                                    ``REJECTED``  consumed
+   ``CFG_WRITE``  some partition has no queue credit                                                      ``BUSY``      kept
+   ``CFG_WRITE``  map write while a credit is out, or captured 1 to 36 cycles after a taken ``CFG_READ``  ``BUSY``      kept
+   ``CFG_WRITE``  otherwise, taken and broadcast                                                          ``OK``        consumed
+   ``CFG_READ``   address does not exist                                                                  ``REJECTED``  unchanged
+   ``CFG_READ``   otherwise, read in partition 0                                                          ``OK``        unchanged
+   =============  ======================================================================================  ============  ==========================
 
 A configuration beat on any other pipe, and a request of an unused type on any
 pipe, is answered ``REJECTED`` and changes nothing. A lookup on pipe 0 is served
@@ -311,8 +311,13 @@ collide with it. The places are listed below.
 
 An entry is marked complete when its write is done. Entries retire strictly in
 queue order, at most one in a cycle, and each retirement returns one credit to
-the decoder. An entry is reused only after it has retired. Every taken write
-therefore completes in every partition, and no credit is lost.
+the decoder. An entry retires 3s + 5 cycles after its token's slot is captured
+by the spine, where ``s`` is the stage that owns the bank it writes (5 for an
+unowned bank or a register, 36 for the result array), or one cycle after the
+entry ahead of it, if that is later. A ``CFG_WRITE`` captured c + 2 or more
+cycles after an entry of column ``c`` retires counts its credit. An entry is
+reused only after it has retired. Every taken write therefore completes in
+every partition, and no credit is lost.
 
 7.4 Writes meeting requests
 ---------------------------
@@ -322,20 +327,20 @@ listed below.
 
 .. table:: Ordering outcomes
 
-   =================================================  ================================================================================================================================================================================================================
+   =================================================  ============================================================================================================================================================================================================================================================================================================================================================
    Case                                               Outcome
-   =================================================  ================================================================================================================================================================================================================
-   Lookup on any pipe against a write                 A lookup whose slot is ahead of the token sees the old word, a lookup behind it the new word, never a mixture within one word
+   =================================================  ============================================================================================================================================================================================================================================================================================================================================================
+   Lookup on any pipe against a write                 A lookup whose slot is ahead of the token sees the old word, a lookup behind it the new word, never a mixture within one word, while the word's bank keeps its owner
    Lookup on pipe 0 after a ``CFG_WRITE``             A lookup sent after the ``CFG_WRITE`` sees the new word
    Lookup on pipe ``p`` in column ``c`` at line rate  A lookup captured ``7 + c`` or more cycles after the ``CFG_WRITE`` sees the new word, when every seven consecutive slots of the pipe hold one without a lookup and writes come at most one in 14 cycles
    ``CFG_READ`` after ``CFG_WRITE`` on pipe 0         The read returns the new word, even on the next cycle
-   Map write under traffic                            Takes effect in each partition when its token enters, for all stages at once; a lookup in flight whose next bank changed owner returns ``TABLE_ERROR``, and no lookup returns a word from a bank it did not read
+   Map write under traffic                            Takes effect in each partition at the end of its token's stage 0 access cycle (section 7.3), for all stages at once. Each stage checks the owner with the map of its own access cycle, so a lookup in flight whose next bank is no longer owned by the stage that reads it returns ``TABLE_ERROR``, and no lookup returns a word from a bank it did not read
    Write with every queue full                        ``BUSY``, the write is dropped and the low half kept (section 7.2)
    Pipe at 100 % lookup load                          Its partition injects no token, so its queue fills and later writes are ``BUSY`` until the pipe has idle slots
    Write to an unowned bank                           Written in stage 0's access cycle; readable by ``CFG_READ`` and usable once a map write assigns the bank
    Write or read of a missing address                 ``REJECTED``, no table changes, and a write consumes the low half (section 7.2)
    Two lookups on one bank in one cycle               Cannot occur, since each bank has one owner and each stage reads one node per cycle
-   =================================================  ================================================================================================================================================================================================================
+   =================================================  ============================================================================================================================================================================================================================================================================================================================================================
 
 Lookups that walk several nodes see each word as it stands when their slot
 reaches that word's stage, so software that changes a path of several nodes
@@ -366,13 +371,15 @@ the new level of ``rst_n``.
 
 From the edge that clears the registers, every request in flight is dropped and
 gets no response, ``rsp`` is all zero until the first response after reset, and
-requests on ``req`` are ignored until the block leaves reset. Reset empties every
-write queue and restores four credits per partition, so a write taken shortly
-before a reset may have completed in some partitions and not others and must be
-repeated. Reset also clears the decoder's low half, so a write answered
-``BUSY`` before the reset is repeated with both beats. The stage-to-bank map and the root pointer return to their reset
-values (section 5.3), and the SRAM contents are kept. Software rewrites the two
-registers after every reset.
+requests on ``req`` are ignored until the block leaves reset. Reset empties
+every write queue and restores four credits per partition, so a write taken
+shortly before a reset may have completed in some partitions and not others and
+must be repeated. Reset also clears the decoder's low half and the quiet period
+of a ``CFG_READ``, so a write answered ``BUSY`` before the reset is repeated
+with both beats, and a map write after the reset waits for no earlier read. The
+stage-to-bank map and the root pointer return to their reset values (section
+5.3), and the SRAM contents are kept. Software rewrites the two registers after
+every reset.
 
 9. Partition ports
 ==================

@@ -55,8 +55,8 @@
 +interface specification, section 7.2. ``CFG_DATA`` loads the low half, a
 +``CFG_WRITE`` answered ``OK`` or ``REJECTED`` consumes it, one answered
 +``BUSY`` keeps it, and a reset clears it. Whether a partition has no credit,
-+a credit is out or a taken ``CFG_READ`` is less than 36 cycles old depends on
-+timing, which the model does not follow, so the caller states these
++a credit is out or a taken ``CFG_READ`` was captured 1 to 36 cycles before
++depends on timing, which the model does not follow, so the caller states these
 +conditions for each ``CFG_WRITE``. A word that was never written
  reads as unknown in the macro model, so the model stops with an error when a
  walk reaches one, and the files never read one.

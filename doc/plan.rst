@@ -582,6 +582,13 @@ stages 0 and 1 take both values in every bit. Each of its keys is sent on
 all eight pipes in the same cycle. Every run of the top's bench ends with 72
 idle cycles.
 
+The top's bench sends a ``CFG_WRITE`` only where its status is the same for
+any credit return from 1 to 12 cycles after the edge that ends the entry's
+write, and it sends no map write in the 36 cycles after a ``CFG_READ`` that a
+reset cut short. The retirement and credit timing of the interface
+specification, section 7.3, and its rule that a reset clears the quiet
+period, section 8, are therefore checked by no bench.
+
 The partition's bench changes every input at the latest arrival of the
 partition's input budget (section 7.3), which at the functional period falls
 after the falling edge of ``clk``. It writes every node bank, every result
